@@ -1,0 +1,362 @@
+Limequat-CSE interface
+======================
+
+This document gives what is seen at the ports of ``cse_top`` and ``cse_slice``
+and at the register port. Everything a testbench needs to check the engine is
+given here once. Times are in cycles of the clock named in each table.
+
+The engine scans dictionary-coded columns. A job names a code width ``w``
+(1 to 32 bits), a code count and a predicate. Its rank streams the column
+segment as 128-bit beats, codes packed LSB first across beats, and the
+segment starts on a beat boundary, so a job consumes ``ceil(count * w / 128)``
+beats. Each code gives one result bit, and the bits are packed LSB first into
+128-bit result words. Bit ``i`` of word ``j`` is the result of code
+``128 * j + i``. Bits past the last code of the last word are zero.
+
+Predicates
+----------
+
+A range job tests each code ``c`` against two inclusive ranges taken from its
+descriptor. The bit is 1 when ``lo_a <= c <= hi_a`` or ``lo_b <= c <= hi_b``.
+A range with ``lo > hi`` matches nothing. Codes and bounds compare as
+unsigned 32-bit numbers, with codes narrower than 32 bits zero-extended.
+
+An in-list job (``w`` of 10 or less) looks each code up in a 1,024-bit vector.
+The bit is ``inlist[c]``. The vector is loaded for each job through the rank's
+in-list window (see `In-list vector`_).
+
+Top-level ports
+---------------
+
+All ``clk`` ports are sampled and driven on the rising edge.
+
+========================  =====  =========  =================================================
+Port                      Dir    Clock      Function
+========================  =====  =========  =================================================
+``clk``                   in     .          core clock, 1.4 GHz
+``rst_n``                 in     async      core reset, active low
+``rankK_valid``           in     clk        rank K beat valid (K = 0 to 3)
+``rankK_data[127:0]``     in     clk        rank K beat
+``result_valid``          out    clk        result word valid
+``result_ready``          in     clk        receiver takes the word in this cycle
+``result_data[127:0]``    out    clk        result bitmap word
+``result_rank[1:0]``      out    clk        destination rank of the word
+``result_tag[5:0]``       out    clk        descriptor index of the job
+``result_last``           out    clk        last word of the job
+``reg_clk``               in     .          register port clock, 250 MHz
+``reg_rst_n``             in     async      register port reset, active low
+``reg_req``               in     reg_clk    access request, held until ``reg_ack``
+``reg_write``             in     reg_clk    1 for a write
+``reg_addr[15:0]``        in     reg_clk    byte address, bits 1:0 ignored
+``reg_wdata[31:0]``       in     reg_clk    write data
+``reg_ack``               out    reg_clk    access complete
+``reg_rdata[31:0]``       out    reg_clk    read data, valid while ``reg_ack`` is 1
+``tck``                   in     .          TAP clock, 50 MHz
+``trst_n``                in     async      TAP reset, active low
+``tms``, ``tdi``          in     tck        IEEE 1149.1 inputs, sampled on rising ``tck``
+``tdo``                   out    tck        IEEE 1149.1 output, changes on falling ``tck``
+``tdo_en``                out    tck        1 while ``tdo`` carries data (Shift-IR, Shift-DR)
+``test_mode``             in     static     0 in functional and BIST use, 1 for scan test
+``scan_en``               in     clk        scan shift enable, also forces clock gates on
+``scan_in[23:0]``         in     clk        scan chain inputs
+``scan_out[23:0]``        out    clk        scan chain outputs
+========================  =====  =========  =================================================
+
+Rank K's beats go to slice K. A rank beat is a valid-only transfer: the
+engine takes every beat with ``rankK_valid`` at 1 into that slice's staging
+ring, and drops it only as described under `Staging overflow`_.
+
+The result stream is a valid/ready stream. A word transfers in a cycle with
+``result_valid`` and ``result_ready`` both 1. Once ``result_valid`` is 1, the
+word and its sideband hold until it transfers. Words of different jobs can
+interleave on the stream, because the drain serves its sixteen queues in turn.
+A receiver separates them by ``result_rank`` and ``result_tag``. The words of
+one job arrive in order, and its last word has ``result_last`` set.
+
+Slice ports
+-----------
+
+The slice works on ``clk`` alone. Every output is driven from a register.
+
+========================  =====  =================================================
+Port                      Dir    Function
+========================  =====  =================================================
+``clk``                   in     core clock, gated per slice at the top
+``rst_n``                 in     synchronous reset, active low, already synchronized
+``rank_valid``            in     beat valid
+``rank_data[127:0]``      in     beat
+``cmd_valid``             in     command write
+``cmd_ready``             out    slice takes the command in this cycle
+``cmd_addr[5:0]``         in     command address (table below)
+``cmd_data[63:0]``        in     command data
+``result_valid``          out    result word valid
+``result_ready``          in     top takes the word in this cycle
+``result_data[127:0]``    out    result word
+``result_dest[1:0]``      out    destination rank from the job
+``result_tag[5:0]``       out    tag from the job
+``result_last``           out    last word of the job
+``busy``                  out    a job is active or pending, or a result word is held
+``done``                  out    one-cycle pulse: a job ended
+``done_tag[5:0]``         out    tag of the job that ended, valid with ``done``
+``stage_free[10:0]``      out    free beats in the staging ring, 0 to 1,024
+``overflow``              out    the ring overflowed; held until a restart command
+``error``                 out    with ``done``: the job ended by an overflow abort
+``bist_start``            in     one-cycle pulse: start March C- on the staging banks
+``bist_done``             out    BIST finished; held until the next start or reset
+``bist_fail[3:0]``        out    fail bit per staging bank, valid with ``bist_done``
+``test_mode``             in     as at the top
+``scan_en``               in     as at the top
+``scan_in[15:0]``         in     scan chain inputs (west edge)
+``scan_out[15:0]``        out    scan chain outputs (east edge)
+========================  =====  =================================================
+
+Command port
+~~~~~~~~~~~~
+
+A command transfers in a cycle with ``cmd_valid`` and ``cmd_ready`` both 1.
+The command bus (``cmd_addr``, ``cmd_data``) is shared by the four slices,
+and each slice has its own ``cmd_valid`` and ``cmd_ready``. The slice holds
+two job contexts: the active one, which is scanning, and the next one, which
+the commands write. A start command makes the next context pending. The
+pending job becomes active at the end of the active job with no idle cycle.
+While a job is pending, ``cmd_ready`` is 0 for every command but restart.
+
+=============  ==========================================================================
+``cmd_addr``   ``cmd_data``
+=============  ==========================================================================
+0x00 to 0x0F   in-list word N = ``cmd_addr``: bits ``64 * N + 63`` to ``64 * N`` of the next job's vector
+0x20           range A: ``[31:0]`` low bound, ``[63:32]`` high bound
+0x21           range B: ``[31:0]`` low bound, ``[63:32]`` high bound
+0x22           start: ``[5:0]`` tag, ``[7:6]`` destination rank, ``[12:8]`` ``w - 1``, ``[13]`` kind (0 range, 1 in-list), ``[55:32]`` code count
+0x3F           restart: empties the ring and clears ``overflow``
+=============  ==========================================================================
+
+Other addresses are taken and ignored. The top checks a job before it sends
+the start, so the slice receives only legal jobs (``w`` 1 to 32, in-list only
+with ``w`` of 10 or less, count 1 or more).
+
+The next job's in-list vector is all zeros after each start. In-list words
+sent before the start are the job's vector, and words not sent stay zero. The
+range bounds keep their value from one job to the next until they are written.
+
+Result port and job end
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``done`` pulses with ``done_tag`` in the cycle after the job's last word
+transfers on the result port. The top does not report a job done from this
+pulse (see `Done vector`_).
+
+Staging overflow
+~~~~~~~~~~~~~~~~
+
+The ring holds 1,024 beats. A beat that arrives when ``stage_free`` is 0 is
+dropped, and the slice enters the overflow state:
+
+1. ``overflow`` rises and holds.
+2. The slice stops reading the ring. Codes already read are evaluated, and the
+   active job ends with its current word, zero-filled past the last code
+   evaluated, as its last word. ``done`` then pulses with ``error`` at 1.
+3. A pending job ends at once, with no result word, by a ``done`` pulse with
+   ``error`` at 1.
+4. Every later beat is ignored and every later start ends at once the same
+   way, until a restart command.
+
+The restart command empties the ring, sets ``stage_free`` to 1,024 and
+clears ``overflow``. The next beat after the restart is taken as the first
+beat of the next job's segment, so the rank must resend from a segment
+boundary. A restart while no overflow is held only empties the ring.
+
+Register map
+------------
+
+Registers are 32 bits wide. Reads of unused bits and of undefined addresses
+return 0. Writes to read-only fields and undefined addresses are ignored.
+
+==============  =================  ======  ====================================================
+Address         Name               Access  Fields
+==============  =================  ======  ====================================================
+0x0000          ``ID``             RO      ``[31:0]`` 0x1CE5_0001
+0x0004          ``CTRL``           WO      ``[3:0]`` restart rank K (write 1)
+0x0008          ``RANK_ENABLE``    RW      ``[3:0]`` enable request per rank, reset 0
+0x000C          ``STATUS``         RO      see below
+0x0010          ``OVERFLOW``       RO      ``[3:0]`` overflow held per rank
+0x0014          ``ERROR``          RW1C    see below
+0x0018          ``BIST``           RO      ``[0]`` refused, ``[1]`` running, ``[2]`` done
+0x0020 + 4K     ``STAGE_FREE_K``   RO      ``[10:0]`` free beats of rank K's ring
+0x0030          ``DONE_LO``        RW1C    done bits of descriptors 31 to 0
+0x0034          ``DONE_HI``        RW1C    done bits of descriptors 63 to 32
+0x0040 + 4K     ``QUEUE_K``        RW      write: ``[5:0]`` descriptor index to queue on rank K; read: ``[3:0]`` entries waiting
+0x0100 + 0x40K  ``INLIST_K``       WO      32 words, word N at 0x0100 + 0x40K + 4N: bits ``32 * N + 31`` to ``32 * N`` of the vector
+0x1000          ``DESC``           RW      descriptor D, word N at 0x1000 + 32D + 4N (N = 0 to 7)
+==============  =================  ======  ====================================================
+
+``STATUS`` fields: ``[3:0]`` slice busy, ``[7:4]`` slice clock running,
+``[11:8]`` command queue not empty, ``[12]`` write buffers and drain empty,
+``[13]`` core idle (the condition for a BIST start).
+
+``ERROR`` holds the first error since it was last cleared: ``[0]`` valid,
+``[3:1]`` code, ``[5:4]`` rank, ``[11:6]`` descriptor index, and ``[31]``
+set when a later error was lost. Writing 1 to bit 0 clears the register.
+
+======  ===================================================================
+Code    Error
+======  ===================================================================
+1       width ``w`` of 0 or above 32
+2       in-list job with ``w`` above 10
+3       code count of 0
+4       the rank's command queue was full, and the write was dropped
+5       the descriptor was queued again while its job was in flight
+6       the job ended by a staging overflow, or was queued while the rank was in overflow
+7       the rank was disabled when the job or in-list write arrived
+======  ===================================================================
+
+Descriptors
+~~~~~~~~~~~
+
+A descriptor is one 256-bit word of the descriptor table. The index ``D`` is
+the job's tag.
+
+======  ==========================================================
+Word    Fields
+======  ==========================================================
+0       ``[5:0]`` width ``w``, ``[8]`` kind (0 range, 1 in-list), ``[13:12]`` destination rank
+1       ``[23:0]`` code count
+2       range A low bound
+3       range A high bound
+4       range B low bound
+5       range B high bound
+6, 7    not used by the engine, read back as written
+======  ==========================================================
+
+The table is read when the job is dispatched to its slice, so a descriptor
+write takes effect for every job dispatched after it and never for one
+already dispatched. The order of a write and the dispatch of a queued job
+that uses the same descriptor is free. A write of one 32-bit word is a
+read-modify-write of the table row in the core domain.
+
+Job queue and dispatch
+~~~~~~~~~~~~~~~~~~~~~~
+
+A write to ``QUEUE_K`` puts a job entry into rank K's command queue, which
+holds four entries. The entry is dropped with an error, and the descriptor's
+done bit is left as it is, when the queue is full (code 4), the descriptor is
+in flight (code 5), rank K is in overflow (code 6), or rank K's enable is 0
+(code 7). Otherwise the descriptor is in flight from then until its done bit
+is set.
+
+The dispatcher takes rank K's entries in order. For a job entry it reads the
+descriptor and checks it. An illegal descriptor (codes 1 to 3) sends nothing
+to the slice and sets its done bit with the error. A legal one is sent as
+range A, range B and start commands.
+
+In-list vector
+~~~~~~~~~~~~~~
+
+A write to ``INLIST_K`` word N holds the low half of in-list command word
+N / 2 (N even) or sends the whole 64-bit word into rank K's command queue
+(N odd), so the vector travels in order with the rank's jobs and belongs to
+the next job queued after it. Write both halves of each 64-bit word that
+holds a member. A queue-full write is dropped with code 4.
+
+Done vector
+~~~~~~~~~~~
+
+Bit D of ``DONE_HI:DONE_LO`` is set when job D's last word transfers on the
+result stream, or when job D ends without a result word (an illegal
+descriptor, or a pending job ended by overflow). An overflow abort of the
+active job sets the bit when its last word transfers. In every case the error
+is in ``ERROR`` if that was clear. Writing 1 clears a bit. A set and a clear
+of one bit in the same cycle leave it set.
+
+Rank enable
+~~~~~~~~~~~
+
+Setting an enable bit opens that slice's clock gate at once. Clearing it is a
+request: the slice finishes its active and pending jobs as its beats arrive,
+and the top closes its gate once the slice is idle (``busy`` 0, no result
+word held and no command queued). From then on the slice's outputs are
+masked, beats to that rank are ignored and do not count as overflow, and
+``STATUS[7:4]`` shows the gate closed.
+
+Same-resource cases
+~~~~~~~~~~~~~~~~~~~
+
+=========================================================  ===================================================================
+Case                                                       Outcome
+=========================================================  ===================================================================
+Descriptor write while its job is queued                   the job uses the table's content at dispatch; the order is free
+Descriptor write while its job is active                   no effect on that job
+In-list write while a job on that rank is active           belongs to the next job queued after the write
+Two slices with one destination                            both jobs' words interleave on the stream, each with its own tag
+QUEUE_K write of a descriptor in flight                    dropped, code 5
+Rank beat into a full ring                                 overflow sequence above
+BIST start while the core is not idle                      refused, ``BIST[0]`` and the TAP status show it, nothing starts
+Register access during BIST                                held until BIST ends (``reg_ack`` late)
+RANK_ENABLE cleared mid-job                                the jobs finish, then the gate closes
+Illegal descriptor                                         nothing sent, done set, error code 1 to 3
+=========================================================  ===================================================================
+
+Register port
+-------------
+
+The port is a four-phase handshake on ``reg_clk``. The host raises
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them.
+The engine raises ``reg_ack`` when the access is complete, with ``reg_rdata``
+for a read. The host then lowers ``reg_req``, and the engine lowers
+``reg_ack``. A new request may be raised once ``reg_ack`` is 0 again. The
+request crosses into the core domain through a two-stage synchronizer and the
+acknowledge returns the same way, so an access takes about 4 ``reg_clk``
+cycles plus 6 ``clk`` cycles.
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Test-Logic-Reset
+selects IDCODE. Codes not listed select BYPASS.
+
+======  ===============  ======  ========================================================
+Code    Instruction      Length  Data register
+======  ===============  ======  ========================================================
+0001    ``IDCODE``       32      0x10CE_5001
+1000    ``MBIST_CTRL``   1       Update-DR with 1 requests a BIST start
+1001    ``MBIST_STATUS`` 24      ``[0]`` running, ``[1]`` done, ``[2]`` refused, ``[23:3]`` fail bits 20 to 0
+1111    ``BYPASS``       1       bypass bit
+======  ===============  ======  ========================================================
+
+Fail bit ``4K + B`` is staging bank B of slice K, bits 16 to 19 are the
+write-buffer banks of ranks 0 to 3, and bit 20 is the descriptor table. The
+status register is captured in Capture-DR from synchronized copies of the
+core's BIST state.
+
+A start request is accepted only while the core is idle: no slice busy, every
+command queue, write buffer and the drain empty. Otherwise ``refused`` is set
+and nothing starts. While BIST runs, rank beats are ignored and register
+accesses to the core are held. BIST leaves every macro's contents undefined,
+so the core must be reset and the descriptor table written again before
+functional use. Every clock gate is forced on while BIST runs.
+
+Resets
+------
+
+Each reset is asserted asynchronously at its pin and released through a
+synchronizer into its own domain.
+
+=============  ==============  ===============================================================
+Reset          Minimum length  Effect
+=============  ==============  ===============================================================
+``rst_n``      16 ``clk``      every core register, the slices, queues, done vector, CSRs and BIST
+``reg_rst_n``  8 ``reg_clk``   the register port's ``reg_clk`` side
+``trst_n``     2 ``tck``       the TAP, to Test-Logic-Reset
+=============  ==============  ===============================================================
+
+No port takes a transfer while the logic behind it is in reset or its reset
+pipeline: rank beats are ignored, ``result_valid`` and ``reg_ack`` are 0.
+Every clock gate is forced on while the core reset or its pipeline is active,
+so each slice sees clock edges during reset.
+
+A core reset alone clears every job, queue and result word. The descriptor
+table keeps its content. A register access in flight is held and completes
+after the reset ends. A register-port reset alone drops ``reg_ack``; an access
+that had reached the core completes there, and the port takes no new request
+until the core side has returned to idle. A TAP reset alone leaves a running
+BIST to finish.

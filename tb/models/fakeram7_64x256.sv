@@ -1,0 +1,43 @@
+// Simulation model of the 64x256 descriptor table macro.
+// A write replaces the word. With +mem_fault=NAME, an instance whose path
+// contains NAME holds bit 0 of word 3 at 0, for the BIST fail test.
+module fakeram7_64x256 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [5:0]   addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  logic [255:0] mem [64];
+  bit faulty;
+
+  function automatic bit path_has(string path, string name);
+    if (name.len() == 0 || name.len() > path.len())
+      return 1'b0;
+    for (int i = 0; i + name.len() <= path.len(); i++)
+      if (path.substr(i, i + name.len() - 1) == name)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  initial begin
+    string name;
+    faulty = 1'b0;
+    if ($value$plusargs("mem_fault=%s", name))
+      faulty = path_has($sformatf("%m"), name);
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+        if (faulty && addr_in == 6'd3)
+          mem[addr_in][0] <= 1'b0;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
