@@ -131,7 +131,10 @@ While a job is pending, ``cmd_ready`` is 0 for every command but restart.
 0x3F           restart: empties the ring and clears ``overflow``
 =============  ==========================================================================
 
-Other addresses are taken and ignored. The top checks a job before it sends
+Every command, restart included, transfers only when ``cmd_valid`` and
+``cmd_ready`` are both 1, and the top holds the bus until then. ``cmd_ready``
+falls within two cycles of a start. Other addresses are taken and ignored.
+The top checks a job before it sends
 the start, so the slice receives only legal jobs (``w`` 1 to 32, in-list only
 with ``w`` of 10 or less, count 1 or more).
 
@@ -186,7 +189,7 @@ Address         Name               Access  Fields
 0x0030          ``DONE_LO``        RW1C    done bits of descriptors 31 to 0
 0x0034          ``DONE_HI``        RW1C    done bits of descriptors 63 to 32
 0x0040 + 4K     ``QUEUE_K``        RW      write: ``[5:0]`` descriptor index to queue on rank K; read: ``[3:0]`` entries waiting
-0x0100 + 0x40K  ``INLIST_K``       WO      32 words, word N at 0x0100 + 0x40K + 4N: bits ``32 * N + 31`` to ``32 * N`` of the vector
+0x0100 + 0x80K  ``INLIST_K``       WO      32 words, word N at 0x0100 + 0x80K + 4N: bits ``32 * N + 31`` to ``32 * N`` of the vector
 0x1000          ``DESC``           RW      descriptor D, word N at 0x1000 + 32D + 4N (N = 0 to 7)
 ==============  =================  ======  ====================================================
 
@@ -196,7 +199,11 @@ Address         Name               Access  Fields
 
 ``ERROR`` holds the first error since it was last cleared: ``[0]`` valid,
 ``[3:1]`` code, ``[5:4]`` rank, ``[11:6]`` descriptor index, and ``[31]``
-set when a later error was lost. Writing 1 to bit 0 clears the register.
+set when a later error was lost. Writing 1 to bit 0 clears the register, which
+then reads 0. An error in the cycle of a clear is recorded. Of two errors in
+one cycle the register keeps the first of queue write, dispatch, slice 0 to 3
+and sets ``[31]``. In-list write errors report descriptor index 0. When a
+queue write has several reasons to be refused, the lowest code is reported.
 
 ======  ===================================================================
 Code    Error
@@ -266,7 +273,9 @@ result stream, or when job D ends without a result word (an illegal
 descriptor, or a pending job ended by overflow). An overflow abort of the
 active job sets the bit when its last word transfers. In every case the error
 is in ``ERROR`` if that was clear. Writing 1 clears a bit. A set and a clear
-of one bit in the same cycle leave it set.
+of one bit in the same cycle leave it set. A bit shows one or two cycles after
+its event. In-list entries waiting in a rank's queue when the rank overflows
+are dropped.
 
 Rank enable
 ~~~~~~~~~~~
@@ -276,7 +285,9 @@ request: the slice finishes its active and pending jobs as its beats arrive,
 and the top closes its gate once the slice is idle (``busy`` 0, no result
 word held and no command queued). From then on the slice's outputs are
 masked, beats to that rank are ignored and do not count as overflow, and
-``STATUS[7:4]`` shows the gate closed.
+``STATUS[7:4]`` shows the gate closed. ``STAGE_FREE_K`` of a closed slice
+shows the count at the time it closed. A restart written for a closed slice
+opens its gate until the restart command has been sent.
 
 Same-resource cases
 ~~~~~~~~~~~~~~~~~~~
@@ -355,8 +366,8 @@ Every clock gate is forced on while the core reset or its pipeline is active,
 so each slice sees clock edges during reset.
 
 A core reset alone clears every job, queue and result word. The descriptor
-table keeps its content. A register access in flight is held and completes
-after the reset ends. A register-port reset alone drops ``reg_ack``; an access
+table keeps its content. A register access in flight is held and is carried
+out after the reset ends. A register-port reset alone drops ``reg_ack``; an access
 that had reached the core completes there, and the port takes no new request
 until the core side has returned to idle. A TAP reset alone leaves a running
 BIST to finish.

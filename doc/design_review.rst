@@ -1,0 +1,144 @@
+Design review
+=============
+
+Before design work the plan was worked through with concrete cases, and each
+fault that could be shown is kept below with the fix now in the
+specification (or the reason for none) and the run that covers it. Rows R10
+to R13 came from a second reading of the finished plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix (or reason for none)
+     - Covered by
+   * - R1
+     - high
+     - Slices 0 and 2 both send words to destination 3 under different tags.
+       A 128-bit bank entry has no room for each word's tag and last flag,
+       and granting a whole job to one slice stalls the other until its ring
+       overflows.
+     - Each bank is split into four 64-word queues, one per source slice, and
+       a word's address gives its source. A tag FIFO per queue holds each
+       job's tag and end pointer, from which the drain sets ``result_tag``
+       and ``result_last``.
+     - Top bench, ``+test=shared_dest``.
+   * - R2
+     - high
+     - The per-slice clock gate followed only the rank enable. A slice whose
+       enable was 0 saw no clock edge in reset and woke with random state, a
+       disable with a result word valid froze that word for the crossbar to
+       copy, and BIST on a disabled slice never finished.
+     - Every gate enable is forced on during its domain's reset and reset
+       pipeline and during BIST. A disable closes the gate only once the
+       slice is idle, and the top then masks its outputs. The reset's minimum
+       length covers the gate and the pipeline.
+     - Top bench, ``+test=resets``, ``+test=enable`` and ``+test=bist``, and
+       the four-state reset simulation.
+   * - R3
+     - high
+     - BIST started through the TAP while jobs run. Rank beats are lost,
+       crossbar writes vanish, the drain sends March patterns under valid
+       tags, and the next dispatch reads a zeroed descriptor.
+     - A start is accepted only while the core is idle and is otherwise
+       refused and flagged. Rank beats are ignored and register accesses held
+       while BIST runs, and the core is reset and the descriptor table
+       reloaded afterwards.
+     - Top bench, ``+test=bist``, and slice bench, ``+test=bist``.
+   * - R4
+     - medium
+     - Back-to-back in-list jobs at w = 8 with the rank streaming. Reloading
+       the single in-list vector and job registers over the shared command
+       bus idles the scan for 26 to 86 cycles a job, which one ring read a
+       cycle never wins back, and the ring overflows after 12 to 40 jobs.
+     - Job registers and the in-list vector are double-buffered and swapped
+       at the job boundary. Job parameters travel with the codes, segments
+       start on beat boundaries, and both predicate kinds have one pipeline
+       depth.
+     - Slice bench, ``+test=backtoback``, and top bench, ``+test=workload``.
+   * - R5
+     - medium
+     - Counted from the read request and through both wrappers' registers,
+       the staging read to bank write path took 11 cycles for a range job and
+       12 for an in-list job, and neither counting point was stated.
+     - Both counting points are defined. Read data goes straight into the
+       window register, the packer fills the slice edge register, the
+       crossbar ends in the write-buffer wrapper's register, and crossbar
+       writes take priority over drain reads. The path is 10 cycles.
+     - Latency assertions in the RTL, active in every bench run, and slice
+       bench, ``+test=widths``.
+   * - R6
+     - medium
+     - Four slices send 8-bit results to one destination. They write half a
+       word a cycle and the drain reads as many, which fills the bank's one
+       port in every cycle, and zero-filled last words or a held
+       ``result_ready`` push demand past it.
+     - Writes take priority and the drain reads in the other cycles. The
+       queues absorb bursts, then back-pressure reaches the slices. The limit
+       is stated in "Limequat-CSE plan", section "Write buffer and drain".
+     - Top bench, ``+test=shared_dest`` with ``result_ready`` toggling, and
+       slice bench, ``+test=backpressure``.
+   * - R7
+     - medium
+     - A 226 um slice under a 25 to 30 um band does not fit a 245 um die, a
+       50 um column cannot stack 2 x 84 + 46.8 um of unrotatable macros with
+       halos and logic, and the width left over made the channels 16 um.
+     - The die is derived from the slice outline, a band of at least 25 um
+       and a 70 um column running the full height, which gives about 512 x 256 um
+       with 10 um channels ("Limequat-CSE plan", section "Sizes and
+       margins").
+     - The floorplan check script and the flow run.
+   * - R8
+     - low
+     - The example for w = 9 gave 14 and 15 codes in alternate cycles, 130.5
+       bits a cycle against the 128 delivered.
+     - Corrected to 15 codes in 2 of every 9 cycles and 14 in the other 7.
+     - Slice bench, ``+test=w9``, which measures 128/9 codes a cycle.
+   * - R9
+     - low
+     - The command bus was counted as 72 wires. It has 70 (6 address and 64
+       data).
+     - Corrected.
+     - None needed.
+   * - R10
+     - high
+     - Four slices send to one destination with jobs of 1,040 8-bit codes.
+       Each job gives 9 words in 65 beats, the zero-filled last word
+       included, so the bank must take 36 writes and 36 reads, 72 accesses,
+       in 65 cycles, and its queues never empty.
+     - A word whose source queue is empty passes from the crossbar straight
+       to the drain and is not written to the bank. The remaining limit, half
+       a word a cycle per destination once words are queued, is stated in
+       "Limequat-CSE plan", section "Write buffer and drain".
+     - Top bench, ``+test=shared_dest``, with jobs of 1,040 codes.
+   * - R11
+     - high
+     - After a staging overflow the slice loses its place in the beat
+       stream. Later jobs scan beats of the wrong segment, or the active job
+       waits for dropped beats and the slice hangs.
+     - An overflow ends the rank's active job and every pending or later job
+       with an error, and beats are ignored until a restart. The restart
+       empties the ring, and the first beat after it begins the next job's
+       segment ("Limequat-CSE interface", section "Staging overflow").
+     - Slice bench, ``+test=overflow``.
+   * - R12
+     - high
+     - A job was reported done while its words still waited in the write
+       buffer. The host reused the tag and the words of two jobs reached the
+       stream under one tag, mixing two bitmaps.
+     - The done bit is set only when the job's last word transfers on the
+       result stream, and a descriptor in flight cannot be queued again
+       (error code 5, "Limequat-CSE interface", section "Done vector").
+     - Top bench, ``+test=registers``.
+   * - R13
+     - medium
+     - Codes of 1 to 3 bits put more codes in a beat than there are lanes. At
+       16 lanes a word then takes 17, 13 or 12 cycles from its staging read,
+       against the 11 of the requirements, item 7.
+     - None. The counting point is settled in "Limequat-CSE plan", section
+       "Slice pipeline", the bound holds for w of 4 or more, and w of 1 to 3
+       stays an open item for the customer.
+     - Slice bench, ``+test=widths``, against the plan's latency table.
