@@ -140,7 +140,13 @@ with ``w`` of 10 or less, count 1 or more).
 
 The next job's in-list vector is all zeros after each start. In-list words
 sent before the start are the job's vector, and words not sent stay zero. The
-range bounds keep their value from one job to the next until they are written.
+range bounds keep their value from one job to the next until they are written,
+and reset to empty ranges (low bound 0xFFFF_FFFF, high bound 0).
+
+After a start, ``cmd_ready`` stays 0 until the pending job has become active
+and the in-list bank it frees has been cleared, a few cycles after the
+previous job's last read. A restart is taken while a job is pending, one cycle
+after it is presented.
 
 Result port and job end
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -165,9 +171,18 @@ dropped, and the slice enters the overflow state:
    way, until a restart command.
 
 The restart command empties the ring, sets ``stage_free`` to 1,024 and
-clears ``overflow``. The next beat after the restart is taken as the first
-beat of the next job's segment, so the rank must resend from a segment
-boundary. A restart while no overflow is held only empties the ring.
+clears ``overflow``. Beats up to and including the cycle in which the restart
+transfers are dropped. The next beat is taken as the first beat of the next
+job's segment, so the rank must resend from a segment boundary. A restart
+while no overflow is held only empties the ring, and an active job then goes
+on with the beats that follow.
+
+In an overflow abort the active job always ends with a last word, all zeros
+when no code was evaluated since its last full word. A job whose last beat
+had already been read ends normally with ``error`` 0. The pending job's
+``done`` comes before the active job's. A start during overflow transfers
+once the aborted job's last word has left, so it waits while
+``result_ready`` is held at 0.
 
 Register map
 ------------

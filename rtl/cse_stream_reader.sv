@@ -1,0 +1,134 @@
+// Rank stream reader and staging ring pointers.
+// Each accepted south-edge beat is registered here and written into the
+// ring in the next cycle, so a beat reaches the macro's write edge three
+// edges after the cycle in which it is valid at the pins. The reader also
+// keeps the free count, detects overflow and grants the scan's ring reads.
+// A read may take a beat from the cycle after its write request, and it
+// waits a cycle when it falls in the bank being written, the write winning.
+module cse_stream_reader (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         rank_valid,
+  input  logic [127:0] rank_data,
+  input  logic         restart,
+  input  logic         bist_active,
+  input  logic         read_want,
+  output logic         read_issue,
+  output logic [9:0]   read_addr,
+  output logic         write_valid,
+  output logic [9:0]   write_addr,
+  output logic [127:0] write_data,
+  output logic [10:0]  stage_free,
+  output logic         overflow
+);
+
+  localparam logic [10:0] RING_BEATS = 11'd1024;
+
+  logic        take_beats;
+  logic        ring_full;
+  logic        beat_valid;
+  logic [9:0]  write_pointer;
+  logic [9:0]  read_pointer;
+  logic [10:0] unread;
+  logic        unread_any;
+  logic        beat_clock;
+
+  // beat acceptance
+  logic accept;
+  logic overflow_set;
+
+  always_comb begin
+    accept = rank_valid && !bist_active && (take_beats || restart);
+    overflow_set = rank_valid && !bist_active && !restart && ring_full && !overflow;
+  end
+
+  // beat register
+  cse_clock_gate u_beat_gate (
+    .clk     (clk),
+    .enable  (rank_valid),
+    .scan_en (scan_en),
+    .gclk    (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    write_data <= rank_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      beat_valid <= 1'b0;
+    else
+      beat_valid <= accept;
+  end
+
+  assign write_valid = beat_valid;
+  assign write_addr = write_pointer;
+
+  // read grant
+  logic clash;
+
+  always_comb begin
+    clash = beat_valid && (write_pointer[1:0] == read_pointer[1:0]);
+    read_issue = read_want && unread_any && !clash;
+  end
+
+  assign read_addr = read_pointer;
+
+  // ring pointers and counts
+  logic [9:0]  write_pointer_next;
+  logic [10:0] free_next;
+  logic [10:0] unread_next;
+  logic        overflow_next;
+
+  always_comb begin
+    write_pointer_next = write_pointer + {9'd0, beat_valid};
+    if (restart) begin
+      free_next = RING_BEATS - {10'd0, accept};
+      unread_next = 11'd0;
+      overflow_next = 1'b0;
+    end else begin
+      free_next = stage_free - {10'd0, accept} + {10'd0, read_issue};
+      unread_next = unread + {10'd0, beat_valid} - {10'd0, read_issue};
+      overflow_next = overflow || overflow_set;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 10'd0;
+      read_pointer <= 10'd0;
+      stage_free <= RING_BEATS;
+      unread <= 11'd0;
+      unread_any <= 1'b0;
+      overflow <= 1'b0;
+      take_beats <= 1'b0;
+      ring_full <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer_next;
+      read_pointer <= restart ? write_pointer_next : read_pointer + {9'd0, read_issue};
+      stage_free <= free_next;
+      unread <= unread_next;
+      unread_any <= (unread_next != 11'd0);
+      overflow <= overflow_next;
+      take_beats <= !overflow_next && (free_next != 11'd0);
+      ring_full <= (free_next == 11'd0);
+    end
+  end
+
+`ifndef SYNTHESIS
+  // a taken beat is requested at the staging wrapper in the next cycle
+  property beat_to_wrapper;
+    @(posedge clk) disable iff (!rst_n)
+      accept |=> (write_valid && write_data == $past(rank_data));
+  endproperty
+  assert property (beat_to_wrapper);
+
+  property no_read_past_write;
+    @(posedge clk) disable iff (!rst_n)
+      read_issue |-> (unread != 11'd0);
+  endproperty
+  assert property (no_read_past_write);
+`endif
+
+endmodule
