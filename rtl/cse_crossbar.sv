@@ -2,7 +2,8 @@
 // Each slice port ends in a two-entry skid buffer (main and skid register), so
 // result_ready is a register and no slice word is lost when a grant is refused.
 // Each destination bank grants one main register per cycle, round-robin over
-// the sources whose word targets it and whose queue in that bank has room.
+// the sources whose word targets it and whose queue in that bank has room, in
+// every cycle in which the drain does not read that bank.
 module cse_crossbar (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -15,12 +16,16 @@ module cse_crossbar (
   input  logic [3:0]            slice_last,
 
   input  logic [3:0][3:0]       queue_space,
+  input  logic [3:0]            bank_read,
   output logic [3:0]            grant_valid,
   output logic [3:0][3:0]       grant,
   output logic [3:0][1:0]       grant_source,
   output logic [3:0][127:0]     grant_data,
   output logic [3:0][5:0]       grant_tag,
   output logic [3:0]            grant_last,
+  output logic [3:0][127:0]     source_data,
+  output logic [3:0][5:0]       source_tag,
+  output logic [3:0]            source_last,
 
   output logic [3:0]            taken_last,
   output logic [3:0][5:0]       taken_tag,
@@ -51,7 +56,7 @@ module cse_crossbar (
   always_comb begin
     for (int d = 0; d < 4; d++) begin
       for (int k = 0; k < 4; k++) begin
-        request[d][k] = main_valid[k] && main_dest[k] == 2'(d) && queue_space[d][k];
+        request[d][k] = main_valid[k] && main_dest[k] == 2'(d) && queue_space[d][k] && !bank_read[d];
       end
     end
   end
@@ -92,6 +97,10 @@ module cse_crossbar (
       grant_last[d] = main_last[grant_source[d]];
     end
   end
+
+  assign source_data = main_data;
+  assign source_tag = main_tag;
+  assign source_last = main_last;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin

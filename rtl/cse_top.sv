@@ -47,7 +47,16 @@ module cse_top (
   // Resets
   logic        core_rst_n;
   logic        port_rst_n;
-  logic        slice_rst_n;
+  logic        edge_rst_n;
+  logic        port_core_rst_n;
+  logic        csr_rst_n;
+  logic        desc_rst_n;
+  logic        crossbar_rst_n;
+  logic        buffer_rst_n;
+  logic [3:0]  bank_rst_n;
+  logic        drain_rst_n;
+  logic        bist_rst_n;
+  logic [3:0]  slice_rst_n;
   logic [2:0]  reset_pipeline;
   logic        force_clock_on;
 
@@ -65,13 +74,25 @@ module cse_top (
     .rst_n     (port_rst_n)
   );
 
+  // Each unit, bank and slice gets its own registered copy of the core
+  // reset, placed beside it, so the synchronizer drives only these copies and
+  // no reset net spans the die. Every copy is one cycle behind core_rst_n.
   always_ff @(posedge clk) begin
-    slice_rst_n <= core_rst_n;
+    edge_rst_n <= core_rst_n;
+    port_core_rst_n <= core_rst_n;
+    csr_rst_n <= core_rst_n;
+    desc_rst_n <= core_rst_n;
+    crossbar_rst_n <= core_rst_n;
+    buffer_rst_n <= core_rst_n;
+    bank_rst_n <= {4{core_rst_n}};
+    drain_rst_n <= core_rst_n;
+    bist_rst_n <= core_rst_n;
+    slice_rst_n <= {4{core_rst_n}};
   end
 
-  // Clock gates stay open for three cycles after the reset ends
+  // Clock gates stay open for three cycles after the reset copies end
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!edge_rst_n) begin
       reset_pipeline <= '0;
     end else begin
       reset_pipeline <= {reset_pipeline[1:0], 1'b1};
@@ -124,7 +145,7 @@ module cse_top (
 
   cse_slice u_slice0 (
     .clk          (slice_clock[0]),
-    .rst_n        (slice_rst_n),
+    .rst_n        (slice_rst_n[0]),
     .rank_valid   (rank_valid[0]),
     .rank_data    (rank_data[0]),
     .cmd_valid    (slice_cmd_valid[0]),
@@ -154,7 +175,7 @@ module cse_top (
 
   cse_slice u_slice1 (
     .clk          (slice_clock[1]),
-    .rst_n        (slice_rst_n),
+    .rst_n        (slice_rst_n[1]),
     .rank_valid   (rank_valid[1]),
     .rank_data    (rank_data[1]),
     .cmd_valid    (slice_cmd_valid[1]),
@@ -184,7 +205,7 @@ module cse_top (
 
   cse_slice u_slice2 (
     .clk          (slice_clock[2]),
-    .rst_n        (slice_rst_n),
+    .rst_n        (slice_rst_n[2]),
     .rank_valid   (rank_valid[2]),
     .rank_data    (rank_data[2]),
     .cmd_valid    (slice_cmd_valid[2]),
@@ -214,7 +235,7 @@ module cse_top (
 
   cse_slice u_slice3 (
     .clk          (slice_clock[3]),
-    .rst_n        (slice_rst_n),
+    .rst_n        (slice_rst_n[3]),
     .rank_valid   (rank_valid[3]),
     .rank_data    (rank_data[3]),
     .cmd_valid    (slice_cmd_valid[3]),
@@ -256,7 +277,7 @@ module cse_top (
   logic [3:0]            result_valid_masked;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!edge_rst_n) begin
       busy_q <= '0;
       done_q <= '0;
       error_q <= '0;
@@ -305,7 +326,7 @@ module cse_top (
     .reg_ack      (reg_ack),
     .reg_rdata    (reg_rdata),
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (port_core_rst_n),
     .hold         (bist_hold),
     .access_valid (access_valid),
     .access_write (access_write),
@@ -349,7 +370,7 @@ module cse_top (
 
   cse_csr u_csr (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (csr_rst_n),
     .access_valid         (access_valid),
     .access_write         (access_write),
     .access_addr          (access_addr),
@@ -403,7 +424,7 @@ module cse_top (
 
   cse_desc_unit u_desc (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (desc_rst_n),
     .scan_en              (scan_en),
     .force_clock_on       (force_clock_on),
     .access_valid         (desc_access_valid),
@@ -452,6 +473,11 @@ module cse_top (
   logic                  slot_credit;
   logic                  bypass_taken;
   logic [15:0]           queue_has_data;
+  logic [15:0]           queue_has_more;
+  logic [3:0]            read_bank;
+  logic [3:0][127:0]     source_data;
+  logic [3:0][5:0]       source_tag;
+  logic [3:0]            source_last;
   logic                  read_valid;
   logic [15:0]           read_onehot;
   logic [3:0]            read_queue;
@@ -468,7 +494,7 @@ module cse_top (
 
   cse_crossbar u_crossbar (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (crossbar_rst_n),
     .slice_valid  (result_valid_masked),
     .slice_ready  (slice_result_ready),
     .slice_data   (slice_result_data),
@@ -476,12 +502,16 @@ module cse_top (
     .slice_tag    (slice_result_tag),
     .slice_last   (slice_result_last),
     .queue_space  (queue_space),
+    .bank_read    (read_bank),
     .grant_valid  (grant_valid),
     .grant        (grant),
     .grant_source (grant_source),
     .grant_data   (grant_data),
     .grant_tag    (grant_tag),
     .grant_last   (grant_last),
+    .source_data  (source_data),
+    .source_tag   (source_tag),
+    .source_last  (source_last),
     .taken_last   (taken_last),
     .taken_tag    (taken_tag),
     .dest_pending (dest_pending),
@@ -490,7 +520,8 @@ module cse_top (
 
   cse_write_buffer u_write_buffer (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (buffer_rst_n),
+    .bank_rst_n     (bank_rst_n),
     .scan_en        (scan_en),
     .force_clock_on (force_clock_on),
     .grant_valid    (grant_valid),
@@ -499,14 +530,19 @@ module cse_top (
     .grant_data     (grant_data),
     .grant_tag      (grant_tag),
     .grant_last     (grant_last),
+    .source_data    (source_data),
+    .source_tag     (source_tag),
+    .source_last    (source_last),
     .dest_pending   (dest_pending),
     .queue_space    (queue_space),
     .slot_credit    (slot_credit),
     .bypass_taken   (bypass_taken),
     .queue_has_data (queue_has_data),
+    .queue_has_more (queue_has_more),
     .read_valid     (read_valid),
     .read_onehot    (read_onehot),
     .read_queue     (read_queue),
+    .read_bank      (read_bank),
     .return_valid   (return_valid),
     .return_data    (return_data),
     .return_rank    (return_rank),
@@ -523,14 +559,16 @@ module cse_top (
 
   cse_drain u_drain (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (drain_rst_n),
+    .output_rst_n   (core_rst_n),
     .queue_has_data (queue_has_data),
-    .bank_busy      (grant_valid),
+    .queue_has_more (queue_has_more),
     .bypass_taken   (bypass_taken),
     .slot_credit    (slot_credit),
     .read_valid     (read_valid),
     .read_onehot    (read_onehot),
     .read_queue     (read_queue),
+    .read_bank      (read_bank),
     .return_valid   (return_valid),
     .return_data    (return_data),
     .return_rank    (return_rank),
@@ -568,7 +606,7 @@ module cse_top (
 
   cse_bist_ctrl u_bist_ctrl (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (bist_rst_n),
     .test_mode        (test_mode),
     .start_request    (start_request),
     .start_ack        (start_ack),
@@ -614,7 +652,7 @@ module cse_top (
 
   for (genvar k = 0; k < 4; k++) begin : g_latency
     for (genvar d = 0; d < 4; d++) begin : g_dest
-      assert property (@(posedge clk) disable iff (!core_rst_n || bist_running)
+      assert property (@(posedge clk) disable iff (!buffer_rst_n || bist_running)
         fresh_word[k] && u_crossbar.main_valid[k] && u_crossbar.main_dest[k] == 2'(d) &&
         u_crossbar.request[d] == (4'b0001 << k)
         |=> wrapper_write[d] || $past(bypass_taken && u_write_buffer.bypass_bank == 2'(d)));

@@ -1,14 +1,16 @@
 // Write buffer: one single-port 256x128 bank per destination rank, each split
-// into four 64-word queues addressed by source slice. Crossbar writes take the
-// bank port first, and the drain reads in the other cycles. A job FIFO per queue
-// holds the tag and end address of each job, from which every read word gets
-// its tag and last flag. A granted word whose queue is empty goes straight to
-// the drain's slot instead of the bank (bypass), ahead of a drain read in that
-// cycle; it travels a delay line as long as a bank read, so the words of one
-// queue stay in order.
+// into four 64-word queues addressed by source slice. The drain's read, picked
+// a cycle ahead, takes the bank port first, and the crossbar grants a bank only
+// in cycles without that read, so a backlog drains at the drain's full rate. A
+// job FIFO per queue holds the tag and end address of each job, from which
+// every read word gets its tag and last flag. A granted word whose queue is
+// empty goes straight to the drain's slot instead of the bank (bypass) when no
+// read holds that slot; it travels a delay line as long as a bank read, so
+// the words of one queue stay in order.
 module cse_write_buffer (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic [3:0]            bank_rst_n,
   input  logic                  scan_en,
   input  logic                  force_clock_on,
 
@@ -18,15 +20,20 @@ module cse_write_buffer (
   input  logic [3:0][127:0]     grant_data,
   input  logic [3:0][5:0]       grant_tag,
   input  logic [3:0]            grant_last,
+  input  logic [3:0][127:0]     source_data,
+  input  logic [3:0][5:0]       source_tag,
+  input  logic [3:0]            source_last,
   input  logic [3:0]            dest_pending,
   output logic [3:0][3:0]       queue_space,
 
   input  logic                  slot_credit,
   output logic                  bypass_taken,
   output logic [15:0]           queue_has_data,
+  output logic [15:0]           queue_has_more,
   input  logic                  read_valid,
   input  logic [15:0]           read_onehot,
   input  logic [3:0]            read_queue,
+  input  logic [3:0]            read_bank,
 
   output logic                  return_valid,
   output logic [127:0]          return_data,
@@ -60,9 +67,10 @@ module cse_write_buffer (
   logic [15:0]                    queue_head_last;
 
   logic [3:0]                   bypass_candidate;
+  logic [3:0]                   bypass_dest;
   logic [1:0]                   bypass_bank;
+  logic [3:0]                   bypass_source;
   logic [3:0]                   bank_write;
-  logic [3:0]                   bank_read;
   logic [3:0]                   bank_ce;
   logic [3:0][7:0]              bank_addr;
   logic [3:0]                   bank_request_q;
@@ -74,11 +82,14 @@ module cse_write_buffer (
   logic [15:0]                  queue_read;
   logic [15:0]                  word_last;
   logic [15:0][5:0]             word_tag;
+  logic [15:0]                  queue_reset;
 
-  logic [1:0]                   read_bank;
   logic [1:0]                   read_source;
   logic [5:0]                   head_tag;
   logic                         head_last;
+  logic [127:0]                 bypass_data;
+  logic [5:0]                   bypass_tag;
+  logic                         bypass_last;
 
   // Slot delay line, matched to the bank read latency
   logic                         slot1_valid;
@@ -94,41 +105,61 @@ module cse_write_buffer (
   logic                         slot2_last;
   logic [127:0]                 slot2_data;
 
-  assign read_bank = read_queue[3:2];
   assign read_source = read_queue[1:0];
 
-  // Room in each queue
+  // Room and words in each queue
   always_comb begin
     for (int q = 0; q < 16; q++) begin
       queue_space[q/4][q%4] = !count[q][6] && (job_open[q] || job_count[q] != 3'(JobDepth));
       queue_has_data[q] = count[q] != 7'd0;
+      queue_has_more[q] = count[q][6:1] != 6'd0;
+      queue_reset[q] = !bank_rst_n[q/4];
     end
   end
 
-  // Bypass choice
+  // Bypass choice, the lowest bank whose granted word has an empty queue
   always_comb begin
     for (int d = 0; d < 4; d++) begin
       bypass_candidate[d] = |(grant[d] & ~queue_has_data[4*d +: 4]) && slot_credit;
     end
+    bypass_dest = bypass_candidate & (~bypass_candidate + 4'd1);
     bypass_bank = 2'd0;
-    for (int d = 3; d >= 0; d--) begin
-      if (bypass_candidate[d]) begin
-        bypass_bank = 2'(d);
+    for (int d = 0; d < 4; d++) begin
+      if (bypass_dest[d]) begin
+        bypass_bank = bypass_bank | 2'(d);
       end
     end
     bypass_taken = |bypass_candidate;
   end
 
-  // Bank port requests
+  // The bypassed word is taken from its source's crossbar register, one
+  // level of selection instead of two
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      bypass_source[k] = 1'b0;
+      for (int d = 0; d < 4; d++) begin
+        bypass_source[k] = bypass_source[k] | (bypass_dest[d] && grant[d][k]);
+      end
+    end
+    bypass_data = '0;
+    bypass_tag = '0;
+    bypass_last = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      bypass_data = bypass_data | (source_data[k] & {128{bypass_source[k]}});
+      bypass_tag = bypass_tag | (source_tag[k] & {6{bypass_source[k]}});
+      bypass_last = bypass_last | (source_last[k] && bypass_source[k]);
+    end
+  end
+
+  // Bank port requests; the crossbar grants no bank that the drain reads
   always_comb begin
     for (int d = 0; d < 4; d++) begin
-      bank_write[d] = grant_valid[d] && !(bypass_taken && bypass_bank == 2'(d));
-      bank_read[d] = read_valid && read_bank == 2'(d);
-      bank_ce[d] = bank_write[d] | bank_read[d];
-      if (grant_valid[d]) begin
-        bank_addr[d] = {grant_source[d], write_pointer[4*d+int'(grant_source[d])]};
-      end else begin
+      bank_write[d] = grant_valid[d] && !bypass_dest[d];
+      bank_ce[d] = bank_write[d] | read_bank[d];
+      if (read_bank[d]) begin
         bank_addr[d] = {read_source, read_pointer[read_queue]};
+      end else begin
+        bank_addr[d] = {grant_source[d], write_pointer[4*d+int'(grant_source[d])]};
       end
     end
   end
@@ -136,8 +167,8 @@ module cse_write_buffer (
   always_comb begin
     for (int q = 0; q < 16; q++) begin
       queue_grant[q] = grant[q/4][q%4];
-      queue_write[q] = queue_grant[q] && bank_write[q/4];
-      queue_bypass[q] = queue_grant[q] && !bank_write[q/4];
+      queue_write[q] = queue_grant[q] && !bypass_dest[q/4];
+      queue_bypass[q] = queue_grant[q] && bypass_dest[q/4];
       queue_read[q] = read_valid && read_onehot[q];
       word_last[q] = grant_last[q/4];
       word_tag[q] = grant_tag[q/4];
@@ -159,16 +190,16 @@ module cse_write_buffer (
   // job is open, unless it is a one-word job that is bypassed; a bypassed
   // last word of an open job ends that job, which is then the only entry.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      count <= '0;
-      write_pointer <= '0;
-      read_pointer <= '0;
-      job_open <= '0;
-      job_count <= '0;
-      job_head <= '0;
-      job_tail <= '0;
-    end else begin
-      for (int q = 0; q < 16; q++) begin
+    for (int q = 0; q < 16; q++) begin
+      if (queue_reset[q]) begin
+        count[q] <= '0;
+        write_pointer[q] <= '0;
+        read_pointer[q] <= '0;
+        job_open[q] <= 1'b0;
+        job_count[q] <= '0;
+        job_head[q] <= '0;
+        job_tail[q] <= '0;
+      end else begin
         if (queue_grant[q]) begin
           job_open[q] <= !word_last[q];
           if (!job_open[q] && (queue_write[q] || !word_last[q])) begin
@@ -228,13 +259,13 @@ module cse_write_buffer (
 
   always_ff @(posedge clk) begin
     slot1_bypass <= bypass_taken;
+    slot1_data <= bypass_data;
     if (bypass_taken) begin
       slot1_rank <= bypass_bank;
-      slot1_tag <= grant_tag[bypass_bank];
-      slot1_last <= grant_last[bypass_bank];
-      slot1_data <= grant_data[bypass_bank];
+      slot1_tag <= bypass_tag;
+      slot1_last <= bypass_last;
     end else begin
-      slot1_rank <= read_bank;
+      slot1_rank <= read_queue[3:2];
       slot1_tag <= head_tag;
       slot1_last <= head_last;
     end
@@ -360,7 +391,9 @@ module cse_write_buffer (
     // the wrapper register at the next edge and the macro the edge after
     assert property (@(posedge clk) disable iff (!rst_n)
       grant_valid[d] |-> bank_write[d] || (bypass_taken && bypass_bank == 2'(d)));
-    assert property (@(posedge clk) disable iff (!rst_n) !(bank_write[d] && bank_read[d]));
+    // The drain's read wins the bank port
+    assert property (@(posedge clk) disable iff (!rst_n) read_bank[d] |-> !grant_valid[d]);
+    assert property (@(posedge clk) disable iff (!rst_n) !(bank_write[d] && read_bank[d]));
     assert property (@(posedge clk) disable iff (!rst_n) bank_ce[d] |-> bank_clock_enable[d]);
     assert property (@(posedge clk) disable iff (!rst_n) bank_request_q[d] |-> bank_clock_enable[d]);
   end
