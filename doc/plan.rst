@@ -170,36 +170,35 @@ within the free space that ``stage_free`` shows.
 Write buffer and drain
 ----------------------
 
-A write-buffer bank has one port and makes one access a cycle. Crossbar
-writes take priority, and the drain reads in the other cycles. The crossbar
-passes at most one word a cycle to each destination, and the drain sends at
-most one word a cycle in all.
+A write-buffer bank has one port and makes one access a cycle. The drain
+picks its next queue a cycle ahead, and its read wins the bank. The crossbar
+writes a bank in the cycles in which the drain does not read it, and a slice
+whose word can't be written is held by back-pressure. The crossbar passes at
+most one word a cycle to each destination, and the drain sends at most one
+word a cycle in all.
 
-Four slices sending 8-bit results to one destination write half a word a
-cycle, and the drain must read as many, which fills the port in every cycle.
-A job's zero-filled last word pushes this over the limit. Jobs of 1,040 codes
-take 65 beats and give 9 words each. Four slices then offer 36 words in 65
-cycles, and a write plus a read for each word would need 72 accesses in 65
+Four slices sending 8-bit results to one destination offer half a word a
+cycle, and a job's zero-filled last word pushes this over half. Jobs of 1,040
+codes take 65 beats and give 9 words each. Four slices then offer 36 words in
+65 cycles, and a write plus a read for each word would need 72 accesses in 65
 cycles.
 
-To avoid this, a word whose source queue is empty, and which the drain can
-take in the same cycle, goes from the crossbar along a bypass path to the
-drain and is not written to the bank. For the latency bound it counts as
-written at the edge at which the bank would have written it. The bypass path
-is as long as a bank read, which keeps the words of one queue in order.
-With ``result_ready`` at 1 and no other traffic, the four slices in the case
-above send all their words this way.
+To avoid this, a word whose source queue is empty, in a cycle without a drain
+read of its bank, goes from the crossbar along a bypass path to the drain and
+is not written to the bank. For the latency bound it counts as written at the
+edge at which the bank would have written it. With ``result_ready`` at 1, the
+four slices in the case above send nearly all their words this way.
 
-The limit is as follows. A bypassed word costs the bank no access, and a
-queued word costs two. Words are queued for a destination when
-``result_ready`` is held at 0 or the drain is busy with other destinations,
-and its queues are then sure to empty only while the rate offered to it stays
-under half a word a cycle. Above that rate the backlog can last until the
-ranks' segments end, and back-pressure holds its slices to half a word a
-cycle in all while their rings take up the difference. In the case above the
-slices run at 0.5 / 0.554 = 90% of their rank's rate. A ring then fills by
-about one beat in ten cycles, and a ring with F free beats overflows after
-about 10 F cycles of unbroken streaming.
+Words are queued when ``result_ready`` is held at 0 or the drain serves other
+destinations. Because drain reads win, a backlog of N words drains in about
+N cycles once ``result_ready`` returns, while the destination's slices are
+held back. The slices lose those cycles, which their rings absorb. At 8 bits
+or more a slice can't win lost cycles back while its rank streams, so the
+receiver's stalls, summed over a rank's unbroken stream, must stay below the
+ring's free space (1,024 beats less the reader's working margin) or the ring
+overflows. For example, a 200-cycle stall with four slices on one destination
+at 0.565 words a cycle left a backlog of 112 words, which drained 115 cycles
+after the stall ended (smoke simulation of the top with the slices as RTL).
 
 Jobs and errors
 ---------------
