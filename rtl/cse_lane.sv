@@ -1,7 +1,10 @@
 // One predicate lane, two stages deep for both predicate kinds.
-// The first stage compares the code with the four range bounds and picks
-// bit code[4:0] of each 32-bit word of the in-list vector. The second
-// combines the range compares or picks word code[9:5] of those 32 bits.
+// The first stage compares each 16-bit half of the code with the same half
+// of the four range bounds, from byte compares, and picks bit code[4:0] of
+// each 32-bit word of the in-list vector. The second joins the halves and
+// the ranges, or picks word code[9:5] of those 32 bits. Splitting each
+// 32-bit compare over both stages keeps synthesis from building it as one
+// long ripple chain.
 module cse_lane (
   input  logic          clk,
   input  logic          scan_en,
@@ -17,11 +20,42 @@ module cse_lane (
   output logic          match
 );
 
+  // byte compares
+  logic [3:0] above_low_a;
+  logic [3:0] equal_low_a;
+  logic [3:0] below_high_a;
+  logic [3:0] equal_high_a;
+  logic [3:0] above_low_b;
+  logic [3:0] equal_low_b;
+  logic [3:0] below_high_b;
+  logic [3:0] equal_high_b;
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      above_low_a[m] = (code[8 * m +: 8] > low_a[8 * m +: 8]);
+      equal_low_a[m] = (code[8 * m +: 8] == low_a[8 * m +: 8]);
+      below_high_a[m] = (code[8 * m +: 8] < high_a[8 * m +: 8]);
+      equal_high_a[m] = (code[8 * m +: 8] == high_a[8 * m +: 8]);
+      above_low_b[m] = (code[8 * m +: 8] > low_b[8 * m +: 8]);
+      equal_low_b[m] = (code[8 * m +: 8] == low_b[8 * m +: 8]);
+      below_high_b[m] = (code[8 * m +: 8] < high_b[8 * m +: 8]);
+      equal_high_b[m] = (code[8 * m +: 8] == high_b[8 * m +: 8]);
+    end
+  end
+
   // compare stage
-  logic        above_a;
-  logic        below_a;
-  logic        above_b;
-  logic        below_b;
+  logic        upper_above_a;
+  logic        upper_equal_low_a;
+  logic        lower_at_least_a;
+  logic        upper_below_a;
+  logic        upper_equal_high_a;
+  logic        lower_at_most_a;
+  logic        upper_above_b;
+  logic        upper_equal_low_b;
+  logic        lower_at_least_b;
+  logic        upper_below_b;
+  logic        upper_equal_high_b;
+  logic        lower_at_most_b;
   logic [31:0] candidates;
   logic [4:0]  word_index;
   logic        kind_second;
@@ -36,10 +70,18 @@ module cse_lane (
   );
 
   always_ff @(posedge compare_clock) begin
-    above_a <= (code >= low_a);
-    below_a <= (code <= high_a);
-    above_b <= (code >= low_b);
-    below_b <= (code <= high_b);
+    upper_above_a <= above_low_a[3] || (equal_low_a[3] && above_low_a[2]);
+    upper_equal_low_a <= equal_low_a[3] && equal_low_a[2];
+    lower_at_least_a <= above_low_a[1] || (equal_low_a[1] && (above_low_a[0] || equal_low_a[0]));
+    upper_below_a <= below_high_a[3] || (equal_high_a[3] && below_high_a[2]);
+    upper_equal_high_a <= equal_high_a[3] && equal_high_a[2];
+    lower_at_most_a <= below_high_a[1] || (equal_high_a[1] && (below_high_a[0] || equal_high_a[0]));
+    upper_above_b <= above_low_b[3] || (equal_low_b[3] && above_low_b[2]);
+    upper_equal_low_b <= equal_low_b[3] && equal_low_b[2];
+    lower_at_least_b <= above_low_b[1] || (equal_low_b[1] && (above_low_b[0] || equal_low_b[0]));
+    upper_below_b <= below_high_b[3] || (equal_high_b[3] && below_high_b[2]);
+    upper_equal_high_b <= equal_high_b[3] && equal_high_b[2];
+    lower_at_most_b <= below_high_b[1] || (equal_high_b[1] && (below_high_b[0] || equal_high_b[0]));
     for (int k = 0; k < 32; k++)
       candidates[k] <= inlist[32 * k + int'(code[4:0])];
     word_index <= code[9:5];
@@ -52,7 +94,10 @@ module cse_lane (
   logic list_match;
 
   always_comb begin
-    range_match = (above_a && below_a) || (above_b && below_b);
+    range_match = ((upper_above_a || (upper_equal_low_a && lower_at_least_a))
+                   && (upper_below_a || (upper_equal_high_a && lower_at_most_a)))
+               || ((upper_above_b || (upper_equal_low_b && lower_at_least_b))
+                   && (upper_below_b || (upper_equal_high_b && lower_at_most_b)));
     list_match = candidates[word_index];
   end
 

@@ -23,14 +23,13 @@ module cse_march #(
 
   localparam int GROUP_WIDTH = 16;
   localparam int GROUPS = (DATA_WIDTH + GROUP_WIDTH - 1) / GROUP_WIDTH;
-  localparam logic [ADDR_WIDTH-1:0] LAST_ADDR = '1;
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
   localparam logic [2:0] DRAIN_CYCLES = 3'd4;
 
   logic                  issuing;
   logic [2:0]            element;
   logic                  second_op;
-  logic [ADDR_WIDTH-1:0] address;
+  logic [ADDR_WIDTH-1:0] count;
   logic [2:0]            drain;
   logic                  write_one;
   logic                  check_sent;
@@ -42,30 +41,39 @@ module cse_march #(
   logic [GROUPS-1:0]     group_mismatch;
   logic                  group_valid;
 
-  // element properties
+  // element properties, registered with the element; every element after the first reads
   logic element_reads;
-  logic element_writes;
+  logic element_both;
   logic element_down;
   logic element_read_one;
   logic element_write_one;
 
+  logic [2:0] element_next;
+  logic       next_both;
+  logic       next_down;
+  logic       next_read_one;
+  logic       next_write_one;
+
   always_comb begin
-    element_reads = (element != 3'd0);
-    element_writes = (element != LAST_ELEMENT);
-    element_down = (element == 3'd3) || (element == 3'd4);
-    element_read_one = (element == 3'd2) || (element == 3'd4);
-    element_write_one = (element == 3'd1) || (element == 3'd3);
+    element_next = element + 3'd1;
+    next_both = (element_next != LAST_ELEMENT);
+    next_down = (element_next == 3'd3) || (element_next == 3'd4);
+    next_read_one = (element_next == 3'd2) || (element_next == 3'd4);
+    next_write_one = (element_next == 3'd1) || (element_next == 3'd3);
   end
 
   // operation of this cycle
-  logic                  op_read;
-  logic                  address_end;
-  logic [ADDR_WIDTH-1:0] address_step;
+  // The sequencer counts up in every element, and a down element sends
+  // the complement of the count as its address, which keeps the counter a
+  // plain incrementer.
+  logic op_read;
+  logic op_last;
+  logic count_end;
 
   always_comb begin
     op_read = element_reads && !second_op;
-    address_end = element_down ? (address == '0) : (address == LAST_ADDR);
-    address_step = element_down ? address - 1'b1 : address + 1'b1;
+    op_last = !element_both || second_op;
+    count_end = (&count);
   end
 
   // sequencer
@@ -74,7 +82,7 @@ module cse_march #(
       issuing <= 1'b0;
       element <= 3'd0;
       second_op <= 1'b0;
-      address <= '0;
+      count <= '0;
       drain <= 3'd0;
       busy <= 1'b0;
       done <= 1'b0;
@@ -82,22 +90,20 @@ module cse_march #(
       issuing <= 1'b1;
       element <= 3'd0;
       second_op <= 1'b0;
-      address <= '0;
+      count <= '0;
       drain <= DRAIN_CYCLES;
       busy <= 1'b1;
       done <= 1'b0;
     end else if (issuing) begin
-      if (element_reads && element_writes && !second_op) begin
-        second_op <= 1'b1;
-      end else begin
-        second_op <= 1'b0;
-        if (!address_end) begin
-          address <= address_step;
+      second_op <= element_both && !second_op;
+      if (op_last) begin
+        if (!count_end) begin
+          count <= count + 1'b1;
         end else if (element == LAST_ELEMENT) begin
           issuing <= 1'b0;
         end else begin
-          element <= element + 3'd1;
-          address <= (element == 3'd2 || element == 3'd3) ? LAST_ADDR : '0;
+          element <= element_next;
+          count <= '0;
         end
       end
     end else if (busy) begin
@@ -106,6 +112,22 @@ module cse_march #(
         busy <= 1'b0;
         done <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      element_reads <= 1'b0;
+      element_both <= 1'b0;
+      element_down <= 1'b0;
+      element_read_one <= 1'b0;
+      element_write_one <= 1'b0;
+    end else if (issuing && op_last && count_end) begin
+      element_reads <= 1'b1;
+      element_both <= next_both;
+      element_down <= next_down;
+      element_read_one <= next_read_one;
+      element_write_one <= next_write_one;
     end
   end
 
@@ -123,7 +145,7 @@ module cse_march #(
   end
 
   always_ff @(posedge clk) begin
-    mem_addr <= address;
+    mem_addr <= element_down ? ~count : count;
     write_one <= element_write_one;
     check_expect_one <= element_read_one;
   end

@@ -1,13 +1,13 @@
 // Scan scheduler: plans one unpacker step a cycle.
-// A step is up to LANES codes that all end in one beat. The first step of a
-// beat reads it from the ring, and a beat with more codes than LANES gets
-// further steps from the window register without a read. The codes of beat
-// k number floor((r + 128) / w) with r = 128k mod w, so the scheduler keeps
-// r, the carry of r + (128 mod w) past w and the codes left in the job, and
-// precomputes the next beat's last-beat flag from constants of the job. The
-// pending job is taken in the cycle of the active job's final step. Reads
-// stop when fewer than two result words are free, since a beat completes
-// at most two words.
+// A step takes up to LANES codes in stream order from the window of the
+// last beat read and, on a read step, the beat read in that cycle. A beat is
+// read by the first step that needs one of its codes, so a step may run
+// across a beat boundary. The scheduler counts the codes of the read beats
+// not yet taken (avail) and keeps the bit offset of the next code in the
+// last beat read; beat k holds the ends of floor((r + 128) / w) codes with
+// r = 128k mod w, tracked as a remainder and a carry. The pending job is
+// taken in the cycle of the active job's final step. A step runs only
+// while two result words are free, since one step completes two at most.
 module cse_scan_sched #(
   parameter int LANES = 16
 ) (
@@ -22,8 +22,10 @@ module cse_scan_sched #(
   input  logic [23:0] job_count,
   input  logic [7:0]  job_per_beat,
   input  logic [4:0]  job_beat_rest,
-  input  logic [7:0]  job_lane_span,
-  input  logic        job_single_beat,
+  input  logic [9:0]  job_lane_span,
+  input  logic [4:0]  job_want,
+  input  logic        job_near_end,
+  input  logic        job_last,
   output logic        job_take,
   input  logic        scan_stop,
   input  logic        scan_hold,
@@ -32,23 +34,23 @@ module cse_scan_sched #(
   input  logic [1:0]  read_bank,
   input  logic        word_pop,
   output logic        active,
-  output logic        active_bank,
   output logic        step_valid,
   output logic        step_read,
   output logic [1:0]  step_bank,
   output logic [7:0]  step_offset,
   output logic [4:0]  step_count,
+  output logic        step_job_first,
   output logic        step_job_last,
   output logic        step_abort,
   output logic [4:0]  step_width_m1,
   output logic        step_kind,
-  output logic        step_ibank,
+  output logic        step_context,
   output logic [5:0]  step_tag,
   output logic [1:0]  step_dest
 );
 
   localparam logic [4:0] LANE_COUNT = 5'(LANES);
-  localparam logic [7:0] LANE_CODES = 8'(LANES);
+  localparam logic [5:0] NEAR_LIMIT = 6'(2 * LANES);
   localparam logic [2:0] RESULT_SLOTS = 3'd5;
 
   // active job
@@ -56,122 +58,133 @@ module cse_scan_sched #(
   logic [1:0]  dest;
   logic [4:0]  width_m1;
   logic        kind;
+  logic        context_bank;
   logic [7:0]  per_beat;
   logic [7:0]  per_beat_plus;
   logic [4:0]  beat_rest;
-  logic [7:0]  lane_span;
+  logic [9:0]  lane_span;
+  logic        first;
+
+  // stream position
   logic [23:0] remain;
+  logic        near_end;
+  logic [4:0]  want;
+  logic        last;
+  logic [7:0]  avail;
+  logic        need_read;
+  logic [7:0]  offset;
   logic [4:0]  rest;
   logic        carry;
-  logic        last_beat;
   logic [6:0]  fill;
-
-  // split beat
-  logic        split_busy;
-  logic [7:0]  split_left;
-  logic [7:0]  split_offset;
-  logic        split_job_last;
 
   logic [2:0]  credits;
   logic [1:0]  credits_spent;
 
-  // beat plan
+  // next beat
   logic [5:0]  width;
   logic [6:0]  width_twice;
   logic [7:0]  beat_codes;
-  logic [7:0]  codes;
-  logic        beat_split;
-  logic [4:0]  first_count;
-  logic [7:0]  first_offset;
-  logic [7:0]  fill_sum;
-  logic [1:0]  beat_words;
+  logic [5:0]  rest_plus;
+  logic [4:0]  rest_next;
+  logic [6:0]  rest_twice;
+  logic        carry_next;
 
   always_comb begin
     width = {1'b0, width_m1} + 6'd1;
     width_twice = {width, 1'b0};
     beat_codes = carry ? per_beat_plus : per_beat;
-    codes = last_beat ? remain[7:0] : beat_codes;
-    beat_split = (codes > LANE_CODES);
-    first_count = beat_split ? LANE_COUNT : codes[4:0];
-    first_offset = 8'd128 - {3'd0, rest};
-    fill_sum = {1'b0, fill} + codes;
-    beat_words = {1'b0, fill_sum[7]} + {1'b0, last_beat && (fill_sum[6:0] != 7'd0)};
-  end
-
-  // next beat of the job
-  logic [5:0]  rest_plus;
-  logic [4:0]  rest_next;
-  logic [6:0]  rest_twice;
-  logic        carry_next;
-  logic [23:0] remain_next;
-  logic [8:0]  limit_low;
-  logic        remain_high_zero;
-  logic        within_low;
-  logic        within_mid;
-  logic        within_high;
-  logic        last_next;
-
-  always_comb begin
     rest_plus = {1'b0, rest} + {1'b0, beat_rest};
     rest_next = carry ? 5'(rest_plus - width) : rest_plus[4:0];
     rest_twice = {2'd0, rest} + {1'b0, beat_rest, 1'b0};
     carry_next = carry ? (rest_twice >= width_twice) : (rest_twice >= {1'b0, width});
-    remain_next = remain - {16'd0, beat_codes};
-    limit_low = {per_beat, 1'b0};
-    remain_high_zero = (remain[23:9] == 15'd0);
-    within_low = remain_high_zero && (remain[8:0] <= limit_low);
-    within_mid = remain_high_zero && (remain[8:0] <= (limit_low | 9'd1));
-    within_high = remain_high_zero && (remain[8:0] <= {per_beat_plus, 1'b0});
-    case ({carry, carry_next})
-      2'b00: last_next = within_low;
-      2'b11: last_next = within_high;
-      default: last_next = within_mid;
-    endcase
   end
 
-  // split steps
-  logic       split_final;
-  logic [4:0] split_count;
+  // read step plan
+  // A read step takes all codes that end in the new beat when fewer than
+  // want are there, and the next code then starts where the new beat's
+  // partial code does.
+  logic [8:0] read_sum;
+  logic       read_short;
+  logic [4:0] read_count;
+  logic [7:0] read_avail;
+  logic [7:0] read_offset;
+  logic [9:0] span_end;
 
   always_comb begin
-    split_final = (split_left <= LANE_CODES);
-    split_count = split_final ? split_left[4:0] : LANE_COUNT;
+    read_sum = {1'b0, avail} + {1'b0, beat_codes};
+    read_short = (read_sum < {4'd0, want});
+    read_count = read_short ? read_sum[4:0] : want;
+    read_avail = read_short ? 8'd0 : 8'(read_sum - {4'd0, want});
+    span_end = {2'd0, offset} + lane_span;
+    read_offset = read_short ? (8'd128 - {3'd0, rest_next}) : 8'(span_end - 10'd128);
+  end
+
+  // codes left after a step
+  logic [5:0] read_left;
+  logic [5:0] hold_left;
+  logic [4:0] read_want_next;
+  logic [4:0] hold_want_next;
+  logic       read_last_next;
+  logic       hold_last_next;
+  logic       read_need_next;
+  logic       hold_need_next;
+  logic [7:0] hold_avail;
+
+  always_comb begin
+    read_left = remain[5:0] - {1'b0, read_count};
+    hold_left = remain[5:0] - {1'b0, want};
+    read_last_next = near_end && (read_left <= {1'b0, LANE_COUNT});
+    hold_last_next = near_end && (hold_left <= {1'b0, LANE_COUNT});
+    read_want_next = read_last_next ? read_left[4:0] : LANE_COUNT;
+    hold_want_next = hold_last_next ? hold_left[4:0] : LANE_COUNT;
+    hold_avail = avail - {3'd0, want};
+    read_need_next = (read_avail < {3'd0, read_want_next});
+    hold_need_next = (hold_avail < {3'd0, hold_want_next});
   end
 
   // step choice
   logic credit_ok;
-  logic split_step;
+  logic hold_step;
   logic read_step;
   logic abort_step;
+  logic step_go;
   logic job_end;
+  logic [4:0] count;
 
   always_comb begin
     credit_ok = (credits >= {1'b0, credits_spent} + 3'd2);
-    read_want = active && !split_busy && !scan_stop && !scan_hold && credit_ok;
-    split_step = active && split_busy;
+    read_want = active && need_read && !scan_stop && !scan_hold && credit_ok;
     read_step = read_issue;
-    abort_step = active && !split_busy && scan_stop && !scan_hold && credit_ok;
-    job_end = (split_step && split_final && split_job_last)
-            || (read_step && last_beat && !beat_split)
-            || abort_step;
+    hold_step = active && !need_read && !scan_hold && credit_ok;
+    abort_step = active && need_read && scan_stop && !scan_hold && credit_ok;
+    step_go = read_step || hold_step || abort_step;
+    job_end = (hold_step && last) || (read_step && last && !read_short) || abort_step;
     job_take = job_valid && !scan_stop && (!active || job_end);
+    if (read_step)
+      count = read_count;
+    else if (abort_step)
+      count = avail[4:0];
+    else
+      count = want;
+  end
+
+  // words completed by the step, the job's last one even when it is empty
+  logic [7:0] fill_sum;
+  logic [1:0] step_words;
+
+  always_comb begin
+    fill_sum = {1'b0, fill} + {3'd0, count};
+    step_words = {1'b0, fill_sum[7]} + {1'b0, job_end && ((fill_sum[6:0] != 7'd0) || !fill_sum[7])};
   end
 
   // job state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
-      split_busy <= 1'b0;
-    end else begin
-      if (job_take)
-        active <= 1'b1;
-      else if (job_end)
-        active <= 1'b0;
-
-      if (read_step)
-        split_busy <= beat_split;
-      else if (split_step && split_final)
-        split_busy <= 1'b0;
+    end else if (job_take) begin
+      active <= 1'b1;
+    end else if (job_end) begin
+      active <= 1'b0;
     end
   end
 
@@ -181,50 +194,59 @@ module cse_scan_sched #(
       dest <= job_dest;
       width_m1 <= job_width_m1;
       kind <= job_kind;
-      active_bank <= job_bank;
+      context_bank <= job_bank;
       per_beat <= job_per_beat;
       per_beat_plus <= job_per_beat + 8'd1;
       beat_rest <= job_beat_rest;
       lane_span <= job_lane_span;
-      remain <= job_count;
-      rest <= 5'd0;
-      carry <= 1'b0;
-      last_beat <= job_single_beat;
-      fill <= 7'd0;
-    end else if (read_step) begin
-      remain <= remain_next;
-      rest <= rest_next;
-      carry <= carry_next;
-      last_beat <= last_next;
-      fill <= fill_sum[6:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_step) begin
-      split_left <= codes - LANE_CODES;
-      split_offset <= first_offset + lane_span;
-      split_job_last <= last_beat;
-    end else if (split_step) begin
-      split_left <= split_left - LANE_CODES;
-      split_offset <= split_offset + lane_span;
+    if (job_take) begin
+      first <= 1'b1;
+      remain <= job_count;
+      near_end <= job_near_end;
+      want <= job_want;
+      last <= job_last;
+      avail <= 8'd0;
+      need_read <= 1'b1;
+      offset <= 8'd128;
+      rest <= 5'd0;
+      carry <= 1'b0;
+      fill <= 7'd0;
+    end else if (step_go) begin
+      first <= 1'b0;
+      remain <= remain - {19'd0, count};
+      near_end <= ((remain - {19'd0, count}) <= {18'd0, NEAR_LIMIT});
+      fill <= fill_sum[6:0];
+      if (read_step) begin
+        want <= read_want_next;
+        last <= read_last_next;
+        avail <= read_avail;
+        need_read <= read_need_next;
+        offset <= read_offset;
+        rest <= rest_next;
+        carry <= carry_next;
+      end else begin
+        want <= hold_want_next;
+        last <= hold_last_next;
+        avail <= hold_avail;
+        need_read <= hold_need_next;
+        offset <= 8'(span_end);
+      end
     end
   end
 
   // result credits
   // The words of a step are taken off the credits one cycle late, and the
-  // check allows for them, which keeps the beat plan off the credit path.
+  // check allows for them, which keeps the step plan off the credit path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits_spent <= 2'd0;
       credits <= RESULT_SLOTS;
     end else begin
-      if (read_step)
-        credits_spent <= beat_words;
-      else if (abort_step)
-        credits_spent <= 2'd1;
-      else
-        credits_spent <= 2'd0;
+      credits_spent <= step_go ? step_words : 2'd0;
       credits <= credits - {1'b0, credits_spent} + {2'd0, word_pop};
     end
   end
@@ -234,19 +256,20 @@ module cse_scan_sched #(
     if (!rst_n)
       step_valid <= 1'b0;
     else
-      step_valid <= split_step || read_step || abort_step;
+      step_valid <= step_go;
   end
 
   always_ff @(posedge clk) begin
     step_read <= read_step;
     step_bank <= read_bank;
-    step_offset <= split_step ? split_offset : first_offset;
-    step_count <= split_step ? split_count : (abort_step ? 5'd0 : first_count);
+    step_offset <= offset;
+    step_count <= count;
+    step_job_first <= first;
     step_job_last <= job_end;
     step_abort <= abort_step;
     step_width_m1 <= width_m1;
     step_kind <= kind;
-    step_ibank <= active_bank;
+    step_context <= context_bank;
     step_tag <= tag;
     step_dest <= dest;
   end
@@ -261,6 +284,20 @@ module cse_scan_sched #(
     @(posedge clk) disable iff (!rst_n) read_issue |-> read_want;
   endproperty
   assert property (read_only_when_wanted);
+
+  // the step's codes lie in the window and in the unpacker's 160 shifted bits
+  property step_in_window;
+    @(posedge clk) disable iff (!rst_n)
+      step_go |-> ((32'(offset) + 32'(count) * 32'(width) <= (read_step ? 256 : 128))
+                   && (32'(offset[2:0]) + 32'(count) * 32'(width) <= 160));
+  endproperty
+  assert property (step_in_window);
+
+  property count_within_want;
+    @(posedge clk) disable iff (!rst_n)
+      step_go |-> ((count <= want) && (32'(count) <= 32'(remain)) && (!job_end || abort_step || 24'(count) == remain));
+  endproperty
+  assert property (count_within_want);
 `endif
 
 endmodule

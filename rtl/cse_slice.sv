@@ -1,7 +1,7 @@
 // Scan slice for one rank.
 // Beats are staged in a four-bank ring, read one a cycle at most, unpacked
-// into LANES codes a cycle, tested by the predicate lanes and packed into
-// result words. From the cycle a read address enters the staging wrapper
+// into up to LANES codes a cycle, tested by the predicate lanes and packed
+// into result words. From the cycle a read address enters the staging wrapper
 // to the result edge register takes seven edges. The scan chains are
 // stitched in layout, so scan_in is left unread here and scan_out tied low.
 module cse_slice #(
@@ -126,14 +126,16 @@ module cse_slice #(
   logic [23:0]   job_count;
   logic [7:0]    job_per_beat;
   logic [4:0]    job_beat_rest;
-  logic [7:0]    job_lane_span;
-  logic          job_single_beat;
+  logic [9:0]    job_lane_span;
+  logic [4:0]    job_want;
+  logic          job_near_end;
+  logic          job_last;
   logic          job_take;
+  logic          arrive_soon;
+  logic          arrive_context;
+  logic          job_arrive;
   logic          scan_active;
-  logic          scan_bank;
-  logic [1:0]    pipe_bank_use;
-  logic          field_step;
-  logic          field_bank;
+  logic          unpacker_busy;
   logic [1023:0] lookup_inlist;
   logic [31:0]   lookup_low_a;
   logic [31:0]   lookup_high_a;
@@ -166,13 +168,13 @@ module cse_slice #(
     .job_per_beat    (job_per_beat),
     .job_beat_rest   (job_beat_rest),
     .job_lane_span   (job_lane_span),
-    .job_single_beat (job_single_beat),
+    .job_want        (job_want),
+    .job_near_end    (job_near_end),
+    .job_last        (job_last),
     .job_take        (job_take),
-    .scan_active     (scan_active),
-    .scan_bank       (scan_bank),
-    .pipe_bank_use   (pipe_bank_use),
-    .lookup_step     (field_step),
-    .lookup_bank_next(field_bank),
+    .arrive_soon     (arrive_soon),
+    .arrive_context  (arrive_context),
+    .job_arrive      (job_arrive),
     .lookup_inlist   (lookup_inlist),
     .lookup_low_a    (lookup_low_a),
     .lookup_high_a   (lookup_high_a),
@@ -181,7 +183,7 @@ module cse_slice #(
     .last_done       (last_done),
     .last_done_tag   (last_done_tag),
     .last_done_error (last_done_error),
-    .activity        (scan_active || (|pipe_bank_use) || packer_busy),
+    .activity        (scan_active || unpacker_busy || packer_busy),
     .busy            (busy),
     .done            (done),
     .done_tag        (done_tag),
@@ -195,11 +197,12 @@ module cse_slice #(
   logic [1:0] step_bank;
   logic [7:0] step_offset;
   logic [4:0] step_count;
+  logic       step_job_first;
   logic       step_job_last;
   logic       step_abort;
   logic [4:0] step_width_m1;
   logic       step_kind;
-  logic       step_ibank;
+  logic       step_context;
   logic [5:0] step_tag;
   logic [1:0] step_dest;
 
@@ -218,7 +221,9 @@ module cse_slice #(
     .job_per_beat    (job_per_beat),
     .job_beat_rest   (job_beat_rest),
     .job_lane_span   (job_lane_span),
-    .job_single_beat (job_single_beat),
+    .job_want        (job_want),
+    .job_near_end    (job_near_end),
+    .job_last        (job_last),
     .job_take        (job_take),
     .scan_stop       (overflow),
     .scan_hold       (bist_active),
@@ -227,17 +232,17 @@ module cse_slice #(
     .read_bank       (read_addr[1:0]),
     .word_pop        (word_pop),
     .active          (scan_active),
-    .active_bank     (scan_bank),
     .step_valid      (step_valid),
     .step_read       (step_read),
     .step_bank       (step_bank),
     .step_offset     (step_offset),
     .step_count      (step_count),
+    .step_job_first  (step_job_first),
     .step_job_last   (step_job_last),
     .step_abort      (step_abort),
     .step_width_m1   (step_width_m1),
     .step_kind       (step_kind),
-    .step_ibank      (step_ibank),
+    .step_context    (step_context),
     .step_tag        (step_tag),
     .step_dest       (step_dest)
   );
@@ -264,17 +269,19 @@ module cse_slice #(
     .step_bank       (step_bank),
     .step_offset     (step_offset),
     .step_count      (step_count),
+    .step_job_first  (step_job_first),
     .step_job_last   (step_job_last),
     .step_abort      (step_abort),
     .step_width_m1   (step_width_m1),
     .step_kind       (step_kind),
-    .step_ibank      (step_ibank),
+    .step_context    (step_context),
     .step_tag        (step_tag),
     .step_dest       (step_dest),
     .bank_rdata      (bank_rdata),
-    .bank_in_use     (pipe_bank_use),
-    .field_step      (field_step),
-    .field_bank      (field_bank),
+    .busy            (unpacker_busy),
+    .arrive_soon     (arrive_soon),
+    .arrive_context  (arrive_context),
+    .job_arrive      (job_arrive),
     .lane_step_valid (lane_step_valid),
     .lane_valid      (lane_valid),
     .lane_code       (lane_code),
@@ -345,7 +352,13 @@ module cse_slice #(
   endproperty
   assert property (beat_to_macro_write);
 
-  // read address into the wrapper register at edge 1, step at the pack stage in cycle 6, edge register at edge 7
+  // Staging read to result edge register. The read address enters the
+  // wrapper register at edge 1 and the step that reads the beat is at the
+  // pack stage in cycle 6, so a word that this step completes is in the edge
+  // register at edge 7. That is every word whose last code is evaluated in
+  // the cycle its beat is read, as all are for w of 8 or more at 16 lanes.
+  // Narrower codes can leave some of a beat's codes to the next steps, and
+  // such a word takes one cycle more for each step after the read.
   property read_to_pack_stage;
     @(posedge clk) disable iff (!reset_n)
       $past(read_issue, 6) |-> pack_valid;

@@ -3,10 +3,11 @@
 // start turns the next context into the pending job, which the scheduler
 // takes at the active job's final step. The in-list vector and the range
 // bounds live in two banks: commands write the next bank, and each job
-// keeps its bank, whose number travels with its codes. After a start the
-// other bank becomes the next one once no job or in-flight code uses it;
-// it is then cleared and given a copy of the bounds, and only then are
-// commands taken again.
+// keeps its bank until its first step enters the lanes, when the bank is
+// copied into the lookup registers that the lanes read. After a start the
+// other bank becomes the next one once no job waits for it; it is then
+// cleared and given a copy of the bounds, and only then are commands taken
+// again.
 module cse_slice_ctrl #(
   parameter int LANES = 16
 ) (
@@ -28,14 +29,14 @@ module cse_slice_ctrl #(
   output logic [23:0]   job_count,
   output logic [7:0]    job_per_beat,
   output logic [4:0]    job_beat_rest,
-  output logic [7:0]    job_lane_span,
-  output logic          job_single_beat,
+  output logic [9:0]    job_lane_span,
+  output logic [4:0]    job_want,
+  output logic          job_near_end,
+  output logic          job_last,
   input  logic          job_take,
-  input  logic          scan_active,
-  input  logic          scan_bank,
-  input  logic [1:0]    pipe_bank_use,
-  input  logic          lookup_step,
-  input  logic          lookup_bank_next,
+  input  logic          arrive_soon,
+  input  logic          arrive_context,
+  input  logic          job_arrive,
   output logic [1023:0] lookup_inlist,
   output logic [31:0]   lookup_low_a,
   output logic [31:0]   lookup_high_a,
@@ -127,7 +128,8 @@ module cse_slice_ctrl #(
 
   // pending job
   logic       next_bank;
-  logic       bank_ready;
+  logic       next_clean;
+  logic [1:0] arrive_wait;
   logic       abort_valid;
   logic [5:0] abort_tag;
   logic       pending_abort;
@@ -153,22 +155,25 @@ module cse_slice_ctrl #(
       job_count <= start_count;
       job_per_beat <= start_per_beat;
       job_beat_rest <= start_beat_rest;
-      job_lane_span <= 8'(LANES * start_width);
-      job_single_beat <= (start_count <= {16'd0, start_per_beat});
+      job_lane_span <= 10'(LANES * start_width);
+      job_want <= (start_count < 24'(LANES)) ? start_count[4:0] : 5'(LANES);
+      job_near_end <= (start_count <= 24'(2 * LANES));
+      job_last <= (start_count <= 24'(LANES));
     end
   end
 
   // bank hand-over
+  // A bank is busy while its job is pending or taken and its first step has
+  // not yet reached the lanes. Short jobs can leave two taken jobs waiting.
+  logic       arrive_bank;
   logic [1:0] bank_busy;
   logic       clear_now;
   logic [1:0] clear_bank;
 
   always_comb begin
     for (int b = 0; b < 2; b++)
-      bank_busy[b] = (job_valid && job_bank == b[0])
-                  || (scan_active && scan_bank == b[0])
-                  || pipe_bank_use[b];
-    clear_now = !bank_ready && !bank_busy[next_bank];
+      bank_busy[b] = (job_valid && job_bank == b[0]) || arrive_wait[b];
+    clear_now = !next_clean && !bank_busy[next_bank];
     clear_bank[0] = clear_now && !next_bank;
     clear_bank[1] = clear_now && next_bank;
   end
@@ -176,12 +181,23 @@ module cse_slice_ctrl #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_bank <= 1'b0;
-      bank_ready <= 1'b0;
-    end else if (start_accept) begin
-      next_bank <= !next_bank;
-      bank_ready <= 1'b0;
-    end else if (clear_now) begin
-      bank_ready <= 1'b1;
+      next_clean <= 1'b0;
+      arrive_wait <= 2'd0;
+    end else begin
+      if (start_accept)
+        next_bank <= !next_bank;
+
+      if (is_start)
+        next_clean <= 1'b0;
+      else if (clear_now)
+        next_clean <= 1'b1;
+
+      for (int b = 0; b < 2; b++) begin
+        if (job_take && job_bank == b[0])
+          arrive_wait[b] <= 1'b1;
+        else if (job_arrive && arrive_bank == b[0])
+          arrive_wait[b] <= 1'b0;
+      end
     end
   end
 
@@ -264,36 +280,51 @@ module cse_slice_ctrl #(
     assign range_b_bank[b] = range_b_value;
   end
 
-  // lookup for the lanes
-  // The bank select follows the step into the lanes' first stage and is held
-  // in one copy for each 64-bit in-list word, since it steers 1,024
-  // multiplexers. The step's bounds are registered at the same edge, so the
-  // compares start from flops.
-  logic [15:0] lookup_select;
-  logic        bounds_clock;
+  // lookup registers for the lanes
+  // The arriving job's bank number is held one cycle ahead in one copy for
+  // each 64-bit word, so the bank select starts from flops with a small
+  // fan-out when the first step loads the lookup registers.
+  logic [19:0] arrive_select;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 16; k++)
-      lookup_select[k] <= lookup_bank_next;
+    if (arrive_soon) begin
+      arrive_bank <= arrive_context;
+      arrive_select <= {20{arrive_context}};
+    end
   end
 
-  always_comb begin
-    for (int k = 0; k < 16; k++)
-      lookup_inlist[64 * k +: 64] = lookup_select[k] ? inlist_bank[1][k] : inlist_bank[0][k];
+  for (genvar k = 0; k < 16; k++) begin : g_lookup_word
+    logic        lookup_clock;
+    logic [63:0] lookup_value;
+
+    cse_clock_gate u_lookup_gate (
+      .clk     (clk),
+      .enable  (job_arrive),
+      .scan_en (scan_en),
+      .gclk    (lookup_clock)
+    );
+
+    always_ff @(posedge lookup_clock) begin
+      lookup_value <= arrive_select[k] ? inlist_bank[1][k] : inlist_bank[0][k];
+    end
+
+    assign lookup_inlist[64 * k +: 64] = lookup_value;
   end
+
+  logic bounds_clock;
 
   cse_clock_gate u_bounds_gate (
     .clk     (clk),
-    .enable  (lookup_step),
+    .enable  (job_arrive),
     .scan_en (scan_en),
     .gclk    (bounds_clock)
   );
 
   always_ff @(posedge bounds_clock) begin
-    lookup_low_a <= lookup_bank_next ? range_a_bank[1][31:0] : range_a_bank[0][31:0];
-    lookup_high_a <= lookup_bank_next ? range_a_bank[1][63:32] : range_a_bank[0][63:32];
-    lookup_low_b <= lookup_bank_next ? range_b_bank[1][31:0] : range_b_bank[0][31:0];
-    lookup_high_b <= lookup_bank_next ? range_b_bank[1][63:32] : range_b_bank[0][63:32];
+    lookup_low_a <= arrive_select[16] ? range_a_bank[1][31:0] : range_a_bank[0][31:0];
+    lookup_high_a <= arrive_select[17] ? range_a_bank[1][63:32] : range_a_bank[0][63:32];
+    lookup_low_b <= arrive_select[18] ? range_b_bank[1][31:0] : range_b_bank[0][31:0];
+    lookup_high_b <= arrive_select[19] ? range_b_bank[1][63:32] : range_b_bank[0][63:32];
   end
 
   // ends without a result word
@@ -318,25 +349,27 @@ module cse_slice_ctrl #(
 
   // command ready
   logic job_valid_next;
-  logic bank_ready_next;
+  logic next_clean_next;
   logic abort_valid_next;
   logic start_arriving;
   logic restart_waiting;
 
   always_comb begin
     job_valid_next = start_accept || (job_valid && !job_take && !pending_abort);
-    bank_ready_next = (bank_ready && !start_accept) || clear_now;
+    next_clean_next = (next_clean && !is_start) || clear_now;
     abort_valid_next = start_refuse || pending_abort || (abort_valid && last_done);
     start_arriving = transfer && (cmd_addr == ADDR_START);
     restart_waiting = cmd_valid && !cmd_ready && (cmd_addr == ADDR_RESTART);
   end
 
+  // During an overflow a start waits until the aborted job's last word has left
   always_ff @(posedge clk) begin
     if (!rst_n)
       cmd_ready <= 1'b0;
     else
       cmd_ready <= restart_waiting
-                || (!job_valid_next && bank_ready_next && !abort_valid_next && !start_arriving);
+                || (!job_valid_next && next_clean_next && !abort_valid_next && !start_arriving
+                    && !(overflow && activity));
   end
 
   // status
@@ -363,11 +396,17 @@ module cse_slice_ctrl #(
   endproperty
   assert property (no_command_while_pending);
 
-  property writes_into_ready_bank;
+  property arrival_awaited;
     @(posedge clk) disable iff (!rst_n)
-      (is_inlist || is_range_a || is_range_b || start_accept) |-> bank_ready;
+      job_arrive |-> arrive_wait[arrive_bank];
   endproperty
-  assert property (writes_into_ready_bank);
+  assert property (arrival_awaited);
+
+  property writes_into_clean_context;
+    @(posedge clk) disable iff (!rst_n)
+      (is_inlist || is_range_a || is_range_b || is_start) |-> next_clean;
+  endproperty
+  assert property (writes_into_clean_context);
 `endif
 
 endmodule

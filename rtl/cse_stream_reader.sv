@@ -76,19 +76,28 @@ module cse_stream_reader (
   assign read_addr = read_pointer;
 
   // ring pointers and counts
+  // The free count is worked out both with and without a beat taken, so the
+  // late rank_valid only picks one of them.
   logic [9:0]  write_pointer_next;
+  logic [10:0] free_kept;
+  logic [10:0] free_taken;
   logic [10:0] free_next;
+  logic        full_next;
   logic [10:0] unread_next;
   logic        overflow_next;
 
   always_comb begin
     write_pointer_next = write_pointer + {9'd0, beat_valid};
+    free_kept = stage_free + {10'd0, read_issue};
+    free_taken = free_kept - 11'd1;
     if (restart) begin
       free_next = RING_BEATS - {10'd0, accept};
+      full_next = 1'b0;
       unread_next = 11'd0;
       overflow_next = 1'b0;
     end else begin
-      free_next = stage_free - {10'd0, accept} + {10'd0, read_issue};
+      free_next = accept ? free_taken : free_kept;
+      full_next = accept ? (free_taken == 11'd0) : (free_kept == 11'd0);
       unread_next = unread + {10'd0, beat_valid} - {10'd0, read_issue};
       overflow_next = overflow || overflow_set;
     end
@@ -111,8 +120,8 @@ module cse_stream_reader (
       unread <= unread_next;
       unread_any <= (unread_next != 11'd0);
       overflow <= overflow_next;
-      take_beats <= !overflow_next && (free_next != 11'd0);
-      ring_full <= (free_next == 11'd0);
+      take_beats <= !overflow_next && !full_next;
+      ring_full <= full_next;
     end
   end
 

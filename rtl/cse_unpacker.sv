@@ -1,11 +1,11 @@
 // Unpacker: pulls up to LANES codes a cycle out of a 256-bit window.
-// The window is the beat just read, taken straight from the macro outputs,
-// over the previous beat held in the window register. Codes start at window
-// bit 97 to 255, so the window is shifted in two cycles: by whole bytes as
-// the macro data arrive, then by the last three offset bits, and lane j
-// takes bits j*w to j*w+w-1 of the result, zero-extended. Steps after the
-// first of a beat find that beat in the window register. Every step carries
-// its job parameters down with it.
+// The window is the beat read for the step, taken straight from the macro
+// outputs, over the last beat read before it, held in the window register.
+// A step that reads no beat finds its codes in the window register alone.
+// Codes start at window bit 0 to 128, so the window is shifted in two
+// cycles: by whole bytes as the macro data arrive, then by the last three
+// offset bits, and lane j takes bits j*w to j*w+w-1 of the result,
+// zero-extended. Every step carries its job parameters down with it.
 module cse_unpacker #(
   parameter int LANES = 16
 ) (
@@ -17,17 +17,19 @@ module cse_unpacker #(
   input  logic [1:0]             step_bank,
   input  logic [7:0]             step_offset,
   input  logic [4:0]             step_count,
+  input  logic                   step_job_first,
   input  logic                   step_job_last,
   input  logic                   step_abort,
   input  logic [4:0]             step_width_m1,
   input  logic                   step_kind,
-  input  logic                   step_ibank,
+  input  logic                   step_context,
   input  logic [5:0]             step_tag,
   input  logic [1:0]             step_dest,
   input  logic [3:0][127:0]      bank_rdata,
-  output logic [1:0]             bank_in_use,
-  output logic                   field_step,
-  output logic                   field_bank,
+  output logic                   busy,
+  output logic                   arrive_soon,
+  output logic                   arrive_context,
+  output logic                   job_arrive,
   output logic                   lane_step_valid,
   output logic [LANES-1:0]       lane_valid,
   output logic [LANES-1:0][31:0] lane_code,
@@ -39,8 +41,7 @@ module cse_unpacker #(
   output logic [1:0]             lane_dest
 );
 
-  localparam int COARSE_FIRST = 12;
-  localparam int COARSE_STEPS = 20;
+  localparam int COARSE_STEPS = 17;
   localparam int SHIFTED_WIDTH = 160;
   localparam int FINE_GROUP = 16;
   localparam int FINE_GROUPS = SHIFTED_WIDTH / FINE_GROUP;
@@ -54,11 +55,12 @@ module cse_unpacker #(
   logic [COARSE_STEPS-1:0]   shift_coarse_hot;
   logic [2:0]                shift_fine;
   logic [4:0]                shift_count;
+  logic                      shift_job_first;
   logic                      shift_job_last;
   logic                      shift_abort;
   logic [4:0]                shift_width_m1;
   logic                      shift_kind;
-  logic                      shift_ibank;
+  logic                      shift_context;
   logic [5:0]                shift_tag;
   logic [1:0]                shift_dest;
 
@@ -74,21 +76,21 @@ module cse_unpacker #(
     for (int b = 0; b < 4; b++)
       shift_bank_hot[b] <= step_valid && step_read && (step_bank == b[1:0]);
     for (int q = 0; q < COARSE_STEPS; q++)
-      shift_coarse_hot[q] <= (step_offset[7:3] == 5'(q + COARSE_FIRST));
+      shift_coarse_hot[q] <= (step_offset[7:3] == 5'(q));
     shift_fine <= step_offset[2:0];
     shift_count <= step_count;
+    shift_job_first <= step_job_first;
     shift_job_last <= step_job_last;
     shift_abort <= step_abort;
     shift_width_m1 <= step_width_m1;
     shift_kind <= step_kind;
-    shift_ibank <= step_ibank;
+    shift_context <= step_context;
     shift_tag <= step_tag;
     shift_dest <= step_dest;
   end
 
   // window
   logic [127:0] fresh_beat;
-  logic [127:0] window_high;
   logic [127:0] window_low;
   logic [255:0] window;
   logic         window_clock;
@@ -97,8 +99,7 @@ module cse_unpacker #(
     fresh_beat = '0;
     for (int b = 0; b < 4; b++)
       fresh_beat = fresh_beat | ({128{shift_bank_hot[b]}} & bank_rdata[b]);
-    window_high = fresh_beat | ({128{!shift_read}} & window_low);
-    window = {window_high, window_low};
+    window = {fresh_beat, window_low};
   end
 
   cse_clock_gate u_window_gate (
@@ -120,8 +121,8 @@ module cse_unpacker #(
       logic bit_value;
       bit_value = 1'b0;
       for (int q = 0; q < COARSE_STEPS; q++)
-        if (8 * (q + COARSE_FIRST) + i < 256)
-          bit_value = bit_value | (shift_coarse_hot[q] & window[8 * (q + COARSE_FIRST) + i]);
+        if (8 * q + i < 256)
+          bit_value = bit_value | (shift_coarse_hot[q] & window[8 * q + i]);
       coarse[i] = bit_value;
     end
   end
@@ -135,10 +136,10 @@ module cse_unpacker #(
   logic [LANE_GROUPS-1:0][31:0]       field_width_hot;
   logic [LANES-1:0]         field_lane_valid;
   logic [4:0]               field_count;
+  logic                     field_job_first;
   logic                     field_job_last;
   logic                     field_abort;
   logic                     field_kind;
-  logic                     field_ibank;
   logic [5:0]               field_tag;
   logic [1:0]               field_dest;
   logic                     field_clock;
@@ -167,10 +168,10 @@ module cse_unpacker #(
     for (int j = 0; j < LANES; j++)
       field_lane_valid[j] <= (5'(j) < shift_count);
     field_count <= shift_count;
+    field_job_first <= shift_job_first;
     field_job_last <= shift_job_last;
     field_abort <= shift_abort;
     field_kind <= shift_kind;
-    field_ibank <= shift_ibank;
     field_tag <= shift_tag;
     field_dest <= shift_dest;
   end
@@ -203,7 +204,6 @@ module cse_unpacker #(
 
   // lane registers
   logic lane_clock;
-  logic lane_ibank;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -226,21 +226,16 @@ module cse_unpacker #(
     lane_job_last <= field_job_last;
     lane_abort <= field_abort;
     lane_kind <= field_kind;
-    lane_ibank <= field_ibank;
     lane_tag <= field_tag;
     lane_dest <= field_dest;
   end
 
-  assign field_step = field_valid;
-  assign field_bank = field_ibank;
+  // A job's first step enters the field stage, and then the lanes, at the
+  // next edges; its context bank is loaded into the lookup registers then.
+  assign arrive_soon = shift_valid && shift_job_first;
+  assign arrive_context = shift_context;
+  assign job_arrive = field_valid && field_job_first;
 
-  // in-list and bound banks still needed by steps up to the lanes
-  always_comb begin
-    for (int b = 0; b < 2; b++)
-      bank_in_use[b] = (step_valid && step_ibank == b[0])
-                    || (shift_valid && shift_ibank == b[0])
-                    || (field_valid && field_ibank == b[0])
-                    || (lane_step_valid && lane_ibank == b[0]);
-  end
+  assign busy = step_valid || shift_valid || field_valid || lane_step_valid;
 
 endmodule
