@@ -110,9 +110,10 @@ to R13 came from a second reading of the finished plan.
        included, so the bank must take 36 writes and 36 reads, 72 accesses,
        in 65 cycles, and its queues never empty.
      - A word whose source queue is empty passes from the crossbar straight
-       to the drain and is not written to the bank. The remaining limit, half
-       a word a cycle per destination once words are queued, is stated in
-       "Limequat-CSE plan", section "Write buffer and drain".
+       to the drain and is not written to the bank, and the drain's read wins
+       the bank over a crossbar write, so a backlog left by a held
+       ``result_ready`` drains in about as many cycles as it holds words
+       ("Limequat-CSE plan", section "Write buffer and drain").
      - Top bench, ``+test=shared_dest``, with jobs of 1,040 codes.
    * - R11
      - high
@@ -136,9 +137,9 @@ to R13 came from a second reading of the finished plan.
    * - R13
      - medium
      - Codes of 1 to 3 bits put more codes in a beat than there are lanes. At
-       16 lanes a word then takes 17, 13 or 12 cycles from its staging read,
-       against the 11 of the requirements, item 7.
+       16 lanes a word then takes up to 17, 13 or 13 cycles from its staging
+       read, and 12 at w = 5, against the 11 of the requirements, item 7.
      - None. The counting point is settled in "Limequat-CSE plan", section
-       "Slice pipeline", the bound holds for w of 4 or more, and w of 1 to 3
-       stays an open item for the customer.
+       "Latency of narrow codes", the bound holds for w of 4, 6, 7 and 8 or
+       more, and w of 1, 2, 3 and 5 stays an open item for the customer.
      - Slice bench, ``+test=widths``, against the plan's latency table.

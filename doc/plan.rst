@@ -140,32 +140,39 @@ Latency of narrow codes
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A beat that holds more codes than there are lanes is evaluated over several
-cycles. With n = min(128/w, codes in the beat) codes ending in a beat, the
-beat takes E = ceil(n / ``LANES``) cycles, and a word's latency counted from
-the read of the beat that holds its last code is 10 + E - 1 cycles. The
-table gives all widths at 16 lanes. The rate column is the share of the
-rank's beat rate that the slice consumes.
+cycles. Each cycle takes up to ``LANES`` codes from the continuous bit
+stream, across a beat boundary where needed, so the slice evaluates
+min(``LANES``, 128/w) codes a cycle at every width. A beat is read by the
+first step that needs any of its codes, and its last code may be taken some
+steps later. A word's latency, counted from the read of the beat that holds
+its last code, is 10 cycles plus one for each step between that read and the
+step that takes the code. The table gives the worst case at 16 lanes, from
+the smoke simulation of the slice RTL over jobs of about 1,000 beats at each
+width. The rate column is the share of the rank's beat rate that the slice
+consumes.
 
-========  ====================  =  =======  =========  ==========
-w (bits)  codes ending in beat  E  latency  within 11  rank rate
-========  ====================  =  =======  =========  ==========
-1         128                   8  17       no         12.5%
-2         64                    4  13       no         25%
-3         42 or 43              3  12       no         37.5%
-4         32                    2  11       yes        50%
-5         25 or 26              2  11       yes        62.5%
-6         21 or 22              2  11       yes        75%
-7         18 or 19              2  11       yes        87.5%
-8         16                    1  10       yes        100%
-9         14 or 15              1  10       yes        100%
-10 to 32  4 to 13               1  10       yes        100%
-========  ====================  =  =======  =========  ==========
+========  ====================  =============  =========  ==========
+w (bits)  codes ending in beat  worst latency  within 11  rank rate
+========  ====================  =============  =========  ==========
+1         128                   17             no         12.5%
+2         64                    13             no         25%
+3         42 or 43              13             no         37.5%
+4         32                    11             yes        50%
+5         25 or 26              12             no         62.5%
+6         21 or 22              11             yes        75%
+7         18 or 19              11             yes        87.5%
+8         16                    10             yes        100%
+9         14 or 15              10             yes        100%
+10 to 32  4 to 13               10             yes        100%
+========  ====================  =============  =========  ==========
 
-The 11-cycle bound of requirement 7 is not met for w of 1 to 3, which is
-listed under `Open items`_. At 8 lanes, the smallest accepted size, the
-bound holds for w of 8 or more. Below 8 bits a streaming rank fills its ring
-faster than the slice empties it. The host must then keep such segments
-within the free space that ``stage_free`` shows.
+The 11-cycle bound of requirement 7 is not met for w of 1 to 3 and 5, which
+is listed under `Open items`_. At w = 5 a beat holds 25.6 codes, which can't
+line up with steps of 16, so some beats spread over three steps. At 8 lanes,
+the smallest accepted size, the bound holds for w of 8 or more. Below 8 bits
+a streaming rank fills its ring faster than the slice empties it. The host
+must then keep such segments within the free space that ``stage_free``
+shows.
 
 Write buffer and drain
 ----------------------
@@ -437,8 +444,9 @@ Open items
 ----------
 
 1. The 11-cycle bound from staging read to write-buffer bank (requirements,
-   item 7) is not met for codes of 1 to 3 bits, which take 17, 13 and 12
-   cycles at 16 lanes (see `Latency of narrow codes`_). Meeting it at w = 1
-   would need 64 lanes, four times the plan. The counting point is settled here, and
-   the bound holds for w of 4 or more. Whether the bound applies to the
-   narrowest codes must be settled with the customer.
+   item 7) is not met for codes of 1, 2, 3 and 5 bits, which take 17, 13, 13
+   and 12 cycles at 16 lanes (see `Latency of narrow codes`_). Meeting it at
+   w = 1 would need 64 lanes, four times the plan. The counting point is
+   settled here, and the bound holds for w of 4, 6, 7 and 8 or more. Whether
+   the bound applies to the narrowest codes must be settled with the
+   customer.
