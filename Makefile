@@ -1,0 +1,180 @@
+# Limequat-CSE: synthesis and layout of cse_slice and cse_top.
+#
+# Each stage keeps a key of the contents of its inputs and settings, and runs
+# again only when that key changes. All results are under build/.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+THREADS := 8
+PROJECT := $(CURDIR)
+BUILD := $(PROJECT)/build
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+
+include tools/tools.mk
+
+# Libraries of the slow, fast and typical corners: RVT first, macros last
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := RVT LVT SLVT
+slow_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
+fast_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_FF_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_FF_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(1)_FF_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_FF_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_FF_nldm_211120.lib.gz
+typical_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_TT_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_TT_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(1)_TT_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_TT_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_TT_nldm_211120.lib.gz
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x256.lib
+SLOW_LIBS := $(foreach vt,$(VTS),$(call slow_libs,$(vt))) $(MACRO_LIBS)
+FAST_LIBS := $(foreach vt,$(VTS),$(call fast_libs,$(vt))) $(MACRO_LIBS)
+TYPICAL_LIBS := $(foreach vt,$(VTS),$(call typical_libs,$(vt))) $(MACRO_LIBS)
+SYNTH_LIB_FILES := $(SLOW_LIBS)
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+SYNTH_LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)
+
+# Cells kept out of the netlist: the platform's, DFFHQx4 (no scan twin),
+# flops other than RVT, and the scan flops that the swap puts in later
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *DFF*_ASAP7_75t_L *DFF*_ASAP7_75t_SL
+SYNTH_DONT_USE := $(DONT_USE)
+
+rtl_of = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+SLICE_RTL ?= $(call rtl_of,designs/cse_slice.json)
+TOP_RTL ?= $(call rtl_of,design.json)
+
+SLICE := $(BUILD)/cse_slice
+TOP := $(BUILD)/cse_top
+SLICE_RESULTS := $(SLICE)/orfs/results/asap7/cse_slice/base
+TOP_RESULTS := $(TOP)/orfs/results/asap7/cse_top/base
+
+# A stage's key: the hashes of its input files and its settings. The file
+# changes, and so does its date, only when they do.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1) | sed 's| $(PROJECT)/| |'; printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stage inputs changed: $(patsubst $(BUILD)/%,%,$@)"; fi
+endef
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk \
+  WORK_HOME=$(BUILD)/$(1)/orfs PROJECT=$(PROJECT) LEVEL_BUILD=$(BUILD)/$(1) NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS='$(DONT_USE)' $(ORFS_TOOLS)
+
+SCAN_SCRIPTS := scripts/scan_swap.tcl scripts/scan_stitch.tcl scripts/scan_util.tcl
+SLICE_HOOKS := flow/tapcell.tcl flow/pdn_slice.tcl flow/place_repair.tcl $(SCAN_SCRIPTS)
+TOP_HOOKS := flow/tapcell.tcl flow/pdn_top.tcl flow/top_rc.tcl flow/place_repair.tcl $(SCAN_SCRIPTS)
+FORCE:
+.PHONY: FORCE
+
+.PHONY: all ci-flow slice slice-synth slice-floorplan slice-place slice-abstract slice-early \
+  top top-synth top-floorplan top-place top-early check-floorplan clean
+all: ci-flow
+ci-flow: check-tools slice-early top-early check-floorplan
+slice: slice-abstract
+top: top-place
+
+# cse_slice ------------------------------------------------------------------
+
+slice-synth: $(SLICE)/synth/synth.v
+$(SLICE)/synth/inputs.key: FORCE
+	$(call stamp,$(SLICE_RTL) constraints/cse_slice/func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_LIB_FILES) '$(SYNTH_DONT_USE)' $(THREADS))
+$(SLICE)/synth/synth.v: $(SLICE)/synth/inputs.key
+	$(call synthesize,cse_slice,$@,$(SLICE)/synth,constraints/cse_slice/func.sdc,$(SLICE_RTL),,rst_n)
+
+slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
+$(SLICE)/floorplan/plan.key: $(SLICE)/synth/synth.v FORCE
+	$(call stamp,$< scripts/floorplan.py $(CELL_LEFS) $(MACRO_LEFS),)
+$(SLICE)/floorplan/plan.done: $(SLICE)/floorplan/plan.key
+	$(PYTHON) scripts/floorplan.py --level cse_slice --netlist $(SLICE)/synth/synth.v \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --out $(SLICE)/floorplan > $(SLICE)/floorplan/floorplan.log
+	touch $@
+$(SLICE)/floorplan/inputs.key: $(SLICE)/floorplan/plan.done FORCE
+	$(call stamp,$(SLICE)/synth/synth.v $(addprefix $(SLICE)/floorplan/,outline.mk floorplan.tcl) $(SLICE_HOOKS) flow/cse_slice/config.mk constraints/cse_slice/func.sdc tools/tools.mk,'$(DONT_USE)')
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE)/floorplan/inputs.key
+	mkdir -p $(SLICE_RESULTS)
+	cp $(SLICE)/synth/synth.v $(SLICE_RESULTS)/1_2_yosys.v
+	cp constraints/cse_slice/func.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(call orfs,cse_slice) do-1_synth do-floorplan
+
+slice-place: $(SLICE)/place/placed.def
+$(SLICE)/place/inputs.key: $(SLICE_RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$< $(SLICE_HOOKS) flow/cse_slice/config.mk tools/tools.mk,'$(DONT_USE)')
+$(SLICE_RESULTS)/3_place.odb: $(SLICE)/place/inputs.key
+	$(call orfs,cse_slice) do-place
+$(SLICE)/place/placed.def: $(SLICE_RESULTS)/3_place.odb
+	env LEVEL=cse_slice ODB=$< DEF=$@ REPORTS=$(SLICE)/place \
+	  LIB_FILES='$(SLOW_LIBS)' \
+	  SDC=constraints/cse_slice/func.sdc $(PNR_SHELL) -no_init -threads $(THREADS) -exit scripts/placed_report.tcl \
+	  > $(SLICE)/place/report.log 2>&1 || { tail -20 $(SLICE)/place/report.log; exit 1; }
+
+# The slice's views for the top, each corner in a session of its own, from
+# the functional constraints without their driving cells
+SLICE_VIEWS := $(SLICE)/abstract/cse_slice.lef $(foreach corner,slow typical fast,$(SLICE)/abstract/cse_slice_$(corner).lib)
+slice-abstract: $(SLICE_VIEWS)
+$(SLICE)/abstract/inputs.key: $(SLICE_RESULTS)/3_place.odb FORCE
+	$(call stamp,$< flow/abstract.tcl constraints/cse_slice/func.sdc tools/tools.mk,)
+$(SLICE_VIEWS) &: $(SLICE)/abstract/inputs.key
+	grep -v '^set_driving_cell' constraints/cse_slice/func.sdc > $(SLICE)/abstract/views.sdc
+	for corner in slow typical fast; do \
+	  env ODB=$(SLICE_RESULTS)/3_place.odb SDC=$(SLICE)/abstract/views.sdc CORNER=$$corner OUT=$(SLICE)/abstract \
+	    LIB_FILES="$$(case $$corner in slow) echo '$(SLOW_LIBS)';; typical) echo '$(TYPICAL_LIBS)';; fast) echo '$(FAST_LIBS)';; esac)" \
+	    $(PNR_SHELL) -no_init -threads $(THREADS) -exit flow/abstract.tcl > $(SLICE)/abstract/$$corner.log 2>&1 \
+	    || { tail -20 $(SLICE)/abstract/$$corner.log; exit 1; }; \
+	done
+
+slice-early: $(SLICE)/place/placed.def
+	signoff run signoff/cse_slice.toml --early $<
+
+# cse_top --------------------------------------------------------------------
+
+top-synth: $(TOP)/synth/synth.v
+$(TOP)/synth/inputs.key: FORCE
+	$(call stamp,$(TOP_RTL) constraints/cse_top/func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_LIB_FILES) '$(SYNTH_DONT_USE)' $(THREADS))
+$(TOP)/synth/synth.v: $(TOP)/synth/inputs.key
+	$(call synthesize,cse_top,$@,$(TOP)/synth,constraints/cse_top/func.sdc,$(TOP_RTL),cse_slice,rst_n reg_rst_n trst_n)
+
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+$(TOP)/floorplan/plan.key: $(TOP)/synth/synth.v $(SLICE_VIEWS) FORCE
+	$(call stamp,$< $(SLICE)/abstract/cse_slice.lef scripts/floorplan.py $(CELL_LEFS) $(MACRO_LEFS),)
+$(TOP)/floorplan/plan.done: $(TOP)/floorplan/plan.key
+	$(PYTHON) scripts/floorplan.py --level cse_top --netlist $(TOP)/synth/synth.v \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) $(SLICE)/abstract/cse_slice.lef --out $(TOP)/floorplan > $(TOP)/floorplan/floorplan.log
+	touch $@
+$(TOP)/floorplan/inputs.key: $(TOP)/floorplan/plan.done FORCE
+	$(call stamp,$(TOP)/synth/synth.v $(SLICE_VIEWS) $(addprefix $(TOP)/floorplan/,outline.mk floorplan.tcl) $(TOP_HOOKS) flow/cse_top/config.mk constraints/cse_top/func.sdc tools/tools.mk,'$(DONT_USE)')
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP)/floorplan/inputs.key
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP)/synth/synth.v $(TOP_RESULTS)/1_2_yosys.v
+	cp constraints/cse_top/func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call orfs,cse_top) do-1_synth do-floorplan
+
+top-place: $(TOP)/place/placed.def $(TOP)/place/placed.png
+$(TOP)/place/inputs.key: $(TOP_RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$< $(TOP_HOOKS) flow/cse_top/config.mk tools/tools.mk,'$(DONT_USE)')
+$(TOP_RESULTS)/3_place.odb: $(TOP)/place/inputs.key
+	$(call orfs,cse_top) do-place
+$(TOP)/place/placed.def: $(TOP_RESULTS)/3_place.odb
+	env LEVEL=cse_top ODB=$< DEF=$@ REPORTS=$(TOP)/place \
+	  LIB_FILES='$(SLOW_LIBS) $(SLICE)/abstract/cse_slice_slow.lib' \
+	  SDC=constraints/cse_top/func.sdc $(PNR_SHELL) -no_init -threads $(THREADS) -exit scripts/placed_report.tcl \
+	  > $(TOP)/place/report.log 2>&1 || { tail -20 $(TOP)/place/report.log; exit 1; }
+$(TOP)/place/placed.png: $(TOP)/place/placed.def
+	env QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ LEF_FILES='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) $(SLICE)/abstract/cse_slice.lef' \
+	  openroad -no_init -no_splash -exit scripts/save_image.tcl > $(TOP)/place/image.log 2>&1 \
+	  || { tail -20 $(TOP)/place/image.log; exit 1; }
+
+top-early: $(TOP)/place/placed.def
+	signoff run signoff/cse_top.toml --early $<
+
+# Checks ---------------------------------------------------------------------
+
+check-floorplan: $(SLICE)/place/placed.def $(TOP)/place/placed.def
+	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --lef $(CELL_LEFS) $(MACRO_LEFS) $(SLICE)/abstract/cse_slice.lef
+
+clean:
+	rm -rf $(SLICE) $(TOP)

@@ -1,0 +1,50 @@
+include = "signoff/cse_slice.limits.toml"
+design = "designs/cse_slice.json"
+
+[files]
+synth = "build/cse_slice/synth/synth.v"
+def = "build/cse_slice/final/final.def"
+gds = "build/cse_slice/final/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# Port budgets of the slice, derived in constraints/cse_slice/func.sdc from
+# the one-cycle path between a slice's edge register and the top's register
+[[timing.port]]
+name = ["rank_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = ["rst_n", "cmd_*", "result_*", "bist_*", "busy", "done", "done_tag*", "stage_free*", "overflow", "error"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cse_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cse_slice/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/cse_slice/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/cse_slice/bist.sdc"]
