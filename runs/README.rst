@@ -1,0 +1,23 @@
+Runs
+====
+
+One row per layout run that decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates, 21 ps setup and 8 ps hold uncertainty
+and ideal clocks until the clock tree is built. Overflow is the global
+placement's overflow until a run reaches global routing. Hold before the
+clock tree is indicative only. Area is standard-cell area without macros.
+The record of each run is in the file named in the last column.
+
+=====  ==========  =========  =======  ==========  =========  ========  =====  ==========  ======  ===========================
+Run    Level       Stage      WNS ps   TNS ps      Hold ps    Overflow  DRC    Area um2    Cells   Record
+=====  ==========  =========  =======  ==========  =========  ========  =====  ==========  ======  ===========================
+P1     cse_slice   placed     -109.6   -23,052     +20.8      0.099     n/a    5,682       36,595  slice_placement.rst
+P2     cse_slice   placed     -129.3   -33,801     -9.3       0.099     n/a    5,687       36,627  slice_placement.rst
+P3     cse_slice   placed     +11.6    0           -9.0       0.099     n/a    5,745       37,132  slice_placement.rst
+P4     cse_top     placed     -394.3   -23,248     +27.9      0.099     n/a    4,902       32,221  top_placement.rst
+P5     cse_top     placed     -96.0    -457        +25.6      0.099     n/a    4,865       31,672  top_placement.rst
+P6     cse_slice   placed     -11.7    -48.6       -8.7       0.099     n/a    5,767       38,240  slice_placement.rst
+P6     cse_top     placed     -6.4     -12.4       +19.4      0.099     n/a    4,900       31,972  top_placement.rst
+P7     cse_slice   placed     +29.4    0           -6.0       0.099     n/a    6,408       40,465  slice_placement.rst
+P7     cse_top     placed     +13.7    0           +22.6      0.099     n/a    5,014       32,558  top_placement.rst
+=====  ==========  =========  =======  ==========  =========  ========  =====  ==========  ======  ===========================
