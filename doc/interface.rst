@@ -66,6 +66,13 @@ Rank K's beats go to slice K. A rank beat is a valid-only transfer: the
 engine takes every beat with ``rankK_valid`` at 1 into that slice's staging
 ring, and drops it only as described under `Staging overflow`_.
 
+The result stream carries one word a cycle. A write buffer sustains any rate
+up to that while its queues are empty, because words then pass straight to
+the drain. Words queue while ``result_ready`` is 0 or the drain serves other
+destinations. The drain's reads then win the bank, a backlog of N words
+drains in about N cycles, and the slices behind it are held by back-pressure
+meanwhile, so their rings must absorb the receiver's stalls.
+
 The result stream is a valid/ready stream. A word transfers in a cycle with
 ``result_valid`` and ``result_ready`` both 1. Once ``result_valid`` is 1, the
 word and its sideband hold until it transfers. Words of different jobs can
@@ -207,6 +214,9 @@ Address         Name               Access  Fields
 0x0100 + 0x80K  ``INLIST_K``       WO      32 words, word N at 0x0100 + 0x80K + 4N: bits ``32 * N + 31`` to ``32 * N`` of the vector
 0x1000          ``DESC``           RW      descriptor D, word N at 0x1000 + 32D + 4N (N = 0 to 7)
 ==============  =================  ======  ====================================================
+
+``BIST[0]`` is set by a refused start and cleared by the next accepted
+start or a core reset. Write-only registers read 0.
 
 ``STATUS`` fields: ``[3:0]`` slice busy, ``[7:4]`` slice clock running,
 ``[11:8]`` command queue not empty, ``[12]`` write buffers and drain empty,
