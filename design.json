@@ -65,13 +65,26 @@
     "top": "cse_top_tb",
     "files": [
       "model/cse_model_pkg.sv",
+      "model/cse_engine_model_pkg.sv",
       "tb/cse_top_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mix +seed=1",
+      "+test=back_to_back",
+      "+test=one_destination",
+      "+test=overflow",
+      "+test=registers",
+      "+test=enable",
+      "+test=resets +seed=3",
+      "+test=reset_transfer",
+      "+test=bist",
+      "+test=bist +mem_fault=u_write_buffer.u_bank2",
+      "+test=bist +mem_fault=u_slice1.u_staging.u_bank3"
     ]
   },
   "spec": "doc/interface.rst",
