@@ -37,7 +37,8 @@ read_rtl -top $top {*}$env(SYNTH_RTL_FILES)
 
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 
-synthesize
+# The inner stages guide eqcheck; they leave the netlist as it is
+synthesize -stages $reports/stages
 report_results > $reports/results.txt
 report_estimate -path_count 4 > $reports/estimate.txt
 report_cell_usage > $reports/cells.txt
