@@ -107,7 +107,6 @@ module cse_bist_ctrl (
             refused <= 1'b0;
             done <= 1'b0;
             march_start <= 1'b1;
-            slice_bist_start <= 1'b1;
             slice_started <= '0;
             state <= BistStart;
           end else begin
@@ -116,7 +115,10 @@ module cse_bist_ctrl (
             state <= BistIdle;
           end
         end
+        // The slice gates open a cycle after running rises, so a disabled
+        // slice's clock only sees a start sent one cycle later.
         BistStart: begin
+          slice_bist_start <= 1'b1;
           state <= BistRun;
         end
         BistRun: begin

@@ -1,6 +1,8 @@
 // Slice memory BIST: one March C- engine per staging bank, run together.
-// The wrappers stay on their BIST inputs while any engine runs, never in
-// scan test.
+// The stream reader and the scan stop in the cycle after the start pulse.
+// The wrappers take their BIST inputs a cycle later, while any engine runs
+// and never in scan test, so a beat taken in the pulse's cycle is still
+// written before the engines' first request.
 module cse_slice_bist (
   input  logic              clk,
   input  logic              rst_n,
@@ -56,6 +58,6 @@ module cse_slice_bist (
   end
 
   assign bist_active = start || (|engine_busy);
-  assign bist_sel = bist_active && !test_mode;
+  assign bist_sel = (|engine_busy) && !test_mode;
 
 endmodule

@@ -659,6 +659,9 @@ module cse_top (
     end
   end
 
+  // A BIST start reaches every slice with its gate open, disabled ones too
+  assert property (@(posedge clk) disable iff (!edge_rst_n) slice_bist_start |-> &gate_enable);
+
   // No result word leaves while the core is in reset
   assert property (@(posedge clk) !core_rst_n |=> !result_valid);
 `endif
