@@ -367,7 +367,9 @@ core's BIST state.
 A start request is accepted only while the core is idle: no slice busy, every
 command queue, write buffer and the drain empty. Otherwise ``refused`` is set
 and nothing starts. While BIST runs, rank beats are ignored and register
-accesses to the core are held. BIST leaves every macro's contents undefined,
+accesses to the core are held. Beats that arrive before the first two cycles
+of a run have passed may still enter the staging rings. ``STAGE_FREE`` and
+the rings' contents are undefined after BIST until the core reset. BIST leaves every macro's contents undefined,
 so the core must be reset and the descriptor table written again before
 functional use. Every clock gate is forced on while BIST runs.
 
