@@ -53,6 +53,7 @@ module cse_csr (
   output logic [3:0]        restart_request,
   output logic [63:0]       done_set_all,
   output logic [3:0]        gate_enable,
+  output logic [3:0]        rank_open,
   output logic              core_idle
 );
 
@@ -243,6 +244,19 @@ module cse_csr (
       for (int k = 0; k < 4; k++) begin
         gate_enable[k] <= force_clock_on || rank_enable[k] || cmd_waiting[k] ||
                           (gate_enable[k] && (slice_busy[k] || slice_result_valid[k]));
+      end
+    end
+  end
+
+  // Beats are taken only while a rank is open in its own right, not while
+  // reset or BIST merely forces its gate on.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rank_open <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        rank_open[k] <= !force_clock_on && (rank_enable[k] || cmd_waiting[k] ||
+                        (rank_open[k] && (slice_busy[k] || slice_result_valid[k])));
       end
     end
   end

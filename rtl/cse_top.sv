@@ -108,6 +108,7 @@ module cse_top (
   logic [3:0][127:0]     rank_data;
   logic [3:0]            slice_clock;
   logic [3:0]            gate_enable;
+  logic [3:0]            rank_open;
   logic [3:0]            slice_cmd_valid;
   logic [3:0]            slice_cmd_ready;
   logic [5:0]            cmd_addr;
@@ -129,7 +130,7 @@ module cse_top (
   logic [3:0][3:0]       slice_bist_fail;
   logic [4:0][15:0]      scan_chain;
 
-  assign rank_valid = {rank3_valid, rank2_valid, rank1_valid, rank0_valid};
+  assign rank_valid = {rank3_valid, rank2_valid, rank1_valid, rank0_valid} & rank_open;
   assign rank_data = {rank3_data, rank2_data, rank1_data, rank0_data};
   assign scan_chain[0] = scan_in[15:0];
   assign scan_out = {8'd0, scan_chain[4]};
@@ -412,6 +413,7 @@ module cse_top (
     .restart_request      (restart_request),
     .done_set_all         (done_set_all),
     .gate_enable          (gate_enable),
+    .rank_open            (rank_open),
     .core_idle            (core_idle)
   );
 
