@@ -44,6 +44,7 @@
       "+test=rate",
       "+test=backtoback +seed=3",
       "+test=stall +seed=4",
+      "+test=bounds +seed=6",
       "+test=overflow",
       "+test=reset +seed=5",
       "+test=bist",
