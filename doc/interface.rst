@@ -140,7 +140,7 @@ While a job is pending, ``cmd_ready`` is 0 for every command but restart.
 
 Every command, restart included, transfers only when ``cmd_valid`` and
 ``cmd_ready`` are both 1, and the top holds the bus until then. ``cmd_ready``
-falls within two cycles of a start. Other addresses are taken and ignored.
+is 0 from the cycle after a start transfers while that job is pending. Other addresses are taken and ignored.
 The top checks a job before it sends
 the start, so the slice receives only legal jobs (``w`` 1 to 32, in-list only
 with ``w`` of 10 or less, count 1 or more).
@@ -388,7 +388,14 @@ Reset          Minimum length  Effect
 =============  ==============  ===============================================================
 
 No port takes a transfer while the logic behind it is in reset or its reset
-pipeline: rank beats are ignored, ``result_valid`` and ``reg_ack`` are 0.
+pipeline: rank beats are ignored, ``result_valid`` and ``reg_ack`` are 0. A
+slice drops rank beats in the first two cycles after its ``rst_n`` rises, and
+the top passes a rank's beats only while the rank is enabled, not while reset
+or BIST merely forces its gate on. After reset the in-list vector is all
+zeros, and ``busy`` is 0 during BIST.
+
+A job consumes exactly ``ceil(count * w / 128)`` beats, and beats beyond the
+active and pending jobs stay in the ring for later jobs.
 Every clock gate is forced on while the core reset or its pipeline is active,
 so each slice sees clock edges during reset.
 
