@@ -6,7 +6,8 @@ One row per layout run that decided something. Timing is at the slow corner
 and ideal clocks until the clock tree is built. Overflow is the global
 placement's overflow until a run reaches global routing. Hold before the
 clock tree is indicative only. Area is standard-cell area without macros.
-The record of each run is in the file named in the last column.
+The record of each run is in the file named in the last column. Cell counts
+at synthesis and the choice of ``LANES`` are in cell_count.rst.
 
 =====  ==========  =========  =======  ==========  =========  ========  =====  ==========  ======  ===========================
 Run    Level       Stage      WNS ps   TNS ps      Hold ps    Overflow  DRC    Area um2    Cells   Record
