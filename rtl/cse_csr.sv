@@ -212,7 +212,7 @@ module cse_csr (
         first_index = source_index[s];
       end
     end
-    several = !$onehot0(source_valid);
+    several = |(source_valid & (source_valid - 6'd1));
   end
 
   // First error register

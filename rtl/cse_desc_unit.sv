@@ -270,7 +270,11 @@ module cse_desc_unit (
     table_ce = 1'b0;
     table_we = 1'b0;
     table_wdata = table_rdata;
-    table_wdata[32*desc_word +: 32] = access_wdata;
+    for (int n = 0; n < 8; n++) begin
+      if (desc_word == 3'(n)) begin
+        table_wdata[32 * n +: 32] = access_wdata;
+      end
+    end
     if (state == SequencerRequest) begin
       table_ce = 1'b1;
     end
