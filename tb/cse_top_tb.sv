@@ -340,11 +340,13 @@ module cse_top_tb;
   bit          host_completed;
   int          host_asked;
   int          host_served;
+  int          host_linger;
 
   initial begin
     int waited;
     host_asked = 0;
     host_served = 0;
+    host_linger = 0;
     forever begin
       wait (host_asked != host_served);
       host_completed = 1'b0;
@@ -363,6 +365,11 @@ module cse_top_tb;
         if (reg_ack) begin
           host_completed = 1'b1;
           host_read_data = reg_rdata;
+          for (int i = 0; i < host_linger && reg_rst_n; i++) begin
+            @(negedge reg_clk);
+            if (reg_rst_n && !reg_ack)
+              fail($sformatf("reg_ack fell while reg_req was held, address %h", host_address));
+          end
           break;
         end
         waited++;
@@ -519,9 +526,11 @@ module cse_top_tb;
     tap_cycle(1'b0, 1'b0, 0, ignored);
   endtask
 
-  // from Run-Test/Idle through a shift state and back
+  // From Run-Test/Idle through a shift state and back. After bit pause_at
+  // the scan goes through Exit1, two cycles of Pause and Exit2, and back to
+  // Shift or, after the last bit, on to Update.
   task automatic tap_shift(input bit instruction, input int length, input logic [31:0] data_in,
-                           output logic [31:0] data_out);
+                           output logic [31:0] data_out, input int pause_at = -1);
     bit bit_out;
     data_out = '0;
     tap_cycle(1'b1, 1'b0, 0, bit_out);
@@ -530,11 +539,30 @@ module cse_top_tb;
     tap_cycle(1'b0, 1'b0, 0, bit_out);
     tap_cycle(1'b0, 1'b0, 0, bit_out);
     for (int i = 0; i < length; i++) begin
-      tap_cycle(i == length - 1, data_in[i], 1, bit_out);
+      tap_cycle(i == length - 1 || i == pause_at, data_in[i], 1, bit_out);
       data_out[i] = bit_out;
+      if (i == pause_at) begin
+        tap_cycle(1'b0, 1'b0, 0, bit_out);
+        tap_cycle(1'b0, 1'b0, 0, bit_out);
+        tap_cycle(1'b1, 1'b0, 0, bit_out);
+        if (i < length - 1)
+          tap_cycle(1'b0, 1'b0, 0, bit_out);
+      end
     end
     tap_cycle(1'b1, 1'b0, 0, bit_out);
     tap_cycle(1'b0, 1'b0, 0, bit_out);
+  endtask
+
+  // Capture and straight on to Exit1 and Update, with no shift
+  task automatic tap_capture_only(input bit instruction);
+    bit ignored;
+    tap_cycle(1'b1, 1'b0, 0, ignored);
+    if (instruction)
+      tap_cycle(1'b1, 1'b0, 0, ignored);
+    tap_cycle(1'b0, 1'b0, 0, ignored);
+    tap_cycle(1'b1, 1'b0, 0, ignored);
+    tap_cycle(1'b1, 1'b0, 0, ignored);
+    tap_cycle(1'b0, 1'b0, 0, ignored);
   endtask
 
   task automatic tap_instruction(input logic [3:0] code);
@@ -602,8 +630,9 @@ module cse_top_tb;
   endfunction
 
   // Junk beats run through the reset and stop one cycle before its end, so
-  // any beat taken by a reset slice would show in the next job's words.
-  task automatic core_reset_pulse(input real length_ns);
+  // any beat taken by a reset slice would show in the next job's words. The
+  // ranks in junk_after go on past the end, for the test to stop.
+  task automatic core_reset_pulse(input real length_ns, input logic [3:0] junk_after = 4'h0);
     forget_core_state();
     rst_n = 1'b0;
     for (int k = 0; k < 4; k++)
@@ -617,7 +646,7 @@ module cse_top_tb;
     join_none
     #((length_ns - clk_period_ns) * 1ns);
     for (int k = 0; k < 4; k++)
-      beat_junk[k] = 1'b0;
+      beat_junk[k] = junk_after[k];
     #(clk_period_ns * 1ns);
     rst_n = 1'b1;
   endtask
@@ -1367,7 +1396,8 @@ module cse_top_tb;
     int outcome [$];
     start_up(1'b0);
 
-    // values after reset
+    // values after reset, the host holding reg_req after reg_ack
+    host_linger = 2;
     check_read(ADDR_ID);
     check_read(16'h0003);
     check_read(ADDR_RANK_ENABLE);
@@ -1378,6 +1408,7 @@ module cse_top_tb;
     check_done_and_error();
     for (int k = 0; k < 4; k++)
       check_read_value(queue_address(k), 32'h0, 32'hFFFF_FFFF);
+    host_linger = 0;
 
     // undefined addresses and write-only registers read 0, writes vanish
     for (int d = 0; d < 2; d++)
@@ -1644,10 +1675,18 @@ module cse_top_tb;
         run_job(k, job);
       end
     wait_cycles(60);
-    core_reset_pulse(CORE_RESET_CYCLES * clk_period_ns);
+
+    // Junk beats go on after the reset's end while every enable is 0, so
+    // the reset pipeline's forced gates must not let one into a ring.
+    core_reset_pulse(CORE_RESET_CYCLES * clk_period_ns, 4'hF);
     check_done_and_error();
     check_read(ADDR_RANK_ENABLE);
+    for (int k = 0; k < 4; k++)
+      beat_junk[k] = 1'b0;
+    wait_cycles(2);
     enable_ranks(4'hF);
+    for (int k = 0; k < 4; k++)
+      check_read_value(stage_free_address(k), STAGE_BEATS, 32'hFFFF_FFFF);
     for (int k = 0; k < 4; k++) begin
       job = new_job(12 + k, 3 - k, k + 3, KIND_INLIST, 600);
       run_job(k, job);
@@ -1944,6 +1983,28 @@ module cse_top_tb;
     tap_check_bypass();
     tap_instruction(4'b0101);
     tap_check_bypass();
+
+    // paused scans, and Test-Logic-Reset by TMS selecting IDCODE again
+    begin
+      logic [31:0] captured;
+      tap_shift(1'b1, 4, {28'd0, IR_IDCODE}, captured, 1);
+      if (captured[1:0] != 2'b01)
+        fail($sformatf("paused Capture-IR gave %b", captured[3:0]));
+      tap_shift(1'b0, 32, $urandom, value, 13);
+      if (value != IDCODE_VALUE)
+        fail($sformatf("IDCODE %h in a paused scan", value));
+      tap_shift(1'b0, 32, $urandom, value, 31);
+      if (value != IDCODE_VALUE)
+        fail($sformatf("IDCODE %h in a scan paused after its last bit", value));
+    end
+    tap_instruction(IR_BYPASS);
+    tap_logic_reset();
+    tap_read_idcode();
+    tap_capture_only(1'b0);
+    tap_read_idcode();
+    tap_capture_only(1'b1);
+    tap_instruction(IR_IDCODE);
+    tap_read_idcode();
     tap_bist_status(status);
     if (status != 0)
       fail($sformatf("MBIST_STATUS %h after reset", status));
@@ -1954,7 +2015,29 @@ module cse_top_tb;
     beat_percent[0] = 40;
     job = new_job(6, 1, 8, KIND_RANGE, 8000);
     run_job(0, job);
-    tap_bist_request();
+
+    // register reads run across the request, so it waits for one in flight
+    begin
+      bit requested;
+      requested = 1'b0;
+      fork
+        begin
+          tap_bist_request();
+          requested = 1'b1;
+        end
+        begin
+          int extra;
+          extra = 0;
+          while (extra < 4) begin
+            reg_read_word(ADDR_ID, value);
+            if (value != ID_VALUE)
+              fail($sformatf("ID reads %h across a BIST request", value));
+            if (requested)
+              extra++;
+          end
+        end
+      join
+    end
     tap_bist_status(status);
     if (status[2:0] != 3'b100)
       fail($sformatf("MBIST_STATUS %h after a start request during a job", status));
