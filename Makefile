@@ -171,10 +171,131 @@ $(TOP)/place/placed.png: $(TOP)/place/placed.def
 top-early: $(TOP)/place/placed.def
 	signoff run signoff/cse_top.toml --early $<
 
+# Layout after placement ------------------------------------------------------
+# Clock tree, global and detailed routing with fill cells, an ECO round on the
+# routed database, the final database and the GDS. These stages run in a work
+# area of their own (LEVEL/layout), which starts from a copy of the placed
+# database, so that placement can run again beside them. Each stage keeps its
+# database there and runs again when what it reads changes.
+
+SLICE_LAYOUT := $(SLICE)/layout/results/asap7/cse_slice/base
+TOP_LAYOUT := $(TOP)/layout/results/asap7/cse_top/base
+
+orfs_layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/$(1)/layout.mk \
+  WORK_HOME=$(BUILD)/$(1)/layout PROJECT=$(PROJECT) LEVEL_BUILD=$(BUILD)/$(1) NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS='$(DONT_USE)' $(ORFS_TOOLS)
+
+LAYOUT_HOOKS := flow/cts_pre.tcl flow/cts_post.tcl flow/port_buffers.tcl
+
+# The ECO round on a routed level: $(call eco_round,LEVEL,RESULTS,SLOW LIBS,FAST LIBS,WIRE VALUES,HOLD MARGIN)
+define eco_round
+	mkdir -p $(BUILD)/$(1)/eco
+	env ODB=$(2)/5_3_fillcell.odb OUT=$(2)/5_route.odb SDC=$(2)/5_1_grt.sdc \
+	  SLOW_LIB_FILES='$(3)' FAST_LIB_FILES='$(4)' WIRE_VALUES=$(5) \
+	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PLATFORM_DIR=$(PLATFORM_DIR) REPORTS=$(BUILD)/$(1)/eco \
+	  HOLD_SLACK_MARGIN=$(6) SETUP_SLACK_MARGIN=5 \
+	  $(PNR_SHELL) -no_init -threads $(THREADS) -exit flow/eco.tcl > $(BUILD)/$(1)/eco/eco.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/eco/eco.log; exit 1; }
+endef
+
+# The final database as DEF, GDS and netlist, with a picture: $(call final_files,LEVEL,RESULTS,LEFS)
+define final_files
+	mkdir -p $(BUILD)/$(1)/final
+	cp $(2)/6_final.def $(BUILD)/$(1)/final/final.def
+	cp $(2)/6_final.gds $(BUILD)/$(1)/final/final.gds
+	cp $(2)/6_final.v $(BUILD)/$(1)/final/final.v
+	env QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$(1)/final/final.def PNG=$(BUILD)/$(1)/final/final.png \
+	  LEF_FILES='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(3)' \
+	  openroad -no_init -no_splash -exit scripts/save_image.tcl > $(BUILD)/$(1)/final/image.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/final/image.log; exit 1; }
+endef
+
+.PHONY: slice-layout-start slice-cts slice-grt slice-route slice-eco slice-final slice-views signoff-slice \
+  top-layout-start top-cts top-grt top-route top-eco top-final signoff-top
+
+# cse_slice
+slice-layout-start: $(SLICE_LAYOUT)/3_place.odb
+$(SLICE_LAYOUT)/3_place.odb: $(SLICE_RESULTS)/3_place.odb
+	mkdir -p $(SLICE_LAYOUT)
+	cp $(SLICE_RESULTS)/3_place.sdc $(SLICE_LAYOUT)/3_place.sdc
+	cp $< $@
+
+slice-cts: $(SLICE_LAYOUT)/4_cts.odb
+$(SLICE_LAYOUT)/4_cts.odb: $(SLICE_LAYOUT)/3_place.odb $(LAYOUT_HOOKS) flow/cse_slice/layout.mk flow/cse_slice/config.mk constraints/cse_slice/func.sdc
+	$(call orfs_layout,cse_slice) do-cts
+
+slice-grt: $(SLICE_LAYOUT)/5_1_grt.odb
+$(SLICE_LAYOUT)/5_1_grt.odb: $(SLICE_LAYOUT)/4_cts.odb
+	$(call orfs_layout,cse_slice) do-5_1_grt
+
+slice-route: $(SLICE_LAYOUT)/5_3_fillcell.odb
+$(SLICE_LAYOUT)/5_3_fillcell.odb: $(SLICE_LAYOUT)/5_1_grt.odb
+	$(call orfs_layout,cse_slice) do-5_2_route do-5_3_fillcell
+
+slice-eco: $(SLICE_LAYOUT)/5_route.odb
+$(SLICE_LAYOUT)/5_route.odb: $(SLICE_LAYOUT)/5_3_fillcell.odb flow/eco.tcl flow/port_buffers.tcl
+	$(call eco_round,cse_slice,$(SLICE_LAYOUT),$(SLOW_LIBS),$(FAST_LIBS),$(PLATFORM_DIR)/setRC.tcl,12)
+
+slice-final: $(SLICE)/final/final.def
+$(SLICE)/final/final.def: $(SLICE_LAYOUT)/5_route.odb
+	$(call orfs_layout,cse_slice) do-5_route.sdc do-finish do-gds
+	$(call final_files,cse_slice,$(SLICE_LAYOUT),$(MACRO_LEFS))
+
+# The routed slice's views for the top, each corner in a session of its own,
+# from the functional constraints without their driving cells
+SLICE_ROUTED_VIEWS := $(SLICE)/views/cse_slice.lef $(foreach corner,slow typical fast,$(SLICE)/views/cse_slice_$(corner).lib)
+slice-views: $(SLICE_ROUTED_VIEWS)
+$(SLICE_ROUTED_VIEWS) &: $(SLICE)/final/final.def flow/views.tcl
+	mkdir -p $(SLICE)/views
+	grep -v '^set_driving_cell' constraints/cse_slice/func.sdc > $(SLICE)/views/views.sdc
+	for corner in slow typical fast; do \
+	  env ODB=$(SLICE_LAYOUT)/6_final.odb SDC=$(SLICE)/views/views.sdc CORNER=$$corner OUT=$(SLICE)/views \
+	    RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules WIRE_VALUES=$(PLATFORM_DIR)/setRC.tcl \
+	    LIB_FILES="$$(case $$corner in slow) echo '$(SLOW_LIBS)';; typical) echo '$(TYPICAL_LIBS)';; fast) echo '$(FAST_LIBS)';; esac)" \
+	    $(PNR_SHELL) -no_init -threads $(THREADS) -exit flow/views.tcl > $(SLICE)/views/$$corner.log 2>&1 \
+	    || { tail -20 $(SLICE)/views/$$corner.log; exit 1; }; \
+	done
+
+signoff-slice: $(SLICE)/final/final.def
+	signoff run signoff/cse_slice.toml -j $(THREADS)
+
+# cse_top, on the routed slice's views and GDS
+top-layout-start: $(TOP_LAYOUT)/3_place.odb
+$(TOP_LAYOUT)/3_place.odb: $(TOP_RESULTS)/3_place.odb
+	mkdir -p $(TOP_LAYOUT)
+	cp $(TOP_RESULTS)/3_place.sdc $(TOP_LAYOUT)/3_place.sdc
+	cp $< $@
+
+top-cts: $(TOP_LAYOUT)/4_cts.odb
+$(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/3_place.odb $(SLICE_ROUTED_VIEWS) $(LAYOUT_HOOKS) flow/cse_top/layout.mk flow/cse_top/config.mk \
+  flow/top_rc.tcl flow/cse_top/cts.sdc constraints/cse_top/func.sdc
+	$(call orfs_layout,cse_top) do-cts
+
+top-grt: $(TOP_LAYOUT)/5_1_grt.odb
+$(TOP_LAYOUT)/5_1_grt.odb: $(TOP_LAYOUT)/4_cts.odb
+	$(call orfs_layout,cse_top) do-5_1_grt
+
+top-route: $(TOP_LAYOUT)/5_3_fillcell.odb
+$(TOP_LAYOUT)/5_3_fillcell.odb: $(TOP_LAYOUT)/5_1_grt.odb
+	$(call orfs_layout,cse_top) do-5_2_route do-5_3_fillcell
+
+top-eco: $(TOP_LAYOUT)/5_route.odb
+$(TOP_LAYOUT)/5_route.odb: $(TOP_LAYOUT)/5_3_fillcell.odb flow/eco.tcl flow/port_buffers.tcl
+	$(call eco_round,cse_top,$(TOP_LAYOUT),$(SLOW_LIBS) $(SLICE)/views/cse_slice_slow.lib,$(FAST_LIBS) $(SLICE)/views/cse_slice_fast.lib,flow/top_rc.tcl,12)
+
+top-final: $(TOP)/final/final.def
+$(TOP)/final/final.def: $(TOP_LAYOUT)/5_route.odb $(SLICE)/final/final.def
+	$(call orfs_layout,cse_top) do-5_route.sdc do-finish do-gds
+	$(call final_files,cse_top,$(TOP_LAYOUT),$(MACRO_LEFS) $(SLICE)/views/cse_slice.lef)
+
+signoff-top: $(TOP)/final/final.def
+	signoff run signoff/cse_top.toml -j $(THREADS)
+
 # Checks ---------------------------------------------------------------------
 
 check-floorplan: $(SLICE)/place/placed.def $(TOP)/place/placed.def
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --lef $(CELL_LEFS) $(MACRO_LEFS) $(SLICE)/abstract/cse_slice.lef
 
+ci-equiv: equiv
 clean:
 	rm -rf $(SLICE) $(TOP)

@@ -262,9 +262,10 @@ def top_floorplan(args, sizes):
     # ports' buffers and the logic between them and the slices
     slice_y = core[1] + SOUTH_ROWS
 
+    # Banks' pins on the M4 tracks, like the slices'
     table_y = slice_y
-    pair_y = [snap_up(table_y + table_height + BANK_GAP, ROW)]
-    pair_y.append(snap_up(pair_y[0] + bank_height + BANK_GAP, ROW))
+    pair_y = [snap_up(table_y + table_height + BANK_GAP, PLACE_Y)]
+    pair_y.append(snap_up(pair_y[0] + bank_height + BANK_GAP, PLACE_Y))
     if pair_y[1] + bank_height > core[3]:
         sys.exit("floorplan: the column's macros do not fit in the core")
     bank_left = snap_up(column_left, SITE)

@@ -6,6 +6,19 @@ synth = "build/cse_slice/synth/synth.v"
 def = "build/cse_slice/final/final.def"
 gds = "build/cse_slice/final/final.gds"
 
+# Scan: the chains are swapped in after the floorplan and stitched by place
+# after global placement, each ending on a lockup latch beside its scan output
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in layout, after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the chain ends, open while the clock is low, so that the next partition's first flop takes the bit half a cycle later"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]

@@ -32,5 +32,168 @@ sdc = ["constraints/cse_top/bist.sdc"]
 
 [[macro]]
 name = "cse_slice"
-lef = "build/cse_slice/abstract/cse_slice.lef"
-lib = { slow = "build/cse_slice/abstract/cse_slice_slow.lib", typical = "build/cse_slice/abstract/cse_slice_typical.lib", fast = "build/cse_slice/abstract/cse_slice_fast.lib" }
+lef = "build/cse_slice/views/cse_slice.lef"
+lib = { slow = "build/cse_slice/views/cse_slice_slow.lib", typical = "build/cse_slice/views/cse_slice_typical.lib", fast = "build/cse_slice/views/cse_slice_fast.lib" }
+
+# Scan: the top's chains are swapped in after the floorplan and stitched by
+# place after global placement, with a lockup latch where a chain passes from
+# reg_clk's flops to clk's
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in layout, after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes from one clock's flops to the next clock's"
+
+# The register port's word address leaves the byte bits unread
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port is word-addressed: reg_addr bits 1:0 are ignored (interface, register port)"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_ctrl.done", "u_bist_ctrl.fail", "u_bist_ctrl.refused", "u_bist_ctrl.running", "u_bist_ctrl.start_ack"]
+reason = "BIST status and fail flags into the TAP's tck domain through cse_sync2 (u_tap.u_status_sync, u_tap.u_fail_sync); the fail flags hold still once done is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.start_request"]
+reason = "the TAP's BIST start request into the clk domain through cse_sync2 (u_bist_ctrl.u_request_sync)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level", "u_reg_port.ack_level", "u_reg_port.busy_level"]
+reason = "the register port's handshake levels between reg_clk and clk through cse_sync2 (u_reg_port.u_request_sync, u_reg_port.u_core_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_addr", "u_reg_port.request_wdata", "u_reg_port.request_write"]
+reason = "request held in reg_clk registers from the request level's rise until the acknowledge; the clk side takes it on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.core_rdata"]
+reason = "read data held in clk registers while the acknowledge level stands; the reg_clk side takes it on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes = ["func", "bist"]
+reason = "core reset: asynchronous assertion, release through cse_reset_sync; in test mode the pin bypasses it"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_port_reset_sync.stage1", "u_port_reset_sync.stage2"]
+modes = ["func", "bist"]
+reason = "register port reset: asynchronous assertion, release through cse_reset_sync; in test mode the pin bypasses it"
+
+# Supply bumps on a 50 um grid, VDD and VSS each on its own M9 straps, 25 um
+# apart; each bump is a 16 um pad over its strap, fed at five points along it
+[power]
+sources.VDD = [
+  ["M9", 38.58, 39.66], ["M9", 38.58, 43.66], ["M9", 38.58, 47.66],
+  ["M9", 38.58, 81.66], ["M9", 38.58, 85.66], ["M9", 38.58, 89.66], ["M9", 38.58, 93.66], ["M9", 38.58, 97.66],
+  ["M9", 38.58, 131.66], ["M9", 38.58, 135.66], ["M9", 38.58, 139.66], ["M9", 38.58, 143.66], ["M9", 38.58, 147.66],
+  ["M9", 38.58, 181.66], ["M9", 38.58, 185.66], ["M9", 38.58, 189.66], ["M9", 38.58, 193.66], ["M9", 38.58, 197.66],
+  ["M9", 38.58, 231.66], ["M9", 38.58, 235.66], ["M9", 38.58, 239.66],
+  ["M9", 88.58, 39.66], ["M9", 88.58, 43.66], ["M9", 88.58, 47.66],
+  ["M9", 88.58, 81.66], ["M9", 88.58, 85.66], ["M9", 88.58, 89.66], ["M9", 88.58, 93.66], ["M9", 88.58, 97.66],
+  ["M9", 88.58, 131.66], ["M9", 88.58, 135.66], ["M9", 88.58, 139.66], ["M9", 88.58, 143.66], ["M9", 88.58, 147.66],
+  ["M9", 88.58, 181.66], ["M9", 88.58, 185.66], ["M9", 88.58, 189.66], ["M9", 88.58, 193.66], ["M9", 88.58, 197.66],
+  ["M9", 88.58, 231.66], ["M9", 88.58, 235.66], ["M9", 88.58, 239.66],
+  ["M9", 138.58, 39.66], ["M9", 138.58, 43.66], ["M9", 138.58, 47.66],
+  ["M9", 138.58, 81.66], ["M9", 138.58, 85.66], ["M9", 138.58, 89.66], ["M9", 138.58, 93.66], ["M9", 138.58, 97.66],
+  ["M9", 138.58, 131.66], ["M9", 138.58, 135.66], ["M9", 138.58, 139.66], ["M9", 138.58, 143.66], ["M9", 138.58, 147.66],
+  ["M9", 138.58, 181.66], ["M9", 138.58, 185.66], ["M9", 138.58, 189.66], ["M9", 138.58, 193.66], ["M9", 138.58, 197.66],
+  ["M9", 138.58, 231.66], ["M9", 138.58, 235.66], ["M9", 138.58, 239.66],
+  ["M9", 188.58, 39.66], ["M9", 188.58, 43.66], ["M9", 188.58, 47.66],
+  ["M9", 188.58, 81.66], ["M9", 188.58, 85.66], ["M9", 188.58, 89.66], ["M9", 188.58, 93.66], ["M9", 188.58, 97.66],
+  ["M9", 188.58, 131.66], ["M9", 188.58, 135.66], ["M9", 188.58, 139.66], ["M9", 188.58, 143.66], ["M9", 188.58, 147.66],
+  ["M9", 188.58, 181.66], ["M9", 188.58, 185.66], ["M9", 188.58, 189.66], ["M9", 188.58, 193.66], ["M9", 188.58, 197.66],
+  ["M9", 188.58, 231.66], ["M9", 188.58, 235.66], ["M9", 188.58, 239.66],
+  ["M9", 238.58, 39.66], ["M9", 238.58, 43.66], ["M9", 238.58, 47.66],
+  ["M9", 238.58, 81.66], ["M9", 238.58, 85.66], ["M9", 238.58, 89.66], ["M9", 238.58, 93.66], ["M9", 238.58, 97.66],
+  ["M9", 238.58, 131.66], ["M9", 238.58, 135.66], ["M9", 238.58, 139.66], ["M9", 238.58, 143.66], ["M9", 238.58, 147.66],
+  ["M9", 238.58, 181.66], ["M9", 238.58, 185.66], ["M9", 238.58, 189.66], ["M9", 238.58, 193.66], ["M9", 238.58, 197.66],
+  ["M9", 238.58, 231.66], ["M9", 238.58, 235.66], ["M9", 238.58, 239.66],
+  ["M9", 288.58, 39.66], ["M9", 288.58, 43.66], ["M9", 288.58, 47.66],
+  ["M9", 288.58, 81.66], ["M9", 288.58, 85.66], ["M9", 288.58, 89.66], ["M9", 288.58, 93.66], ["M9", 288.58, 97.66],
+  ["M9", 288.58, 131.66], ["M9", 288.58, 135.66], ["M9", 288.58, 139.66], ["M9", 288.58, 143.66], ["M9", 288.58, 147.66],
+  ["M9", 288.58, 181.66], ["M9", 288.58, 185.66], ["M9", 288.58, 189.66], ["M9", 288.58, 193.66], ["M9", 288.58, 197.66],
+  ["M9", 288.58, 231.66], ["M9", 288.58, 235.66], ["M9", 288.58, 239.66],
+  ["M9", 338.58, 39.66], ["M9", 338.58, 43.66], ["M9", 338.58, 47.66],
+  ["M9", 338.58, 81.66], ["M9", 338.58, 85.66], ["M9", 338.58, 89.66], ["M9", 338.58, 93.66], ["M9", 338.58, 97.66],
+  ["M9", 338.58, 131.66], ["M9", 338.58, 135.66], ["M9", 338.58, 139.66], ["M9", 338.58, 143.66], ["M9", 338.58, 147.66],
+  ["M9", 338.58, 181.66], ["M9", 338.58, 185.66], ["M9", 338.58, 189.66], ["M9", 338.58, 193.66], ["M9", 338.58, 197.66],
+  ["M9", 338.58, 231.66], ["M9", 338.58, 235.66], ["M9", 338.58, 239.66],
+  ["M9", 388.58, 39.66], ["M9", 388.58, 43.66], ["M9", 388.58, 47.66],
+  ["M9", 388.58, 81.66], ["M9", 388.58, 85.66], ["M9", 388.58, 89.66], ["M9", 388.58, 93.66], ["M9", 388.58, 97.66],
+  ["M9", 388.58, 131.66], ["M9", 388.58, 135.66], ["M9", 388.58, 139.66], ["M9", 388.58, 143.66], ["M9", 388.58, 147.66],
+  ["M9", 388.58, 181.66], ["M9", 388.58, 185.66], ["M9", 388.58, 189.66], ["M9", 388.58, 193.66], ["M9", 388.58, 197.66],
+  ["M9", 388.58, 231.66], ["M9", 388.58, 235.66], ["M9", 388.58, 239.66],
+  ["M9", 438.58, 39.66], ["M9", 438.58, 43.66], ["M9", 438.58, 47.66],
+  ["M9", 438.58, 81.66], ["M9", 438.58, 85.66], ["M9", 438.58, 89.66], ["M9", 438.58, 93.66], ["M9", 438.58, 97.66],
+  ["M9", 438.58, 131.66], ["M9", 438.58, 135.66], ["M9", 438.58, 139.66], ["M9", 438.58, 143.66], ["M9", 438.58, 147.66],
+  ["M9", 438.58, 181.66], ["M9", 438.58, 185.66], ["M9", 438.58, 189.66], ["M9", 438.58, 193.66], ["M9", 438.58, 197.66],
+  ["M9", 438.58, 231.66], ["M9", 438.58, 235.66], ["M9", 438.58, 239.66],
+]
+sources.VSS = [
+  ["M9", 13.58, 14.66], ["M9", 13.58, 18.66], ["M9", 13.58, 22.66],
+  ["M9", 13.58, 56.66], ["M9", 13.58, 60.66], ["M9", 13.58, 64.66], ["M9", 13.58, 68.66], ["M9", 13.58, 72.66],
+  ["M9", 13.58, 106.66], ["M9", 13.58, 110.66], ["M9", 13.58, 114.66], ["M9", 13.58, 118.66], ["M9", 13.58, 122.66],
+  ["M9", 13.58, 156.66], ["M9", 13.58, 160.66], ["M9", 13.58, 164.66], ["M9", 13.58, 168.66], ["M9", 13.58, 172.66],
+  ["M9", 13.58, 206.66], ["M9", 13.58, 210.66], ["M9", 13.58, 214.66],
+  ["M9", 63.58, 14.66], ["M9", 63.58, 18.66], ["M9", 63.58, 22.66],
+  ["M9", 63.58, 56.66], ["M9", 63.58, 60.66], ["M9", 63.58, 64.66], ["M9", 63.58, 68.66], ["M9", 63.58, 72.66],
+  ["M9", 63.58, 106.66], ["M9", 63.58, 110.66], ["M9", 63.58, 114.66], ["M9", 63.58, 118.66], ["M9", 63.58, 122.66],
+  ["M9", 63.58, 156.66], ["M9", 63.58, 160.66], ["M9", 63.58, 164.66], ["M9", 63.58, 168.66], ["M9", 63.58, 172.66],
+  ["M9", 63.58, 206.66], ["M9", 63.58, 210.66], ["M9", 63.58, 214.66],
+  ["M9", 113.58, 14.66], ["M9", 113.58, 18.66], ["M9", 113.58, 22.66],
+  ["M9", 113.58, 56.66], ["M9", 113.58, 60.66], ["M9", 113.58, 64.66], ["M9", 113.58, 68.66], ["M9", 113.58, 72.66],
+  ["M9", 113.58, 106.66], ["M9", 113.58, 110.66], ["M9", 113.58, 114.66], ["M9", 113.58, 118.66], ["M9", 113.58, 122.66],
+  ["M9", 113.58, 156.66], ["M9", 113.58, 160.66], ["M9", 113.58, 164.66], ["M9", 113.58, 168.66], ["M9", 113.58, 172.66],
+  ["M9", 113.58, 206.66], ["M9", 113.58, 210.66], ["M9", 113.58, 214.66],
+  ["M9", 163.58, 14.66], ["M9", 163.58, 18.66], ["M9", 163.58, 22.66],
+  ["M9", 163.58, 56.66], ["M9", 163.58, 60.66], ["M9", 163.58, 64.66], ["M9", 163.58, 68.66], ["M9", 163.58, 72.66],
+  ["M9", 163.58, 106.66], ["M9", 163.58, 110.66], ["M9", 163.58, 114.66], ["M9", 163.58, 118.66], ["M9", 163.58, 122.66],
+  ["M9", 163.58, 156.66], ["M9", 163.58, 160.66], ["M9", 163.58, 164.66], ["M9", 163.58, 168.66], ["M9", 163.58, 172.66],
+  ["M9", 163.58, 206.66], ["M9", 163.58, 210.66], ["M9", 163.58, 214.66],
+  ["M9", 213.58, 14.66], ["M9", 213.58, 18.66], ["M9", 213.58, 22.66],
+  ["M9", 213.58, 56.66], ["M9", 213.58, 60.66], ["M9", 213.58, 64.66], ["M9", 213.58, 68.66], ["M9", 213.58, 72.66],
+  ["M9", 213.58, 106.66], ["M9", 213.58, 110.66], ["M9", 213.58, 114.66], ["M9", 213.58, 118.66], ["M9", 213.58, 122.66],
+  ["M9", 213.58, 156.66], ["M9", 213.58, 160.66], ["M9", 213.58, 164.66], ["M9", 213.58, 168.66], ["M9", 213.58, 172.66],
+  ["M9", 213.58, 206.66], ["M9", 213.58, 210.66], ["M9", 213.58, 214.66],
+  ["M9", 263.58, 14.66], ["M9", 263.58, 18.66], ["M9", 263.58, 22.66],
+  ["M9", 263.58, 56.66], ["M9", 263.58, 60.66], ["M9", 263.58, 64.66], ["M9", 263.58, 68.66], ["M9", 263.58, 72.66],
+  ["M9", 263.58, 106.66], ["M9", 263.58, 110.66], ["M9", 263.58, 114.66], ["M9", 263.58, 118.66], ["M9", 263.58, 122.66],
+  ["M9", 263.58, 156.66], ["M9", 263.58, 160.66], ["M9", 263.58, 164.66], ["M9", 263.58, 168.66], ["M9", 263.58, 172.66],
+  ["M9", 263.58, 206.66], ["M9", 263.58, 210.66], ["M9", 263.58, 214.66],
+  ["M9", 313.58, 14.66], ["M9", 313.58, 18.66], ["M9", 313.58, 22.66],
+  ["M9", 313.58, 56.66], ["M9", 313.58, 60.66], ["M9", 313.58, 64.66], ["M9", 313.58, 68.66], ["M9", 313.58, 72.66],
+  ["M9", 313.58, 106.66], ["M9", 313.58, 110.66], ["M9", 313.58, 114.66], ["M9", 313.58, 118.66], ["M9", 313.58, 122.66],
+  ["M9", 313.58, 156.66], ["M9", 313.58, 160.66], ["M9", 313.58, 164.66], ["M9", 313.58, 168.66], ["M9", 313.58, 172.66],
+  ["M9", 313.58, 206.66], ["M9", 313.58, 210.66], ["M9", 313.58, 214.66],
+  ["M9", 363.58, 14.66], ["M9", 363.58, 18.66], ["M9", 363.58, 22.66],
+  ["M9", 363.58, 56.66], ["M9", 363.58, 60.66], ["M9", 363.58, 64.66], ["M9", 363.58, 68.66], ["M9", 363.58, 72.66],
+  ["M9", 363.58, 106.66], ["M9", 363.58, 110.66], ["M9", 363.58, 114.66], ["M9", 363.58, 118.66], ["M9", 363.58, 122.66],
+  ["M9", 363.58, 156.66], ["M9", 363.58, 160.66], ["M9", 363.58, 164.66], ["M9", 363.58, 168.66], ["M9", 363.58, 172.66],
+  ["M9", 363.58, 206.66], ["M9", 363.58, 210.66], ["M9", 363.58, 214.66],
+  ["M9", 413.58, 14.66], ["M9", 413.58, 18.66], ["M9", 413.58, 22.66],
+  ["M9", 413.58, 56.66], ["M9", 413.58, 60.66], ["M9", 413.58, 64.66], ["M9", 413.58, 68.66], ["M9", 413.58, 72.66],
+  ["M9", 413.58, 106.66], ["M9", 413.58, 110.66], ["M9", 413.58, 114.66], ["M9", 413.58, 118.66], ["M9", 413.58, 122.66],
+  ["M9", 413.58, 156.66], ["M9", 413.58, 160.66], ["M9", 413.58, 164.66], ["M9", 413.58, 168.66], ["M9", 413.58, 172.66],
+  ["M9", 413.58, 206.66], ["M9", 413.58, 210.66], ["M9", 413.58, 214.66],
+  ["M9", 463.58, 14.66], ["M9", 463.58, 18.66], ["M9", 463.58, 22.66],
+  ["M9", 463.58, 56.66], ["M9", 463.58, 60.66], ["M9", 463.58, 64.66], ["M9", 463.58, 68.66], ["M9", 463.58, 72.66],
+  ["M9", 463.58, 106.66], ["M9", 463.58, 110.66], ["M9", 463.58, 114.66], ["M9", 463.58, 118.66], ["M9", 463.58, 122.66],
+  ["M9", 463.58, 156.66], ["M9", 463.58, 160.66], ["M9", 463.58, 164.66], ["M9", 463.58, 168.66], ["M9", 463.58, 172.66],
+  ["M9", 463.58, 206.66], ["M9", 463.58, 210.66], ["M9", 463.58, 214.66],
+]

@@ -1,0 +1,99 @@
+# After the clock tree: each memory's clock pin on the leaf net of the
+# register tree nearest to it, the constraints again now that the tree is
+# built (port budgets follow it), scan_en left free so that shift paths get
+# hold repair too, then setup and hold repair and legal placement.
+
+set block [ord::get_db_block]
+
+# The clock net that drives a net through buffers and inverters alone
+proc buffered_from {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set master [[$driver getInst] getMaster]
+    if {![regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+# Leaf nets of the tree on one clock root, with no gate between: the
+# output nets of tree buffers that drive register clock pins
+proc leaf_nets {block root} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+      continue
+    }
+    set output "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output eq "NULL"} {
+      continue
+    }
+    set sinks 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr sinks
+      }
+    }
+    if {$sinks && [buffered_from $output] eq $root} {
+      lappend leaves [list $inst $output]
+    }
+  }
+  return $leaves
+}
+
+foreach entry $::memory_clock_pins {
+  lassign $entry inst_name net_name
+  set leaves [leaf_nets $block [buffered_from [$block findNet $net_name]]]
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm clk]
+  set pin [$iterm getBBox]
+  set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set best ""
+  set best_distance ""
+  foreach leaf $leaves {
+    lassign $leaf buffer net
+    lassign [$buffer getLocation] bx by
+    set distance [expr {abs($bx - $px) + abs($by - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    $iterm connect [$block findNet $net_name]
+  } else {
+    $iterm connect $best
+  }
+  puts "memory clock pin $inst_name/clk on [[$iterm getNet] getName]"
+}
+
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

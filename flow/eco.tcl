@@ -1,0 +1,133 @@
+# ECO round on the routed database: extracted timing at both corners,
+# incremental repair of design rules, setup and hold, legal places for new
+# and resized cells alone, and routing of the nets whose pins changed or
+# moved. With nothing to mend, the routing stays as it is.
+
+define_corners slow fast
+foreach library $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $library
+}
+foreach library $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $library
+}
+read_db $::env(ODB)
+read_sdc $::env(SDC)
+source $::env(WIRE_VALUES)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set reports $::env(REPORTS)
+
+proc report_state {label} {
+  puts "$label: setup [format %.1f [sta::worst_slack -max]] ps, tns [format %.1f [sta::total_negative_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+}
+
+# Extracted parasitics, the same at both corners
+proc extract {reports} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $reports/routed.spef
+  read_spef -corner slow $reports/routed.spef
+  read_spef -corner fast $reports/routed.spef
+}
+
+# Each net's pins with their cells, places and orientations
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+extract $reports
+report_state "routed"
+report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/setup_before.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/hold_before.txt
+
+# Fill cells out, remembering their kinds
+set fill_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" && [$master getName] ni $fill_masters} {
+    lappend fill_masters [$master getName]
+  }
+}
+remove_fillers
+
+set before [net_signatures $block]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repairs
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# A buffer on any port that has lost its own
+source [file join [file dirname [info script]] port_buffers.tcl]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+puts "eco: [port_buffers $block $clock_ports] port buffers added"
+
+# New and resized cells find places; the rest stay
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of the nets whose pins changed or moved
+set after [net_signatures $block]
+set changed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+    continue
+  }
+  incr changed
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, $changed nets to route again"
+global_route -end_incremental
+if {$changed} {
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+filler_placement $fill_masters
+check_placement
+global_connect
+write_db $::env(OUT)
+
+extract $reports
+report_state "after the ECO"
+report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/setup_after.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/hold_after.txt
