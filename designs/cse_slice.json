@@ -41,6 +41,7 @@
     "plusargs": [
       "+test=widths +seed=1",
       "+test=widths +seed=2",
+      "+test=shifts +seed=7",
       "+test=rate",
       "+test=backtoback +seed=3",
       "+test=stall +seed=4",
@@ -48,8 +49,8 @@
       "+test=overflow",
       "+test=reset +seed=5",
       "+test=bist",
-      "+test=bist +mem_fault=u_staging.u_bank2",
-      "+test=bist +mem_fault=u_staging.u_bank"
+      "+test=bist +mem_fault=u_staging.u_bank2 +mem_fault_word=255",
+      "+test=bist +mem_fault=u_staging.u_bank +mem_fault_word=0"
     ]
   },
   "spec": "doc/interface.rst",

@@ -109,7 +109,7 @@ Port                      Dir    Function
 ``overflow``              out    the ring overflowed; held until a restart command
 ``error``                 out    with ``done``: the job ended by an overflow abort
 ``bist_start``            in     one-cycle pulse: start March C- on the staging banks
-``bist_done``             out    BIST finished; held until the next start or reset
+``bist_done``             out    BIST finished, 2,567 cycles after ``bist_start``; held until the next start or reset
 ``bist_fail[3:0]``        out    fail bit per staging bank, valid with ``bist_done``
 ``test_mode``             in     as at the top
 ``scan_en``               in     as at the top

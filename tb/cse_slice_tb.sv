@@ -13,6 +13,7 @@ module cse_slice_tb;
   localparam int BEAT_TO_RESULT_LIMIT = 14;
   localparam int OVERFLOW_START_LIMIT = 8;
   localparam int MARCH_CYCLES = 10 * 256;
+  localparam int BIST_CYCLES = MARCH_CYCLES + 7;
 
   // Ports
   logic         clk;
@@ -864,6 +865,29 @@ module cse_slice_tb;
     wait_idle(20000);
   endtask
 
+  // All-ones codes at every width: each byte shift the scheduler makes then
+  // carries a 1 on every window bit the lanes take, and a lost bit clears
+  // the code's result bit. Random codes follow from the second range.
+  task automatic test_shifts();
+    cse_job j;
+    beat_percent = 90;
+    beats_gated = 1'b1;
+    ready_percent = 90;
+    for (int unsigned w = 1; w <= 32; w++) begin
+      j = new_job(w, KIND_RANGE, 384 + random_below(128));
+      j.lo_a = width_mask(w);
+      j.hi_a = j.lo_a;
+      j.lo_b = next_random(random_state) & j.lo_a;
+      j.hi_b = j.lo_b;
+      j.codes.delete();
+      for (int unsigned i = 0; i < j.count; i++)
+        j.codes.push_back(i < 256 || chance(50) ? j.lo_a : j.lo_b);
+      queue_job(j, 1'b1, 1'b1);
+    end
+    wait_idle(20000);
+    expect_equal("stage_free after every job ended", seen_stage_free, 1024);
+  endtask
+
   // Result rate measured between the first and the last full word
   function automatic real word_rate(job_record record);
     int full_words = record.word_cycles.size() - 1;
@@ -1289,9 +1313,11 @@ module cse_slice_tb;
     run_bist(30000);
     print_figure("slice_bist_cycles", bist_done_cycle - bist_start_cycle);
     $display("bist_fail expected %b", bist_expected_fail);
-    if (bist_done_cycle - bist_start_cycle < MARCH_CYCLES)
-      fail($sformatf("BIST took %0d cycles, shorter than March C- on 256 words",
-                     bist_done_cycle - bist_start_cycle));
+
+    // fixed BIST time
+    if (bist_done_cycle - bist_start_cycle != BIST_CYCLES)
+      fail($sformatf("BIST took %0d cycles, expected %0d",
+                     bist_done_cycle - bist_start_cycle, BIST_CYCLES));
     wait_cycles(50);
     if (!seen_bist_done)
       fail("bist_done not held");
@@ -1405,6 +1431,7 @@ module cse_slice_tb;
 
     case (test_name)
       "widths": test_widths();
+      "shifts": test_shifts();
       "rate": test_rate();
       "backtoback": test_back_to_back();
       "stall": test_stall();

@@ -1,6 +1,7 @@
 // Simulation model of the 64x256 descriptor table macro.
 // A write replaces the word. With +mem_fault=NAME, an instance whose path
 // contains NAME holds bit 0 of word 3 at 0, for the BIST fail test.
+// +mem_fault_word=N moves the fault to word N modulo 64.
 module fakeram7_64x256 (
   input  logic         clk,
   input  logic         ce_in,
@@ -12,6 +13,7 @@ module fakeram7_64x256 (
 
   logic [255:0] mem [64];
   bit faulty;
+  logic [5:0] fault_word;
 
   function automatic bit path_has(string path, string name);
     if (name.len() == 0 || name.len() > path.len())
@@ -24,16 +26,20 @@ module fakeram7_64x256 (
 
   initial begin
     string name;
+    int unsigned word;
     faulty = 1'b0;
     if ($value$plusargs("mem_fault=%s", name))
       faulty = path_has($sformatf("%m"), name);
+    if (!$value$plusargs("mem_fault_word=%d", word))
+      word = 3;
+    fault_word = 6'(word % 64);
   end
 
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
-        if (faulty && addr_in == 6'd3)
+        if (faulty && addr_in == fault_word)
           mem[addr_in][0] <= 1'b0;
       end
       rd_out <= mem[addr_in];
