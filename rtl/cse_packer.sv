@@ -245,20 +245,30 @@ module cse_packer #(
   end
 
 `ifndef SYNTHESIS
+  // Checks start once a reset has been seen, since simulation may begin
+  // from a random state with rst_n already high
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   property queue_never_overflows;
-    @(posedge clk) disable iff (!rst_n) queue_count <= 3'(QUEUE_DEPTH);
+    @(posedge clk) disable iff (!rst_n || !reset_seen) queue_count <= 3'(QUEUE_DEPTH);
   endproperty
   assert property (queue_never_overflows);
 
   // with the queue empty a completed word is in the edge register at the next edge
   property word_to_edge;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       (emit_first && direct) |=> (result_valid && result_data == $past(word_first));
   endproperty
   assert property (word_to_edge);
 
   property result_held;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       (result_valid && !result_ready) |=> (result_valid && $stable(result_data) && $stable(result_tag) && $stable(result_last));
   endproperty
   assert property (result_held);

@@ -275,26 +275,36 @@ module cse_scan_sched #(
   end
 
 `ifndef SYNTHESIS
+  // Checks start once a reset has been seen, since simulation may begin
+  // from a random state with rst_n already high
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   property credits_in_range;
-    @(posedge clk) disable iff (!rst_n) credits <= RESULT_SLOTS;
+    @(posedge clk) disable iff (!rst_n || !reset_seen) credits <= RESULT_SLOTS;
   endproperty
   assert property (credits_in_range);
 
   property read_only_when_wanted;
-    @(posedge clk) disable iff (!rst_n) read_issue |-> read_want;
+    @(posedge clk) disable iff (!rst_n || !reset_seen) read_issue |-> read_want;
   endproperty
   assert property (read_only_when_wanted);
 
   // the step's codes lie in the window and in the unpacker's 160 shifted bits
   property step_in_window;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       step_go |-> ((32'(offset) + 32'(count) * 32'(width) <= (read_step ? 256 : 128))
                    && (32'(offset[2:0]) + 32'(count) * 32'(width) <= 160));
   endproperty
   assert property (step_in_window);
 
   property count_within_want;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       step_go |-> ((count <= want) && (32'(count) <= 32'(remain)) && (!job_end || abort_step || 24'(count) == remain));
   endproperty
   assert property (count_within_want);
