@@ -5,7 +5,9 @@ One row per layout run that decided something. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates, 21 ps setup and 8 ps hold uncertainty
 and ideal clocks until the clock tree is built. Overflow is the global
 placement's overflow until a run reaches global routing. Hold before the
-clock tree is indicative only. Area is standard-cell area without macros.
+clock tree is indicative only. Area is standard-cell area without macros. DRC is the router's violation
+count. Runs P1 to P7 ran in the shared work area while the RTL moved; P8 is
+the CI rehearsal from a clean checkout.
 The record of each run is in the file named in the last column. Cell counts
 at synthesis and the choice of ``LANES`` are in cell_count.rst.
 
@@ -21,4 +23,8 @@ P6     cse_slice   placed     -11.7    -48.6       -8.7       0.099     n/a    5
 P6     cse_top     placed     -6.4     -12.4       +19.4      0.099     n/a    4,900       31,972  top_placement.rst
 P7     cse_slice   placed     +29.4    0           -6.0       0.099     n/a    6,408       40,465  slice_placement.rst
 P7     cse_top     placed     +13.7    0           +22.6      0.099     n/a    5,014       32,558  top_placement.rst
+P8     cse_slice   placed     +33.6    0           -8.2       0.099     n/a    6,460       41,350  ci_rehearsal.rst
+P8     cse_top     placed     +36.3    0           +31.1      0.099     n/a    4,933       32,307  ci_rehearsal.rst
+S1     cse_slice   signoff    -7.3     -22.8       +10.0      n/a       0      7,118       48,205  slice_signoff.rst
+T1     cse_top     routed     -220.9   -1,506      +15.2      12 trk    0      6,165       45,929  top_route.rst
 =====  ==========  =========  =======  ==========  =========  ========  =====  ==========  ======  ===========================

@@ -10,57 +10,70 @@ descriptor table, collects the words through a 4x4 crossbar into one write
 buffer per destination rank, and sends them north on one valid/ready result
 stream. Test access is full scan and memory BIST through an IEEE 1149.1 TAP.
 
-![cse_top after placement](runs/cse_top_placed.png)
+![cse_top after routing](runs/cse_top_routed.png)
 
-The placed top (run P7 in [runs](runs/README.rst)): the four slices along the
+The routed top (run T1 in [runs](runs/README.rst)): the four slices along the
 south edge, the write-buffer banks as two facing pairs in the central column
-with the descriptor table below them, and the north band.
+with the descriptor table below them, and the north band that carries the
+crossbar's buses, the command bus, the register port and the TAP.
 
-The design is **not signed off**. Both levels are placed at full size with all
-21 macros and meet slow-corner timing at placement; clock trees, routing, GDS
-and the whole sign-off run are open.
+The design is **not signed off**. Both levels reach routed GDS at full size
+with all 21 macros. The slice's whole sign-off run fails only on setup slack
+(-7.3 ps at 5 endpoints) and its missing record row; the top's first whole run
+was stopped before its end and fails setup, hold and crossing checks that are
+listed in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-Figures come from the runs named, on the RTL of this commit unless the run
-record says otherwise. Figures resting on the fakeram macros' typical-only
-views are estimates.
+Figures come from the runs named; [runs](runs/README.rst) gives each run's
+commit and record. Figures resting on the fakeram macros' typical-only views
+(timing, power, IR) are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Placed SS setup slack, cse_slice | no worse than -36 ps at placement; 0 at sign-off | +29.4 ps, TNS 0 | P7 |
-| Placed SS setup slack, cse_top | no worse than -36 ps at placement; 0 at sign-off | +13.7 ps, TNS 0 | P7 |
-| Cells, cse_slice | about 72,000 (LANES 8 to 16) | 34,501 synthesized at LANES = 16, 40,465 placed | P7 |
-| Cells, cse_top own logic | about 27,000 | 27,561 synthesized, 32,558 placed | P7 |
-| Scan rate, 8-bit codes | at least 179.2 Gb/s | see the bench record | top bench, `+test=workload` |
-| Codes a cycle | min(LANES, 128/w) | reached for every w from 1 to 32 (16.0 at w = 3 to 8, 14.22 at w = 9) | slice smoke simulation, see the plan |
+| Setup and hold, every mode, SS and FF, cse_slice | met | setup -7.3 ps func SS, -3.4 ps bist SS; hold +10.0 ps; every other mode met | S1 |
+| Setup and hold, cse_top | met | setup -228 ps (scan input path), hold -290 ps in shift | T1, partial |
+| Placed SS setup slack (trial netlist) | no worse than -36 ps | slice +33.6 ps, top +1.3 ps | P8, T1 |
+| Scan rate, 8-bit codes | at least 179.2 Gb/s | 179.27 Gb/s | top bench, `+test=workload` |
+| Codes a cycle | min(LANES, 128/w) | 16 for w = 1 to 8, 14.222 at w = 9, 128/w above | slice bench |
 | Beat to staging write | at most 5 cycles | 3 cycles (RTL assertion) | slice bench |
-| Staging read to write-buffer write | at most 11 cycles | 10 for w of 8 or more; 17, 13, 13, 12 for w = 1, 2, 3, 5 (open) | the plan, "Latency of narrow codes" |
-| Outline | 2:1 | 491.40 x 245.70 um | P7 |
-| Slice starting utilization | 63% | 62.4% (91.58 x 211.68 um) | P7 |
-| Top channels and gaps | at most 12 um | 10.0 to 10.4 um | P7 |
-| SLVT share | at most 35% | 5.8% slice, 10.2% top (placed) | P7 |
-| Scan chains | 16 a slice, 8 top, within 3% | 16 of 473-474 flops a slice, 8 of 847-848 at the top (placed) | P7 |
-| Hold, SLVT, IR, chain balance after routing | requirements, item 9 | not run | open |
+| Staging read to write-buffer write | at most 11 cycles | 10 for w of 8 or more; 17, 13, 13, 12 for w = 1, 2, 3, 5 (open) | plan, "Latency of narrow codes" |
+| Cells, cse_slice | about 72,000 (LANES 8 to 16) | 35,117 synthesized at LANES = 16, 48,205 routed | S1 |
+| Cells, cse_top own logic | about 27,000 | 27,561 synthesized, 45,929 routed | T1 |
+| SLVT share | at most 35% | 7.2% slice, 9.5% top (placed) | P8 |
+| Hold buffers | under 7% of cell area | slice 0.04%, top 0.01% (placed; routed not yet measured) | P8 |
+| Longest chain over shortest | at most 3% | slice 474/473, top 848/847 | P8 |
+| Static IR drop | slice 0.6%, top 1.8% | slice 0.52% | S1 |
+| Outline | 2:1 | 491.40 x 245.70 um | P8 |
+| Slice starting utilization | 63% | 63.0% | P8 |
+| Top channels and gaps | at most 12 um | 10.0 to 10.4 um | P8 |
+| Router DRC, DRC deck, LVS | clean | slice 0, 0, pass; top router 0, deck not reached | S1, T1 |
+| Mutants | 26 of 30, 14 of 20 control | slice 28 of 30, 17 of 20; top see the CI record | slice bench |
+| Coverage | 90% of lines and branches | slice 99.1% and 99.5%; top 98.6% and 98.6% | bench runs |
 
 ## What is closed and open
 
 Closed: the specification ([plan](doc/plan.rst), [interface](doc/interface.rst),
 [design review](doc/design_review.rst), [integration notes](doc/integration.rst)),
-the RTL of both levels, the reference model and both self-checking benches,
-constraints by mode, the floorplan and the flow through placement at both
-levels, the early sign-off of both levels, and the CI check of the floorplan
-and scan targets.
+the RTL of both levels, the reference model and both self-checking benches
+with mutants and coverage, constraints by mode, the flow from synthesis to
+routed GDS with an ECO stage at both levels, equivalence of the placed
+netlists with the RTL, the project's own checks, and the CI check of the
+floorplan and scan targets.
 
-Open, with their reasons in [signoff/pending](signoff/pending) and the plan's
-"Open items":
+Open, each with its figure in [signoff/pending](signoff/pending):
 
-- clock trees, routing, GDS and a whole sign-off run of each level;
-- equivalence of the final netlists with the RTL, gate-level simulation,
-  coverage, flat timing across the hierarchy, IR drop;
+- slice setup slack of a few picoseconds after the ECO round;
+- the top's scan-input timing in the functional SDC, the register-port
+  synchronizers in shift and capture, two unlisted reset crossings, and a
+  whole top run to the end;
 - the 11-cycle latency bound for codes of 1, 2, 3 and 5 bits, which 16 lanes
   can't meet and which needs the customer's decision;
-- the locked planned cell counts, which are twice the requirements' estimates.
+- the locked planned cell counts, which are twice the requirements' estimates;
+- `make signoff` as one target that rebuilds both levels and runs every
+  check, flat timing across the hierarchy, the scan shift simulation through
+  every chain and BIST through the TAP on the final netlists; RTL freeze is
+  not declared.
 
 ## Building and testing
 
@@ -75,13 +88,21 @@ The test command, which CI runs (`.ci/run`):
 signoff run signoff/cse_slice.toml --only lock,design,bench,mutants
 signoff run signoff/cse_top.toml --only lock,design,bench,mutants
 make ci-flow
+make equiv own-checks xcheck
 ```
 
 `make ci-flow` synthesizes both levels, builds the floorplans, swaps in scan
 flops, stitches the chains, places both levels at full size, writes the
 slice's abstract and timing views for the top, runs `signoff run --early` on
 each placed DEF and checks the floorplan and scan targets
-(`scripts/check_floorplan.py`). Results go to `build/`.
+(`scripts/check_floorplan.py`). CI then runs `make equiv own-checks xcheck`:
+equivalence of each placed netlist with its RTL under `scan_en` = 0, the
+targets that sign-off doesn't measure, and a four-state simulation in which
+no control output is unknown after reset. Results go to `build/`.
+
+The stages after placement are `make slice-final slice-views top-final` and
+`make signoff-slice signoff-top` for the whole sign-off runs, which take
+about 45 minutes and 30 GB each and run outside CI.
 
 ## Layout of the repository
 
