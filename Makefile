@@ -169,7 +169,7 @@ $(TOP)/place/placed.png: $(TOP)/place/placed.def
 	  || { tail -20 $(TOP)/place/image.log; exit 1; }
 
 top-early: $(TOP)/place/placed.def
-	signoff run signoff/cse_top.toml --early $<
+	signoff run signoff/cse_top.toml -D slice_views=build/cse_slice/abstract --early $<
 
 # Layout after placement ------------------------------------------------------
 # Clock tree, global and detailed routing with fill cells, an ECO round on the

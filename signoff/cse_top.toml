@@ -1,6 +1,11 @@
 include = "signoff/cse_top.limits.toml"
 design = "design.json"
 
+# The slice's views: the routed slice's for a whole run, the placed slice's
+# abstract for an early run of the placed top (-D slice_views=...)
+[vars]
+slice_views = "build/cse_slice/views"
+
 [files]
 synth = "build/cse_top/synth/synth.v"
 def = "build/cse_top/final/final.def"
@@ -32,8 +37,8 @@ sdc = ["constraints/cse_top/bist.sdc"]
 
 [[macro]]
 name = "cse_slice"
-lef = "build/cse_slice/views/cse_slice.lef"
-lib = { slow = "build/cse_slice/views/cse_slice_slow.lib", typical = "build/cse_slice/views/cse_slice_typical.lib", fast = "build/cse_slice/views/cse_slice_fast.lib" }
+lef = "$slice_views/cse_slice.lef"
+lib = { slow = "$slice_views/cse_slice_slow.lib", typical = "$slice_views/cse_slice_typical.lib", fast = "$slice_views/cse_slice_fast.lib" }
 
 # Scan: the top's chains are swapped in after the floorplan and stitched by
 # place after global placement, with a lockup latch where a chain passes from
