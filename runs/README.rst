@@ -24,7 +24,7 @@ P6     cse_top     placed     -6.4     -12.4       +19.4      0.099     n/a    4
 P7     cse_slice   placed     +29.4    0           -6.0       0.099     n/a    6,408       40,465  slice_placement.rst
 P7     cse_top     placed     +13.7    0           +22.6      0.099     n/a    5,014       32,558  top_placement.rst
 P8     cse_slice   placed     +33.6    0           -8.2       0.099     n/a    6,460       41,350  ci_rehearsal.rst
-P8     cse_top     placed     +36.3    0           +31.1      0.099     n/a    4,933       32,307  ci_rehearsal.rst
+P8     cse_top     placed     +25.9    0           +28.7      0.099     n/a    4,915       32,021  ci_rehearsal.rst
 S1     cse_slice   signoff    -7.3     -22.8       +10.0      n/a       0      7,118       48,205  slice_signoff.rst
 T1     cse_top     routed     -220.9   -1,506      +15.2      12 trk    0      6,165       45,929  top_route.rst
 =====  ==========  =========  =======  ==========  =========  ========  =====  ==========  ======  ===========================

@@ -33,15 +33,15 @@ commit and record. Figures resting on the fakeram macros' typical-only views
 |---|---|---|---|
 | Setup and hold, every mode, SS and FF, cse_slice | met | setup -7.3 ps func SS, -3.4 ps bist SS; hold +10.0 ps; every other mode met | S1 |
 | Setup and hold, cse_top | met | setup -228 ps (scan input path), hold -290 ps in shift | T1, partial |
-| Placed SS setup slack (trial netlist) | no worse than -36 ps | slice +33.6 ps, top +1.3 ps | P8, T1 |
+| Placed SS setup slack (trial netlist) | no worse than -36 ps | slice +33.6 ps, top +25.9 ps | P8 |
 | Scan rate, 8-bit codes | at least 179.2 Gb/s | 179.27 Gb/s | top bench, `+test=workload` |
 | Codes a cycle | min(LANES, 128/w) | 16 for w = 1 to 8, 14.222 at w = 9, 128/w above | slice bench |
 | Beat to staging write | at most 5 cycles | 3 cycles (RTL assertion) | slice bench |
 | Staging read to write-buffer write | at most 11 cycles | 10 for w of 8 or more; 17, 13, 13, 12 for w = 1, 2, 3, 5 (open) | plan, "Latency of narrow codes" |
 | Cells, cse_slice | about 72,000 (LANES 8 to 16) | 35,117 synthesized at LANES = 16, 48,205 routed | S1 |
 | Cells, cse_top own logic | about 27,000 | 27,561 synthesized, 45,929 routed | T1 |
-| SLVT share | at most 35% | 7.2% slice, 9.5% top (placed) | P8 |
-| Hold buffers | under 7% of cell area | slice 0.04%, top 0.01% (placed; routed not yet measured) | P8 |
+| SLVT share | at most 35% | 7.2% slice, 8.3% top (placed) | P8 |
+| Hold buffers | under 7% of cell area | slice 0.04%, top 0.00% at placement; not yet measured after routing | P8 |
 | Longest chain over shortest | at most 3% | slice 474/473, top 848/847 | P8 |
 | Static IR drop | slice 0.6%, top 1.8% | slice 0.52% | S1 |
 | Outline | 2:1 | 491.40 x 245.70 um | P8 |
