@@ -25,7 +25,7 @@ to R13 came from a second reading of the finished plan.
        a word's address gives its source. A tag FIFO per queue holds each
        job's tag and end pointer, from which the drain sets ``result_tag``
        and ``result_last``.
-     - Top bench, ``+test=shared_dest``.
+     - Top bench, ``+test=one_destination``.
    * - R2
      - high
      - The per-slice clock gate followed only the rank enable. A slice whose
@@ -66,8 +66,8 @@ to R13 came from a second reading of the finished plan.
        12 for an in-list job, and neither counting point was stated.
      - Both counting points are defined. Read data goes straight into the
        window register, the packer fills the slice edge register, the
-       crossbar ends in the write-buffer wrapper's register, and crossbar
-       writes take priority over drain reads. The path is 10 cycles.
+       crossbar ends in the write-buffer wrapper's register. The path is 10
+       cycles without contention.
      - Latency assertions in the RTL, active in every bench run, and slice
        bench, ``+test=widths``.
    * - R6
@@ -79,8 +79,8 @@ to R13 came from a second reading of the finished plan.
      - Writes take priority and the drain reads in the other cycles. The
        queues absorb bursts, then back-pressure reaches the slices. The limit
        is stated in "Limequat-CSE plan", section "Write buffer and drain".
-     - Top bench, ``+test=shared_dest`` with ``result_ready`` toggling, and
-       slice bench, ``+test=backpressure``.
+     - Top bench, ``+test=one_destination`` with ``result_ready`` toggling, and
+       slice bench, ``+test=stall``.
    * - R7
      - medium
      - A 226 um slice under a 25 to 30 um band does not fit a 245 um die, a
@@ -96,7 +96,7 @@ to R13 came from a second reading of the finished plan.
      - The example for w = 9 gave 14 and 15 codes in alternate cycles, 130.5
        bits a cycle against the 128 delivered.
      - Corrected to 15 codes in 2 of every 9 cycles and 14 in the other 7.
-     - Slice bench, ``+test=w9``, which measures 128/9 codes a cycle.
+     - Slice bench, ``+test=rate``, and top bench, ``+test=back_to_back``, which measure 128/9 codes a cycle.
    * - R9
      - low
      - The command bus was counted as 72 wires. It has 70 (6 address and 64
@@ -114,7 +114,7 @@ to R13 came from a second reading of the finished plan.
        the bank over a crossbar write, so a backlog left by a held
        ``result_ready`` drains in about as many cycles as it holds words
        ("Limequat-CSE plan", section "Write buffer and drain").
-     - Top bench, ``+test=shared_dest``, with jobs of 1,040 codes.
+     - Top bench, ``+test=one_destination``, with jobs of 1,040 codes.
    * - R11
      - high
      - After a staging overflow the slice loses its place in the beat
@@ -142,4 +142,6 @@ to R13 came from a second reading of the finished plan.
      - None. The counting point is settled in "Limequat-CSE plan", section
        "Latency of narrow codes", the bound holds for w of 4, 6, 7 and 8 or
        more, and w of 1, 2, 3 and 5 stays an open item for the customer.
-     - Slice bench, ``+test=widths``, against the plan's latency table.
+     - The plan's latency table, from a smoke simulation of the slice RTL
+       at every width. The slice bench's ``+test=widths`` checks the result
+       at every width but not this latency.
