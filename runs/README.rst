@@ -28,3 +28,5 @@ P8     cse_top     placed     +25.9    0           +28.7      0.099     n/a    4
 S1     cse_slice   signoff    -7.3     -22.8       +10.0      n/a       0      7,118       48,205  slice_signoff.rst
 T1     cse_top     routed     -220.9   -1,506      +15.2      12 trk    0      6,165       45,929  top_route.rst
 =====  ==========  =========  =======  ==========  =========  ========  =====  ==========  ======  ===========================
+
+The mutant runs of the benches are in top_mutants.rst and ci_rehearsal.rst.

@@ -48,7 +48,7 @@ commit and record. Figures resting on the fakeram macros' typical-only views
 | Slice starting utilization | 63% | 63.0% | P8 |
 | Top channels and gaps | at most 12 um | 10.0 to 10.4 um | P8 |
 | Router DRC, DRC deck, LVS | clean | slice 0, 0, pass; top router 0, deck not reached | S1, T1 |
-| Mutants | 26 of 30, 14 of 20 control | slice 28 of 30, 17 of 20; top see the CI record | slice bench |
+| Mutants | 26 of 30, 14 of 20 control | slice 28 of 30 and 17 of 20; top 22 of 30 (open) and 14 of 20 | P8 |
 | Coverage | 90% of lines and branches | slice 99.1% and 99.5%; top 98.6% and 98.6% | bench runs |
 
 ## What is closed and open
@@ -62,6 +62,8 @@ netlists with the RTL, the project's own checks, and the CI check of the
 floorplan and scan targets.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
+
+- the top bench's mutants: 22 of 30 caught over all modules against 26;
 
 - slice setup slack of a few picoseconds after the ECO round;
 - the top's scan-input timing in the functional SDC, the register-port
