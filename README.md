@@ -25,8 +25,12 @@ listed in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-Figures come from the runs named; [runs](runs/README.rst) gives each run's
-commit and record. Figures resting on the fakeram macros' typical-only views
+Figures come from the runs named, whose records are in [runs](runs/README.rst).
+P8 is the CI rehearsal on clean clones at commit 167efb4 (flow) and 7334fd2
+(top bench and mutants); S1 and T1 ran on the RTL of commit bfb5588, which
+later commits change only in simulation-only assertions and, for the top, two
+lines rewritten with the same function; the bench figures are from commit
+58d6aca. Figures resting on the fakeram macros' typical-only views
 (timing, power, IR) are estimates.
 
 | Target | Specification | Result | Run |
@@ -64,7 +68,6 @@ floorplan and scan targets.
 Open, each with its figure in [signoff/pending](signoff/pending):
 
 - the top bench's mutants: 22 of 30 caught over all modules against 26;
-
 - slice setup slack of a few picoseconds after the ECO round;
 - the top's scan-input timing in the functional SDC, the register-port
   synchronizers in shift and capture, two unlisted reset crossings, and a
