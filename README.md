@@ -27,10 +27,10 @@ listed in [signoff/pending](signoff/pending).
 
 Figures come from the runs named, whose records are in [runs](runs/README.rst).
 P8 is the CI rehearsal on clean clones at commit 167efb4 (flow) and 7334fd2
-(top bench and mutants); S1 and T1 ran on the RTL of commit bfb5588, which
-later commits change only in simulation-only assertions and, for the top, two
-lines rewritten with the same function; the bench figures are from commit
-58d6aca. Figures resting on the fakeram macros' typical-only views
+(top bench and mutants). S1 ran on the slice RTL of commit bfb5588, which
+later commits change only in simulation-only assertions. T1 ran on the top
+RTL of about commit 2a549a2, before two lines were rewritten with the same
+function for the mutant flow. The bench figures are from commit 58d6aca. Figures resting on the fakeram macros' typical-only views
 (timing, power, IR) are estimates.
 
 | Target | Specification | Result | Run |
