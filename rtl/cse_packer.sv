@@ -200,14 +200,26 @@ module cse_packer #(
     end
   end
 
+  // Queue count for both states of the output, so result_ready only
+  // selects between them at the register.
+  logic [2:0] count_free;
+  logic [2:0] count_held;
+
+  always_comb begin
+    count_held = queue_count + {2'd0, emit_first} + {2'd0, emit_second};
+    if (queue_empty)
+      count_free = {2'd0, emit_second};
+    else
+      count_free = count_held - 3'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_head <= 2'd0;
       queue_count <= 3'd0;
     end else begin
       queue_head <= queue_head + {1'b0, out_free && !queue_empty};
-      queue_count <= queue_count - {2'd0, out_free && !queue_empty}
-                   + {2'd0, push_first} + {2'd0, push_second};
+      queue_count <= out_free ? count_free : count_held;
     end
   end
 

@@ -130,9 +130,21 @@ module cse_scan_sched #(
   logic       hold_need_next;
   logic [7:0] hold_avail;
 
+  // A short read step takes avail plus beat_codes, so the count left after
+  // it is formed beside the step plan, not after it.
+  logic [23:0] remain_less_want;
+  logic [23:0] remain_less_sum;
+  logic [23:0] remain_less_avail;
+
   always_comb begin
-    read_left = remain[5:0] - {1'b0, read_count};
-    hold_left = remain[5:0] - {1'b0, want};
+    remain_less_want = remain - {19'd0, want};
+    remain_less_sum = remain - {16'd0, avail} - {16'd0, beat_codes};
+    remain_less_avail = remain - {19'd0, avail[4:0]};
+  end
+
+  always_comb begin
+    read_left = read_short ? remain_less_sum[5:0] : remain_less_want[5:0];
+    hold_left = remain_less_want[5:0];
     read_last_next = near_end && (read_left <= {1'b0, LANE_COUNT});
     hold_last_next = near_end && (hold_left <= {1'b0, LANE_COUNT});
     read_want_next = read_last_next ? read_left[4:0] : LANE_COUNT;
@@ -166,6 +178,18 @@ module cse_scan_sched #(
       count = avail[4:0];
     else
       count = want;
+  end
+
+  // codes left after the step
+  logic [23:0] remain_next;
+
+  always_comb begin
+    if (read_step && read_short)
+      remain_next = remain_less_sum;
+    else if (!read_step && abort_step)
+      remain_next = remain_less_avail;
+    else
+      remain_next = remain_less_want;
   end
 
   // words completed by the step, the job's last one even when it is empty
@@ -217,8 +241,8 @@ module cse_scan_sched #(
       fill <= 7'd0;
     end else if (step_go) begin
       first <= 1'b0;
-      remain <= remain - {19'd0, count};
-      near_end <= ((remain - {19'd0, count}) <= {18'd0, NEAR_LIMIT});
+      remain <= remain_next;
+      near_end <= (remain_next <= {18'd0, NEAR_LIMIT});
       fill <= fill_sum[6:0];
       if (read_step) begin
         want <= read_want_next;
