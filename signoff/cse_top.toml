@@ -100,6 +100,26 @@ to = ["u_port_reset_sync.stage1", "u_port_reset_sync.stage2"]
 modes = ["func", "bist"]
 reason = "register port reset: asynchronous assertion, release through cse_reset_sync; in test mode the pin bypasses it"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["edge_rst_n", "port_core_rst_n", "csr_rst_n", "desc_rst_n", "crossbar_rst_n", "buffer_rst_n", "bank_rst_n*", "drain_rst_n", "bist_rst_n", "slice_rst_n*", "u_drain.result_valid"]
+modes = ["func", "bist"]
+reason = "core reset copies and the drain's output valid take cse_reset_sync's output, whose test-mode bypass mux has test_mode held at 0 in this mode, so only the synchronizer's second stage reaches them"
+
+[[crossing]]
+scheme = "other"
+from = ["reg_rst_n"]
+to = ["u_reg_port.host_state*", "u_reg_port.reg_ack", "u_reg_port.request_level", "u_reg_port.u_core_sync.*"]
+modes = ["func", "bist"]
+reason = "register-port flops take the port reset synchronizer's output, whose test-mode bypass mux has test_mode held at 0 in this mode, so only the synchronizer's second stage reaches them"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.*"]
+reason = "IEEE 1149.1 TAP reset, asynchronous on every TAP flop including its synchronizers' stages; the TAP stays in Test-Logic-Reset after release until tms is low at a tck edge, so release needs no synchronizer"
+
 # Supply bumps on a 50 um grid, VDD and VSS each on its own M9 straps, 25 um
 # apart; each bump is a 16 um pad over its strap, fed at five points along it
 [power]

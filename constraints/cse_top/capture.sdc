@@ -34,15 +34,26 @@ set port [at_mean_arrival reg_clk]
 set tap [at_mean_arrival tck]
 set budget [expr {0.2 * $period}]
 
-set core_inputs [get_ports {rst_n rank*_valid rank*_data[*] result_ready test_mode scan_en scan_in[*]}]
+set core_inputs [get_ports {rank*_valid rank*_data[*] result_ready test_mode scan_en}]
 set core_outputs [get_ports {result_valid result_data[*] result_rank[*] result_tag[*] result_last scan_out[*]}]
+set port_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set port_outputs [get_ports {reg_ack reg_rdata[*]}]
+
+# Slice chains count from clk; the top's own chains start at the register
+# port's flops, so their scan inputs count from reg_clk
+for {set chain 0} {$chain < 24} {incr chain} {
+  if {$chain < 16} {
+    lappend core_inputs [get_ports "scan_in\[$chain\]"]
+  } else {
+    lappend port_inputs [get_ports "scan_in\[$chain\]"]
+  }
+}
+
 set_input_delay {*}$core -max $budget $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max $budget $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
-set port_inputs [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set port_outputs [get_ports {reg_ack reg_rdata[*]}]
 set_input_delay {*}$port -max $budget $port_inputs
 set_input_delay {*}$port -min 0 $port_inputs
 set_output_delay {*}$port -max $budget $port_outputs
@@ -55,12 +66,29 @@ set_output_delay {*}$tap -min 0 [get_ports {tdo tdo_en}]
 
 # Resets
 # In scan test the core and register-port resets bypass their synchronizers
-# and are timed as tester inputs above; the TAP's stays asynchronous.
+# and the tester holds both pins high from before the first shift until
+# after the last capture. The TAP's reset stays asynchronous.
+# Core reset pin held off by the tester
+set_case_analysis 1 [get_ports rst_n]
+# Register-port reset pin held off by the tester
+set_case_analysis 1 [get_ports reg_rst_n]
 # TAP reset pin: the TAP's flops keep the asynchronous trst_n of IEEE 1149.1
 set_max_delay $tap_period -ignore_clock_latency -from [get_ports trst_n]
 # TAP reset pin: leaves Test-Logic-Reset only on a later tms edge
 set_false_path -hold -from [get_ports trst_n]
 
+
+# Register port to core and back: a capture pulses clk or reg_clk, never
+# both, so no path between the two clocks launches and captures in one
+# pattern (plan, scan test)
+# Register port to core: bounded by one period
+set_max_delay $period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# Register port to core: no hold relation in capture
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# Core to register port: bounded by one period
+set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# Core to register port: no hold relation in capture
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # Crossings
 # TAP to core: the BIST start request, a level through a two-stage synchronizer

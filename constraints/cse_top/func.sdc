@@ -45,9 +45,21 @@ set result_outputs [get_ports {result_valid result_data[*] result_rank[*] result
 set_output_delay {*}$core -max 321 $result_outputs
 set_output_delay {*}$core -min 0 $result_outputs
 
-set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
-set_input_delay {*}$core -max $test_budget $test_inputs
-set_input_delay {*}$core -min 0 $test_inputs
+# Slice chains count from clk; the top's own chains start at the register
+# port's flops, so their scan inputs count from reg_clk
+set core_test_inputs [get_ports {test_mode scan_en}]
+set port_test_inputs {}
+for {set chain 0} {$chain < 24} {incr chain} {
+  if {$chain < 16} {
+    lappend core_test_inputs [get_ports "scan_in\[$chain\]"]
+  } else {
+    lappend port_test_inputs [get_ports "scan_in\[$chain\]"]
+  }
+}
+set_input_delay {*}$core -max $test_budget $core_test_inputs
+set_input_delay {*}$core -min 0 $core_test_inputs
+set_input_delay {*}$port -max $test_budget $port_test_inputs
+set_input_delay {*}$port -min 0 $port_test_inputs
 set_output_delay {*}$core -max $test_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
