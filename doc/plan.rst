@@ -254,12 +254,21 @@ Mode         Clocks                                         Case analysis
 ===========  =============================================  ====================================================================
 
 Each mode has its own SDC under these names. The tester drives ``clk`` and
-``reg_clk`` together in shift and capture, so those two are timed against
-each other there and stay asynchronous in func and bist.
+``reg_clk`` in phase in shift and capture, so those two are timed against
+each other there and stay asynchronous in func and bist. The two trees are
+not balanced against each other (about 350 ps apart at SS), so scan test
+follows two rules. A chain passes from ``reg_clk`` flops to ``clk`` flops
+only through a lockup latch, and a capture pulses either ``clk`` or
+``reg_clk``, never both. Functional paths between the two clocks therefore
+keep only a one-period bound in shift and capture, with no hold check. The
+top's own chains start at the register port's flops, so ``scan_in[23:16]``
+are timed against ``reg_clk``.
 
 The core and register-port domains use synchronous resets behind a two-stage
 reset synchronizer, because no ASAP7 scan flop has an asynchronous reset. In
-scan test ``test_mode`` bypasses the synchronizers. The TAP keeps the
+scan test ``test_mode`` bypasses the synchronizers, and the tester holds
+``rst_n`` and ``reg_rst_n`` high from before the first shift until after
+the last capture. The TAP keeps the
 asynchronous ``trst_n`` and is not scanned. Each slice receives the top's
 synchronized core reset on its ``rst_n`` through a register in the band above
 it. Minimum reset lengths and the effect of each reset alone are in
