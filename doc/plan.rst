@@ -260,9 +260,7 @@ not balanced against each other (about 350 ps apart at SS), so scan test
 follows two rules. A chain passes from ``reg_clk`` flops to ``clk`` flops
 only through a lockup latch, and a capture pulses either ``clk`` or
 ``reg_clk``, never both. Functional paths between the two clocks therefore
-keep only a one-period bound in shift and capture, with no hold check. The
-top's own chains start at the register port's flops, so ``scan_in[23:16]``
-are timed against ``reg_clk``.
+keep only a one-period bound in shift and capture, with no hold check.
 
 The core and register-port domains use synchronous resets behind a two-stage
 reset synchronizer, because no ASAP7 scan flop has an asynchronous reset. In

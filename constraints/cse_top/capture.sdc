@@ -34,26 +34,15 @@ set port [at_mean_arrival reg_clk]
 set tap [at_mean_arrival tck]
 set budget [expr {0.2 * $period}]
 
-set core_inputs [get_ports {rank*_valid rank*_data[*] result_ready test_mode scan_en}]
+set core_inputs [get_ports {rank*_valid rank*_data[*] result_ready test_mode scan_en scan_in[*]}]
 set core_outputs [get_ports {result_valid result_data[*] result_rank[*] result_tag[*] result_last scan_out[*]}]
-set port_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set port_outputs [get_ports {reg_ack reg_rdata[*]}]
-
-# Slice chains count from clk; the top's own chains start at the register
-# port's flops, so their scan inputs count from reg_clk
-for {set chain 0} {$chain < 24} {incr chain} {
-  if {$chain < 16} {
-    lappend core_inputs [get_ports "scan_in\[$chain\]"]
-  } else {
-    lappend port_inputs [get_ports "scan_in\[$chain\]"]
-  }
-}
-
 set_input_delay {*}$core -max $budget $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max $budget $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
+set port_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set port_outputs [get_ports {reg_ack reg_rdata[*]}]
 set_input_delay {*}$port -max $budget $port_inputs
 set_input_delay {*}$port -min 0 $port_inputs
 set_output_delay {*}$port -max $budget $port_outputs

@@ -45,21 +45,9 @@ set result_outputs [get_ports {result_valid result_data[*] result_rank[*] result
 set_output_delay {*}$core -max 321 $result_outputs
 set_output_delay {*}$core -min 0 $result_outputs
 
-# Slice chains count from clk; the top's own chains start at the register
-# port's flops, so their scan inputs count from reg_clk
-set core_test_inputs [get_ports {test_mode scan_en}]
-set port_test_inputs {}
-for {set chain 0} {$chain < 24} {incr chain} {
-  if {$chain < 16} {
-    lappend core_test_inputs [get_ports "scan_in\[$chain\]"]
-  } else {
-    lappend port_test_inputs [get_ports "scan_in\[$chain\]"]
-  }
-}
-set_input_delay {*}$core -max $test_budget $core_test_inputs
-set_input_delay {*}$core -min 0 $core_test_inputs
-set_input_delay {*}$port -max $test_budget $port_test_inputs
-set_input_delay {*}$port -min 0 $port_test_inputs
+set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+set_input_delay {*}$core -max $test_budget $test_inputs
+set_input_delay {*}$core -min 0 $test_inputs
 set_output_delay {*}$core -max $test_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
@@ -90,11 +78,18 @@ set_max_delay $tap_period -ignore_clock_latency -from [get_ports trst_n]
 # TAP reset pin: leaves Test-Logic-Reset only on a later tms edge
 set_false_path -hold -from [get_ports trst_n]
 
-# Scan chains into the slices
-# While scan_en is 0 a slice's scan inputs reach only the SI pins of flops
-# that take D, so the chains between and into the slices carry data only in
-# shift mode, which times them
-set_false_path -to [get_pins u_slice*/scan_in*]
+# Scan chains
+# While scan_en is 0 the scan pins reach only SI pins of flops that take D,
+# so the chains carry data only in shift mode, which times them. The
+# equivalence proofs of both levels with scan_en held at 0 show that scan_in
+# drives no register and that the scan outputs are not part of the function.
+# Into the slices; a path passes the pin whether the slice is a view or read flat
+set_false_path -through [get_pins u_slice*/scan_in*]
+# Scan outputs: setup only, hold stays timed
+set_false_path -setup -to [get_ports {scan_out[*]}]
+# The top's own chains start at the register port's reg_clk flops, which the
+# clk crossing bound doesn't suit; one register-port period bounds them
+set_max_delay $port_period -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks reg_clk]
 
 # Crossings
 # Register port into the core: the request passes a two-stage synchronizer,

@@ -34,26 +34,15 @@ set port [at_mean_arrival reg_clk]
 set tap [at_mean_arrival tck]
 set budget [expr {0.2 * $period}]
 
-set core_inputs [get_ports {rank*_valid rank*_data[*] result_ready test_mode scan_en}]
+set core_inputs [get_ports {rank*_valid rank*_data[*] result_ready test_mode scan_en scan_in[*]}]
 set core_outputs [get_ports {result_valid result_data[*] result_rank[*] result_tag[*] result_last scan_out[*]}]
-set port_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set port_outputs [get_ports {reg_ack reg_rdata[*]}]
-
-# Slice chains count from clk; the top's own chains start at the register
-# port's flops, so their scan inputs count from reg_clk
-for {set chain 0} {$chain < 24} {incr chain} {
-  if {$chain < 16} {
-    lappend core_inputs [get_ports "scan_in\[$chain\]"]
-  } else {
-    lappend port_inputs [get_ports "scan_in\[$chain\]"]
-  }
-}
-
 set_input_delay {*}$core -max $budget $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max $budget $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
+set port_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set port_outputs [get_ports {reg_ack reg_rdata[*]}]
 set_input_delay {*}$port -max $budget $port_inputs
 set_input_delay {*}$port -min 0 $port_inputs
 set_output_delay {*}$port -max $budget $port_outputs
@@ -87,11 +76,14 @@ set port_capture [get_pins {u_reg_port.u_request_sync.stage1*/D u_reg_port.acces
 set_max_delay $period -ignore_clock_latency -from [get_clocks reg_clk] -to $port_capture
 # Register port to core, D pins only: no hold relation in shift
 set_false_path -hold -from [get_clocks reg_clk] -to $port_capture
-# Core to register port: no chain passes from clk's flops to reg_clk's, and
-# the functional paths carry nothing while scan_en is 1, so one period bounds them
-set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-# Core to register port: no hold relation in shift
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+# Core to register port: the acknowledge's synchronizer and the read data
+# carry nothing on D while scan_en is 1. Scan inputs reach reg_clk flops on
+# SI, which stay fully timed.
+set core_capture [get_pins {u_reg_port.u_core_sync.stage1*/D u_reg_port.reg_rdata*/D}]
+# Core to register port, D pins only: bounded by one period
+set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to $core_capture
+# Core to register port, D pins only: no hold relation in shift
+set_false_path -hold -from [get_clocks clk] -to $core_capture
 
 # Crossings
 # TAP to core: the BIST start request, a level through a two-stage synchronizer
