@@ -262,6 +262,16 @@ module cse_scan_sched #(
     end
   end
 
+  // Credits after the spent words, with and without a returned word, so
+  // that word_pop (from result_ready) only selects at the register
+  logic [2:0] credits_kept;
+  logic [2:0] credits_popped;
+
+  always_comb begin
+    credits_kept = credits - {1'b0, credits_spent};
+    credits_popped = credits_kept + 3'd1;
+  end
+
   // result credits
   // The words of a step are taken off the credits one cycle late, and the
   // check allows for them, which keeps the step plan off the credit path.
@@ -271,7 +281,7 @@ module cse_scan_sched #(
       credits <= RESULT_SLOTS;
     end else begin
       credits_spent <= step_go ? step_words : 2'd0;
-      credits <= credits - {1'b0, credits_spent} + {2'd0, word_pop};
+      credits <= word_pop ? credits_popped : credits_kept;
     end
   end
 

@@ -62,18 +62,13 @@ module cse_slice_ctrl #(
   logic        command_valid;
   logic [5:0]  command_addr;
   logic [63:0] command_data;
-  logic        command_clock;
 
   assign transfer = cmd_valid && cmd_ready;
 
-  cse_clock_gate u_command_gate (
-    .clk     (clk),
-    .enable  (cmd_valid),
-    .scan_en (scan_en),
-    .gclk    (command_clock)
-  );
-
-  always_ff @(posedge command_clock) begin
+  // The command register takes the bus every cycle and is read only while
+  // command_valid is 1. A clock gate on cmd_valid would leave the port's
+  // budget too little for the gate's setup.
+  always_ff @(posedge clk) begin
     command_addr <= cmd_addr;
     command_data <= cmd_data;
   end
