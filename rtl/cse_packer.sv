@@ -162,10 +162,6 @@ module cse_packer #(
   logic       out_free;
   logic       queue_empty;
   logic       direct;
-  logic       push_first;
-  logic       push_second;
-  logic [127:0] push_first_data;
-  logic       push_first_last;
   logic [1:0] queue_tail;
   logic [1:0] queue_tail_next;
 
@@ -174,27 +170,42 @@ module cse_packer #(
     out_free = !result_valid || result_ready;
     queue_empty = (queue_count == 3'd0);
     direct = out_free && queue_empty;
-    push_first = direct ? emit_second : emit_first;
-    push_second = !direct && emit_second;
-    push_first_data = direct ? placed_high : word_first;
-    push_first_last = direct ? 1'b1 : first_last;
     queue_tail = 2'(queue_head + queue_count[1:0]);
     queue_tail_next = queue_tail + 2'd1;
   end
 
+  // Queue writes for both states of the output, so that result_ready only
+  // selects at the registers. When a word leaves at once (direct), only the
+  // second word of the step is queued.
+  logic [QUEUE_DEPTH-1:0]        held_write;
+  logic [QUEUE_DEPTH-1:0]        held_first;
+  logic [QUEUE_DEPTH-1:0]        direct_write;
+  logic [QUEUE_DEPTH-1:0][127:0] held_data;
+
+  always_comb begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      held_first[e] = emit_first && queue_tail == e[1:0];
+      held_write[e] = held_first[e] || (emit_second && queue_tail_next == e[1:0]);
+      held_data[e] = held_first[e] ? word_first : placed_high;
+      direct_write[e] = emit_second && queue_tail == e[1:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      if (push_first && queue_tail == e[1:0]) begin
-        queue_data[e] <= push_first_data;
+      if (direct) begin
+        if (direct_write[e]) begin
+          queue_data[e] <= placed_high;
+          queue_tag[e] <= select_tag;
+          queue_dest[e] <= select_dest;
+          queue_last[e] <= 1'b1;
+          queue_error[e] <= select_abort;
+        end
+      end else if (held_write[e]) begin
+        queue_data[e] <= held_data[e];
         queue_tag[e] <= select_tag;
         queue_dest[e] <= select_dest;
-        queue_last[e] <= push_first_last;
-        queue_error[e] <= select_abort;
-      end else if (push_second && queue_tail_next == e[1:0]) begin
-        queue_data[e] <= placed_high;
-        queue_tag[e] <= select_tag;
-        queue_dest[e] <= select_dest;
-        queue_last[e] <= 1'b1;
+        queue_last[e] <= held_first[e] ? first_last : 1'b1;
         queue_error[e] <= select_abort;
       end
     end

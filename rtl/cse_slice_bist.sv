@@ -21,6 +21,7 @@ module cse_slice_bist (
 
   logic [3:0] engine_busy;
   logic [3:0] engine_done;
+  logic [3:0] engine_fail;
   logic       start;
 
   // start register, so the port does not fan out into four engines
@@ -41,7 +42,7 @@ module cse_slice_bist (
       .start     (start),
       .busy      (engine_busy[b]),
       .done      (engine_done[b]),
-      .fail      (bist_fail[b]),
+      .fail      (engine_fail[b]),
       .mem_ce    (mem_ce[b]),
       .mem_we    (mem_we[b]),
       .mem_addr  (mem_addr[b]),
@@ -55,6 +56,15 @@ module cse_slice_bist (
       bist_done <= 1'b0;
     else
       bist_done <= !bist_start && !start && (&engine_done);
+  end
+
+  // Fail flags leave through registers beside their pins, in step with
+  // bist_done, since an engine sets its last fail bit no later than done
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      bist_fail <= 4'd0;
+    else
+      bist_fail <= engine_fail;
   end
 
   assign bist_active = start || (|engine_busy);
