@@ -43,10 +43,10 @@ check-tools:
 
 EQUIV_THREADS := 4
 EQUIV_WALL_S := 1800
-SLICE_EQUIV_ODB = $(SLICE_RESULTS)/3_place.odb
-TOP_EQUIV_ODB = $(TOP_RESULTS)/3_place.odb
-SLICE_EQUIV_NETLIST = $(SLICE)/equiv/placed.v
-TOP_EQUIV_NETLIST = $(TOP)/equiv/placed.v
+SLICE_EQUIV_ODB = $(SLICE_LAYOUT)/6_final.odb
+TOP_EQUIV_ODB = $(TOP_LAYOUT)/6_final.odb
+SLICE_EQUIV_NETLIST = $(SLICE)/equiv/final.v
+TOP_EQUIV_NETLIST = $(TOP)/equiv/final.v
 SLICE_EQUIV_DIR = $(SLICE)/equiv
 TOP_EQUIV_DIR = $(TOP)/equiv
 
@@ -62,29 +62,30 @@ endef
 .PHONY: equiv equiv-slice equiv-top
 equiv: equiv-slice equiv-top
 
-equiv-slice: slice-synth slice-place
-	$(call laid_netlist,$(SLICE_EQUIV_ODB),$(SLICE)/equiv/placed.v,$(SLOW_LIBS))
+equiv-slice: slice-synth slice-final
+	$(call laid_netlist,$(SLICE_EQUIV_ODB),$(SLICE_EQUIV_NETLIST),$(SLOW_LIBS))
 	$(PYTHON) tools/equiv.py --top cse_slice --netlist $(SLICE_EQUIV_NETLIST) --stages $(SLICE)/synth/stages \
 	  --out $(SLICE_EQUIV_DIR) --rtl $(SLICE_RTL) --lib $(SLOW_LIBS) --clock clk \
 	  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S)
 
-equiv-top: top-synth top-place
-	$(call laid_netlist,$(TOP_EQUIV_ODB),$(TOP)/equiv/placed.v,$(SLOW_LIBS) $(SLICE)/abstract/cse_slice_slow.lib)
+equiv-top: top-synth top-final
+	$(call laid_netlist,$(TOP_EQUIV_ODB),$(TOP_EQUIV_NETLIST),$(SLOW_LIBS) $(SLICE)/views/cse_slice_slow.lib)
 	$(PYTHON) tools/equiv.py --top cse_top --netlist $(TOP_EQUIV_NETLIST) --stages $(TOP)/synth/stages \
 	  --out $(TOP_EQUIV_DIR) --rtl $(TOP_RTL) --lib $(SLOW_LIBS) --clock clk reg_clk tck --blackbox cse_slice \
 	  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S)
 
 # Own checks -----------------------------------------------------------------
-# The targets that the sign-off command does not measure, on the last DEF of
+# The targets that the sign-off command does not measure, on the final DEF of
 # each level: SLVT share, hold-buffer area, chain balance, the slice's
-# starting utilization and the top's channels
+# starting utilization (against the synthesized netlist) and the top's
+# channels
 
-SLICE_CHECK_DEF = $(SLICE)/place/placed.def
-TOP_CHECK_DEF = $(TOP)/place/placed.def
-CHECK_LEFS = $(CELL_LEFS) $(MACRO_LEFS) $(SLICE)/abstract/cse_slice.lef
+SLICE_CHECK_DEF = $(SLICE)/final/final.def
+TOP_CHECK_DEF = $(TOP)/final/final.def
+CHECK_LEFS = $(CELL_LEFS) $(MACRO_LEFS) $(SLICE)/views/cse_slice.lef
 
 .PHONY: own-checks
-own-checks: slice-place top-place
+own-checks: slice-final top-final
 	@status=0; \
 	$(PYTHON) scripts/check_vt_share.py --def $(SLICE_CHECK_DEF) --level cse_slice || status=1; \
 	$(PYTHON) scripts/check_vt_share.py --def $(TOP_CHECK_DEF) --level cse_top || status=1; \
