@@ -66,7 +66,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PRO
   DONT_USE_CELLS='$(DONT_USE)' $(ORFS_TOOLS)
 
 SCAN_SCRIPTS := scripts/scan_swap.tcl scripts/scan_stitch.tcl scripts/scan_util.tcl
-SLICE_HOOKS := flow/tapcell.tcl flow/pdn_slice.tcl flow/place_repair.tcl $(SCAN_SCRIPTS)
+SLICE_HOOKS := flow/tapcell.tcl flow/pdn_slice.tcl flow/place_repair.tcl flow/port_registers.tcl $(SCAN_SCRIPTS)
 TOP_HOOKS := flow/tapcell.tcl flow/pdn_top.tcl flow/top_rc.tcl flow/place_repair.tcl $(SCAN_SCRIPTS)
 FORCE:
 .PHONY: FORCE
@@ -74,7 +74,7 @@ FORCE:
 .PHONY: all ci-flow slice slice-synth slice-floorplan slice-place slice-abstract slice-early \
   top top-synth top-floorplan top-place top-early check-floorplan clean
 all: ci-flow
-ci-flow: check-tools slice-early top-early check-floorplan
+ci-flow: check-tools slice-early top-early check-floorplan slice-routed-check top-routed-check
 slice: slice-abstract
 top: top-place
 
@@ -188,14 +188,31 @@ orfs_layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
 LAYOUT_HOOKS := flow/cts_pre.tcl flow/cts_post.tcl flow/port_buffers.tcl
 
 # The ECO round on a routed level: $(call eco_round,LEVEL,RESULTS,SLOW LIBS,FAST LIBS,WIRE VALUES,HOLD MARGIN)
+# The round runs ahead of metal fill, which made the final extraction read
+# about 10 ps worse at SS than the round's own (run S2), hence its setup
+# margin.
+ECO_SETUP_MARGIN := 15
 define eco_round
 	mkdir -p $(BUILD)/$(1)/eco
-	env ODB=$(2)/5_3_fillcell.odb OUT=$(2)/5_route.odb SDC=$(2)/5_1_grt.sdc \
+	rm -f $(BUILD)/$(1)/eco/eco_drc.rpt
+	env ODB=$(2)/5_3_fillcell.odb OUT=$(2)/5_route.odb SDC=$(2)/5_1_grt.sdc MODE_SDCS=constraints/$(1)/bist.sdc \
 	  SLOW_LIB_FILES='$(3)' FAST_LIB_FILES='$(4)' WIRE_VALUES=$(5) \
 	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PLATFORM_DIR=$(PLATFORM_DIR) REPORTS=$(BUILD)/$(1)/eco \
-	  HOLD_SLACK_MARGIN=$(6) SETUP_SLACK_MARGIN=5 \
+	  HOLD_SLACK_MARGIN=$(6) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) \
 	  $(PNR_SHELL) -no_init -threads $(THREADS) -exit flow/eco.tcl > $(BUILD)/$(1)/eco/eco.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/eco/eco.log; exit 1; }
+endef
+
+# Routed timing of a level at each corner, in a session of its own:
+# $(call routed_report,LEVEL,ODB,SDC,SPEF,SLOW LIBS,FAST LIBS)
+define routed_report
+	mkdir -p $(BUILD)/$(1)/routed
+	for corner in slow fast; do \
+	  env LEVEL=$(1) ODB=$(2) SDC=$(3) SPEF=$(4) CORNER=$$corner REPORTS=$(BUILD)/$(1)/routed \
+	    LIB_FILES="$$(if [ $$corner = slow ]; then echo '$(5)'; else echo '$(6)'; fi)" \
+	    $(PNR_SHELL) -no_init -threads $(THREADS) -exit scripts/routed_report.tcl > $(BUILD)/$(1)/routed/$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/routed/$$corner.log; exit 1; }; \
+	done
 endef
 
 # The final database as DEF, GDS and netlist, with a picture: $(call final_files,LEVEL,RESULTS,LEFS)
@@ -211,7 +228,7 @@ define final_files
 endef
 
 .PHONY: slice-layout-start slice-cts slice-grt slice-route slice-eco slice-final slice-views signoff-slice \
-  top-layout-start top-cts top-grt top-route top-eco top-final signoff-top
+  top-layout-start top-cts top-grt top-route top-eco top-final signoff-top slice-routed-check top-routed-check
 
 # cse_slice
 slice-layout-start: $(SLICE_LAYOUT)/3_place.odb
@@ -233,8 +250,11 @@ $(SLICE_LAYOUT)/5_3_fillcell.odb: $(SLICE_LAYOUT)/5_1_grt.odb
 	$(call orfs_layout,cse_slice) do-5_2_route do-5_3_fillcell
 
 slice-eco: $(SLICE_LAYOUT)/5_route.odb
-$(SLICE_LAYOUT)/5_route.odb: $(SLICE_LAYOUT)/5_3_fillcell.odb flow/eco.tcl flow/port_buffers.tcl
-	$(call eco_round,cse_slice,$(SLICE_LAYOUT),$(SLOW_LIBS),$(FAST_LIBS),$(PLATFORM_DIR)/setRC.tcl,12)
+SLICE_ECO_HOLD_MARGIN := 5
+$(SLICE)/eco/inputs.key: FORCE
+	$(call stamp,flow/eco.tcl flow/port_buffers.tcl constraints/cse_slice/bist.sdc,hold_margin=$(SLICE_ECO_HOLD_MARGIN) setup_margin=$(ECO_SETUP_MARGIN))
+$(SLICE_LAYOUT)/5_route.odb: $(SLICE_LAYOUT)/5_3_fillcell.odb $(SLICE)/eco/inputs.key
+	$(call eco_round,cse_slice,$(SLICE_LAYOUT),$(SLOW_LIBS),$(FAST_LIBS),$(PLATFORM_DIR)/setRC.tcl,$(SLICE_ECO_HOLD_MARGIN))
 
 slice-final: $(SLICE)/final/final.def
 $(SLICE)/final/final.def: $(SLICE_LAYOUT)/5_route.odb
@@ -243,7 +263,7 @@ $(SLICE)/final/final.def: $(SLICE_LAYOUT)/5_route.odb
 
 # The routed slice's views for the top, each corner in a session of its own,
 # from the functional constraints without their driving cells
-SLICE_ROUTED_VIEWS := $(SLICE)/views/cse_slice.lef $(foreach corner,slow typical fast,$(SLICE)/views/cse_slice_$(corner).lib)
+SLICE_ROUTED_VIEWS := $(SLICE)/views/cse_slice.lef $(foreach corner,slow typical fast,$(SLICE)/views/cse_slice_$(corner).lib $(SLICE)/views/cse_slice_$(corner)_clock.txt)
 slice-views: $(SLICE_ROUTED_VIEWS)
 $(SLICE_ROUTED_VIEWS) &: $(SLICE)/final/final.def flow/views.tcl
 	mkdir -p $(SLICE)/views
@@ -255,6 +275,13 @@ $(SLICE_ROUTED_VIEWS) &: $(SLICE)/final/final.def flow/views.tcl
 	    $(PNR_SHELL) -no_init -threads $(THREADS) -exit flow/views.tcl > $(SLICE)/views/$$corner.log 2>&1 \
 	    || { tail -20 $(SLICE)/views/$$corner.log; exit 1; }; \
 	done
+
+# The routed slice's own timing at both corners, unrouted nets and the last
+# router DRC report, against signoff/pending
+slice-routed-check: $(SLICE)/final/final.def
+	$(call routed_report,cse_slice,$(SLICE_LAYOUT)/6_final.odb,constraints/cse_slice/func.sdc,$(SLICE_LAYOUT)/6_final.spef,$(SLOW_LIBS),$(FAST_LIBS))
+	$(PYTHON) scripts/check_flow.py --level cse_slice --log $(SLICE)/routed/slow.log $(SLICE)/routed/fast.log \
+	  --drc $(SLICE)/layout/reports/asap7/cse_slice/base/5_route_drc.rpt $(SLICE)/eco/eco_drc.rpt --pending signoff/pending
 
 signoff-slice: $(SLICE)/final/final.def
 	signoff run signoff/cse_slice.toml -j $(THREADS)
@@ -280,13 +307,22 @@ $(TOP_LAYOUT)/5_3_fillcell.odb: $(TOP_LAYOUT)/5_1_grt.odb
 	$(call orfs_layout,cse_top) do-5_2_route do-5_3_fillcell
 
 top-eco: $(TOP_LAYOUT)/5_route.odb
-$(TOP_LAYOUT)/5_route.odb: $(TOP_LAYOUT)/5_3_fillcell.odb flow/eco.tcl flow/port_buffers.tcl
-	$(call eco_round,cse_top,$(TOP_LAYOUT),$(SLOW_LIBS) $(SLICE)/views/cse_slice_slow.lib,$(FAST_LIBS) $(SLICE)/views/cse_slice_fast.lib,flow/top_rc.tcl,12)
+TOP_ECO_HOLD_MARGIN := 8
+$(TOP)/eco/inputs.key: FORCE
+	$(call stamp,flow/eco.tcl flow/slice_clock.tcl flow/port_buffers.tcl constraints/cse_top/bist.sdc $(SLICE)/views/cse_slice_slow_clock.txt,hold_margin=$(TOP_ECO_HOLD_MARGIN) setup_margin=$(ECO_SETUP_MARGIN))
+$(TOP_LAYOUT)/5_route.odb: export SLICE_CLOCK_MEAN = $(SLICE)/views/cse_slice_slow_clock.txt
+$(TOP_LAYOUT)/5_route.odb: $(TOP_LAYOUT)/5_3_fillcell.odb $(TOP)/eco/inputs.key
+	$(call eco_round,cse_top,$(TOP_LAYOUT),$(SLOW_LIBS) $(SLICE)/views/cse_slice_slow.lib,$(FAST_LIBS) $(SLICE)/views/cse_slice_fast.lib,flow/top_rc.tcl,$(TOP_ECO_HOLD_MARGIN))
 
 top-final: $(TOP)/final/final.def
 $(TOP)/final/final.def: $(TOP_LAYOUT)/5_route.odb $(SLICE)/final/final.def
 	$(call orfs_layout,cse_top) do-5_route.sdc do-finish do-gds
 	$(call final_files,cse_top,$(TOP_LAYOUT),$(MACRO_LEFS) $(SLICE)/views/cse_slice.lef)
+
+top-routed-check: $(TOP)/final/final.def
+	$(call routed_report,cse_top,$(TOP_LAYOUT)/6_final.odb,constraints/cse_top/func.sdc,$(TOP_LAYOUT)/6_final.spef,$(SLOW_LIBS) $(SLICE)/views/cse_slice_slow.lib,$(FAST_LIBS) $(SLICE)/views/cse_slice_fast.lib)
+	$(PYTHON) scripts/check_flow.py --level cse_top --log $(TOP)/routed/slow.log $(TOP)/routed/fast.log \
+	  --drc $(TOP)/layout/reports/asap7/cse_top/base/5_route_drc.rpt $(TOP)/eco/eco_drc.rpt --pending signoff/pending
 
 signoff-top: $(TOP)/final/final.def
 	signoff run signoff/cse_top.toml -j $(THREADS)
@@ -295,6 +331,78 @@ signoff-top: $(TOP)/final/final.def
 
 check-floorplan: $(SLICE)/place/placed.def $(TOP)/place/placed.def
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --lef $(CELL_LEFS) $(MACRO_LEFS) $(SLICE)/abstract/cse_slice.lef
+
+# Flat timing of cse_top with the final netlist of cse_slice under each of
+# u_slice0 to u_slice3 and each level's parasitics, every mode at SS and FF,
+# each in a session of its own
+FLAT_TIMING := $(BUILD)/flat_timing
+FLAT_TIMING_JOBS := 4
+
+.PHONY: flat-timing
+flat-timing: $(TOP)/final/final.def $(SLICE)/final/final.def
+	$(PYTHON) scripts/flat_timing.py --shell '$(PNR_SHELL)' \
+	  --top-netlist $(TOP)/final/final.v --slice-netlist $(SLICE)/final/final.v \
+	  --top-spef $(TOP_LAYOUT)/6_final.spef --slice-spef $(SLICE_LAYOUT)/6_final.spef \
+	  --slow-libs $(SLOW_LIBS) --fast-libs $(FAST_LIBS) \
+	  --out $(FLAT_TIMING) --jobs $(FLAT_TIMING_JOBS) --threads 1
+
+# Scan chain definitions of the final netlists, a shift through every chain
+# of each level, and BIST through the TAP on the final top
+GATESIM := $(BUILD)/gatesim
+GATESIM_CELLS := $(GATESIM)/cells/asap7_cells.v
+SLICE_CHAINS := $(SLICE)/final/scan_chains.txt
+TOP_CHAINS := $(TOP)/final/scan_chains.txt
+SLICE_GATE_FILES = $(SLICE)/final/final.v tb/models/fakeram_256x128.sv
+TOP_GATE_FILES = $(TOP)/final/final.v $(SLICE)/final/final.v tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv
+
+include tools/gatesim.mk
+
+$(SLICE)/final/final.v: $(SLICE)/final/final.def ;
+$(TOP)/final/final.v: $(TOP)/final/final.def ;
+
+.PHONY: scan-chains scan-shift tap-bist gate-checks
+gate-checks: scan-shift tap-bist
+
+scan-chains: $(SLICE_CHAINS) $(TOP_CHAINS)
+$(SLICE_CHAINS): $(SLICE)/final/final.v scripts/scan_chains.py
+	$(PYTHON) scripts/scan_chains.py --netlist $< --top cse_slice --lef $(CELL_LEFS) $(MACRO_LEFS) --out $@
+$(TOP_CHAINS): $(TOP)/final/final.v $(SLICE)/final/final.v scripts/scan_chains.py
+	$(PYTHON) scripts/scan_chains.py --netlist $< --top cse_top --block cse_slice=$(SLICE)/final/final.v \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --out $@
+
+$(GATESIM_CELLS): scripts/sim_cells.py
+	$(PYTHON) scripts/sim_cells.py --kit $(PLATFORM_DIR)/verilog/stdcell --out $@
+
+scan-shift: $(SLICE_CHAINS) $(TOP_CHAINS) $(GATESIM_CELLS)
+	$(call gate_sim,$(GATESIM)/shift_slice.log,scan_shift_tb,$(SLICE_GATE_FILES) tests/scan_shift_tb.sv,,+chains=$(SLICE_CHAINS),SCAN SHIFT PASS)
+	$(call gate_sim,$(GATESIM)/shift_top.log,scan_shift_tb,$(TOP_GATE_FILES) tests/scan_shift_tb.sv,SCAN_TOP,+chains=$(TOP_CHAINS),SCAN SHIFT PASS)
+
+tap-bist: $(TOP)/final/final.v $(SLICE)/final/final.v $(GATESIM_CELLS)
+	$(call gate_sim,$(GATESIM)/bist.log,tap_bist_tb,$(TOP_GATE_FILES) tests/tap_bist_tb.sv,,,TAP BIST PASS)
+	$(call gate_sim,$(GATESIM)/bist_write_buffer_fault.log,tap_bist_tb,$(TOP_GATE_FILES) tests/tap_bist_tb.sv,,+mem_fault=u_write_buffer.u_bank2 +expect_fail=040000,TAP BIST PASS)
+	$(call gate_sim,$(GATESIM)/bist_staging_fault.log,tap_bist_tb,$(TOP_GATE_FILES) tests/tap_bist_tb.sv,,+mem_fault=u_slice1.u_staging.u_bank3 +expect_fail=000080,TAP BIST PASS)
+
+# Sign-off ---------------------------------------------------------------------
+# Every level to GDS with its ECO round, the sign-off command on the slice
+# and then on the top, and the project's own checks. Each part runs however
+# the others end, and the target fails if any fails. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff own-signoff-checks
+own-signoff-checks: slice-routed-check top-routed-check own-checks xcheck flat-timing scan-chains gate-checks
+
+signoff: check-tools
+	@mkdir -p $(BUILD)
+	@status=0; \
+	$(MAKE) --no-print-directory slice-views top-final || status=1; \
+	signoff run signoff/cse_slice.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_cse_slice.log 2>&1 || status=1; \
+	tail -3 $(BUILD)/signoff_cse_slice.log; \
+	signoff run signoff/cse_top.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_cse_top.log 2>&1 || status=1; \
+	tail -3 $(BUILD)/signoff_cse_top.log; \
+	$(MAKE) --no-print-directory -k own-signoff-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a level or a check failed"; fi; \
+	exit $$status
 
 ci-equiv: equiv
 clean:

@@ -70,8 +70,23 @@ foreach inst [$block getInsts] {
 
 # Repairs
 global_route -start_incremental
+if {[info exists ::env(SLICE_CLOCK_MEAN)]} {
+  set ::clock_tree_built 1
+  source [file join [file dirname [info script]] slice_clock.tcl]
+  puts "eco: [align_slice_clocks $::env(SLICE_CLOCK_MEAN)] slice clock delay buffers"
+}
 repair_design -verbose
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Setup in the other fast modes, whose constraints add case analysis to the
+# functional ones
+set ::clock_tree_built 1
+foreach mode_sdc $::env(MODE_SDCS) {
+  source $mode_sdc
+  set_propagated_clock [all_clocks]
+  report_state "[file rootname [file tail $mode_sdc]] mode"
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+}
 
 # A buffer on any port that has lost its own
 source [file join [file dirname [info script]] port_buffers.tcl]

@@ -16,6 +16,11 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OUT)/cse_slice_$corner.spef
 read_spef $::env(OUT)/cse_slice_$corner.spef
 
+# Mean clock arrival at the slice's registers, for the top's tree
+set mean_file [open $::env(OUT)/cse_slice_${corner}_clock.txt w]
+puts $mean_file [format %.1f [mean_clock_arrival clk]]
+close $mean_file
+
 # The view counts from the slice's clock pin; the top adds its own latency
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name cse_slice_$corner -cell_name cse_slice $::env(OUT)/cse_slice_$corner.lib

@@ -58,3 +58,11 @@ set_output_delay {*}$core -max 400 $top_outputs
 set_output_delay {*}$core -min 0 $top_outputs
 set_output_delay {*}$core -max [expr {$test_budget + 40}] $test_outputs
 set_output_delay {*}$core -min 0 $test_outputs
+
+# Scan outputs
+# The end latches open half a cycle late for the next slice's hold in shift,
+# so at this clock their outputs have half a period. While scan_en is 0 the
+# scan outputs reach only the next slice's SI pins, and the slice's
+# equivalence proof with scan_en held at 0 shows that scan_in drives no
+# register or output, so setup is left to shift mode; hold stays timed.
+set_false_path -setup -to [get_ports {scan_out[*]}]

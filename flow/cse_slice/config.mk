@@ -40,6 +40,7 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN = 1
 export POST_RESIZE_TCL = $(PROJECT)/flow/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT)/flow/port_registers.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
