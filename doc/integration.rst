@@ -43,7 +43,13 @@ Input          Functional use                    Scan test (``shift``, ``capture
 ``tck``        50 MHz, asynchronous to both      50 MHz
 ``test_mode``  held at 0                         held at 1
 ``scan_en``    held at 0                         1 in shift, 0 in capture
+``rst_n``      core reset                        held at 1
+``reg_rst_n``  register-port reset               held at 1
 =============  ================================  ==================================================
+
+In capture the tester pulses either ``clk`` or ``reg_clk``, never both in
+one pattern, because the two clock trees are not balanced against each
+other.
 
 ``rst_n``, ``reg_rst_n`` and ``trst_n`` are active low and may be asserted
 asynchronously. Each must be held for the minimum length given in
@@ -85,7 +91,20 @@ The 24 scan chains run from ``scan_in[23:0]`` on the west edge to
 ``scan_out[23:0]`` on the east edge. Chains 0 to 15 pass through the four
 slices in order, and chains 16 to 23 hold the top's own flops. The scan flops
 have only an inverting output, so each chain's definition gives its
-inversion. BIST runs March C- on all 21 macros and is started and read
+inversion.
+
+``make scan-chains`` traces the chains in the final netlists and writes one
+definition file a level (``build/cse_slice/final/scan_chains.txt`` and
+``build/cse_top/final/scan_chains.txt``). Each chain has a line
+``chain INDEX SCAN_IN SCAN_OUT FLOPS LATCHES INVERTED``, followed by one line
+``element INDEX POSITION KIND PARITY BIT CELL INSTANCE`` for each element
+from the scan input on. KIND is ``flop``, ``latch``, ``buffer``,
+``inverter`` or ``pin`` (a slice's scan pin), PARITY is 1 where the element
+carries the complement of the bit that entered, and BIT numbers the flops
+from 1. A bit shifted in appears at the scan output after FLOPS cycles.
+Cells inside a slice are named ``u_sliceK/NAME``.
+
+BIST runs March C- on all 21 macros and is started and read
 through the TAP. A start is refused unless the core is idle, which the TAP
 status shows.
 
