@@ -222,6 +222,39 @@ module cse_top_tb;
     drop_rank_job(expect_rank[tag], tag);
   endfunction
 
+  // The drain serves its queues in turn. While no word arrives, a queue
+  // that still holds a word is served between any two words of another
+  // queue. The first words of a phase may have left before every queue
+  // was filled, so pairs starting among them are not judged.
+  localparam int TURN_SKIP = 8;
+  bit turn_check;
+  int turn_index;
+  int turn_stamp [16];
+  int queue_count;
+
+  function automatic void start_turns();
+    turn_check = 1'b1;
+    turn_index = 0;
+    for (int q = 0; q < queue_count; q++)
+      turn_stamp[q] = -1;
+  endfunction
+
+  function automatic void check_turn(int queue);
+    int left [16];
+    for (int q = 0; q < queue_count; q++)
+      left[q] = 0;
+    for (int t = 0; t < tag_count; t++)
+      if (expect_active[t])
+        left[4 * int'(expect_dest[t]) + expect_rank[t]] += expect_words[t].size();
+    if (turn_stamp[queue] >= TURN_SKIP)
+      for (int q = 0; q < queue_count; q++)
+        if (q != queue && left[q] > 0 && turn_stamp[q] < turn_stamp[queue])
+          fail($sformatf("queue %0d (rank %0d, slice %0d) served twice while queue %0d waited with %0d words",
+                         queue, queue / 4, queue % 4, q, left[q]));
+    turn_stamp[queue] = turn_index;
+    turn_index++;
+  endfunction
+
   function automatic void take_word();
     int tag;
     logic [127:0] expected;
@@ -243,6 +276,8 @@ module cse_top_tb;
       expect_words[tag] = expect_alt_words[tag];
     expected = expect_words[tag].pop_front();
     remaining = expect_words[tag].size();
+    if (turn_check)
+      check_turn(4 * int'(result_rank) + expect_rank[tag]);
     if (words_seen[tag] == 0)
       first_word_ns[tag] = $realtime;
     words_seen[tag]++;
@@ -286,6 +321,21 @@ module cse_top_tb;
     held_rank = result_rank;
     held_tag = result_tag;
     held_last = result_last;
+  end
+
+  // The core reset is asserted at the pin, so result_valid is 0 from the
+  // first clock edge after rst_n falls.
+  real reset_fall_ns;
+  int  reset_edges;
+
+  always @(posedge clk) begin
+    if (rst_n)
+      reset_edges = 0;
+    else if ($realtime > reset_fall_ns) begin
+      if (judge_core && reset_edges > 0 && result_valid)
+        fail($sformatf("result_valid high %0d clock edges into a core reset", reset_edges));
+      reset_edges++;
+    end
   end
 
   // receiver
@@ -458,6 +508,12 @@ module cse_top_tb;
     reg_write_word(ADDR_DONE_LO, '1);
     reg_write_word(ADDR_DONE_HI, '1);
     reg_write_word(ADDR_ERROR, 32'h1);
+  endtask
+
+  // every beat sent has been taken by a job, so every ring is empty
+  task automatic check_rings_empty();
+    for (int k = 0; k < 4; k++)
+      check_read_value(stage_free_address(k), STAGE_BEATS, 32'hFFFF_FFFF);
   endtask
 
   task automatic read_status(output logic [31:0] status);
@@ -634,6 +690,7 @@ module cse_top_tb;
   // ranks in junk_after go on past the end, for the test to stop.
   task automatic core_reset_pulse(input real length_ns, input logic [3:0] junk_after = 4'h0);
     forget_core_state();
+    reset_fall_ns = $realtime;
     rst_n = 1'b0;
     for (int k = 0; k < 4; k++)
       beat_junk[k] = 1'b1;
@@ -912,6 +969,17 @@ module cse_top_tb;
     end
   endtask
 
+  task automatic wait_job_end(input int tag, input int limit_cycles);
+    int waited;
+    waited = 0;
+    while (expect_active[tag] && waited < limit_cycles) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (expect_active[tag])
+      fail($sformatf("job %0d still open after %0d cycles", tag, limit_cycles));
+  endtask
+
   task automatic wait_cycles(input int cycles);
     repeat (cycles)
       @(posedge clk);
@@ -1037,6 +1105,7 @@ module cse_top_tb;
     wait_jobs(20000);
     check_done_and_error();
     check_read(ADDR_OVERFLOW);
+    check_rings_empty();
   endtask
 
   // Widths 1 to 32 with both predicates, random destinations, beat rates
@@ -1081,6 +1150,31 @@ module cse_top_tb;
     wait_cycles(50);
     check_done_and_error();
     check_read(ADDR_OVERFLOW);
+    check_rings_empty();
+
+    // Every width on every rank, three words a job. Nearly all codes match,
+    // so each lane's bit is placed at every fill position of its width.
+    ready_percent = 90;
+    for (int k = 0; k < 4; k++)
+      beat_percent[k] = 100;
+    for (int w = 1; w <= 32; w++) begin
+      job = new_job(w - 1, w % 4, w, KIND_RANGE, 3 * 128);
+      job.lo_a = 32'd0;
+      job.hi_a = width_mask(w) - ((width_mask(w) >> 3) > 0 ? (width_mask(w) >> 3) : 32'd1);
+      job.lo_b = 32'd1;
+      job.hi_b = 32'd0;
+      write_descriptor(job);
+    end
+    for (int round = 0; round < 4; round++)
+      for (int w = 1; w <= 32; w++) begin
+        rank = (w + round) % 4;
+        wait_job_end(w - 1, 20000);
+        wait_queue_room(rank, 1);
+        submit_job(rank, w - 1, 1, SEND);
+      end
+    wait_jobs(40000);
+    check_done_and_error();
+    check_rings_empty();
   endtask
 
   // Back-to-back range and in-list jobs at w = 8 on every rank with a beat
@@ -1134,6 +1228,24 @@ module cse_top_tb;
       fail($sformatf("w = 9 scan at %0.2f Gb/s, below 179.2", lowest));
     check_done_and_error();
     check_read(ADDR_OVERFLOW);
+    check_rings_empty();
+
+    // Two in-list jobs in turn on every slice with every vector word in use,
+    // so each of the two vector banks serves a job in full.
+    for (int j = 0; j < 2; j++)
+      for (int k = 0; k < 4; k++) begin
+        job = new_job(40 + 4 * j + k, 3 - k, 10, KIND_INLIST, 512);
+        for (int n = 0; n < 2 * vector_words; n++)
+          job.inlist[32 * n +: 32] = $urandom | 32'h0000_0100;
+        if (j > 0)
+          wait_job_end(40 + k, 20000);
+        write_descriptor(job);
+        write_vector(k, job.inlist);
+        submit_job(k, job.tag, vector_words + 1, SEND);
+      end
+    wait_jobs(20000);
+    check_done_and_error();
+    check_rings_empty();
   endtask
 
   // Several slices to one destination under back-pressure, then four
@@ -1243,6 +1355,64 @@ module cse_top_tb;
       fail($sformatf("backlog grew from %0d to %0d beats", backlog_first, backlog_second));
     check_done_and_error();
     check_read(ADDR_OVERFLOW);
+    check_rings_empty();
+
+    // Every slice sends four two-word jobs to each destination while the
+    // receiver waits. Each queue and its tag FIFO take four jobs, so the
+    // slices go idle; the drain then serves the sixteen queues in turn.
+    clear_done_and_error();
+    ready_percent = 0;
+    for (int k = 0; k < 4; k++)
+      beat_percent[k] = 100;
+    for (int t = 0; t < tag_count; t++) begin
+      logic [31:0] words [8];
+      raw_descriptor_words(8, 1'b1, t % 4, 256, words);
+      for (int n = 0; n < 2; n++)
+        reg_write_word(desc_address(t, n), words[n]);
+    end
+    for (int j = 0; j < 16; j++)
+      for (int k = 0; k < 4; k++)
+        submit_job(k, 16 * k + j, 1, SEND);
+    begin
+      logic [31:0] status;
+      int polls;
+      polls = 0;
+      do begin
+        read_status(status);
+        polls++;
+      end while ((status[3:0] != 0 || status[11:8] != 0) && polls < 40);
+      if (status[3:0] != 0 || status[11:8] != 0 || status[12] != 0)
+        fail($sformatf("STATUS %h with four jobs in every write-buffer queue and result_ready low", status));
+    end
+    // The receiver stalls at random, so the drain also has cycles without a pick
+    start_turns();
+    ready_percent = 50;
+    wait_jobs(5000);
+    turn_check = 1'b0;
+    $display("sixteen queues: %0d words in turn", turn_index);
+    check_done_and_error();
+    check_rings_empty();
+
+    // Sixteen one-word jobs from every slice to its own destination while
+    // the receiver waits. Once the drain and the tag FIFO are full, one word
+    // is held in the crossbar, the next waits behind it, and each slice then
+    // holds five more at its edge and in its result FIFO.
+    clear_done_and_error();
+    ready_percent = 0;
+    for (int t = 0; t < tag_count; t++) begin
+      logic [31:0] words [8];
+      raw_descriptor_words(8, 1'b1, 3 - t % 4, 128, words);
+      for (int n = 0; n < 2; n++)
+        reg_write_word(desc_address(t, n), words[n]);
+    end
+    for (int j = 0; j < 16; j++)
+      for (int k = 0; k < 4; k++)
+        submit_job(k, 4 * j + (3 - k), 1, SEND);
+    wait_cycles(200);
+    ready_percent = 100;
+    wait_jobs(5000);
+    check_done_and_error();
+    check_rings_empty();
   endtask
 
   // Illegal descriptors, then a staging overflow on rank 0 beside normal
@@ -1299,6 +1469,12 @@ module cse_top_tb;
     end
     wait_jobs(5000);
     check_done_and_error();
+    clear_done_and_error();
+
+    // Tag 11 is the last to leave slice 0 before it is the pending job below
+    job = new_job(11, 3, 8, KIND_RANGE, 128);
+    run_job(0, job);
+    wait_jobs(3000);
     clear_done_and_error();
 
     // Rank 0: a 1-bit job reads a beat every eight cycles while the rank
@@ -1368,6 +1544,59 @@ module cse_top_tb;
     wait_jobs(5000);
     check_done_and_error();
     check_read(ADDR_OVERFLOW);
+    check_rings_empty();
+
+    for (int k = 1; k < 4; k++)
+      overflow_rank(k, 50 + k, 54 + k);
+  endtask
+
+  // An overflow of one rank with a pending job whose tag was the last to
+  // leave that slice, then a restart and a job on the emptied ring.
+  task automatic overflow_rank(input int rank, input int pending_tag, input int active_tag);
+    cse_job job;
+    logic [31:0] value;
+    logic [127:0] beats [$];
+    job = new_job(pending_tag, rank, 8, KIND_RANGE, 128);
+    run_job(rank, job);
+    wait_jobs(3000);
+    clear_done_and_error();
+
+    job = new_job(active_tag, (rank + 1) % 4, 1, KIND_RANGE, 128 * 1400);
+    run_job(rank, job, HOLD);
+    expect_abort[active_tag] = 1'b1;
+    job = new_job(pending_tag, (rank + 2) % 4, 12, KIND_RANGE, 256);
+    run_job(rank, job, HOLD);
+    expect_active[pending_tag] = 1'b0;
+    expect_words[pending_tag].delete();
+    jobs_open--;
+    pack_beats(expect_job[active_tag], beats);
+    foreach (beats[i])
+      beat_queue[rank].push_back(beats[i]);
+    wait_job_end(active_tag, 20000);
+    if (!job_truncated[active_tag] && words_seen[active_tag] >= 1400)
+      fail($sformatf("the 1-bit job on rank %0d ran to its end without an overflow", rank));
+    beat_queue[rank].delete();
+    model.job_ended(pending_tag, rank, ERROR_OVERFLOW);
+    drop_rank_job(rank, pending_tag);
+    model.overflow[rank] = 1'b1;
+    wait_cycles(100);
+    check_read(ADDR_OVERFLOW);
+    check_read(ADDR_DONE_LO);
+    check_read(ADDR_DONE_HI);
+    reg_read_word(ADDR_ERROR, value);
+    if (value[0] != 1'b1 || value[3:1] != 3'(ERROR_OVERFLOW) || value[5:4] != 2'(rank) ||
+        !(int'(value[11:6]) inside {active_tag, pending_tag}) || value[31] != 1'b1)
+      fail($sformatf("ERROR after the overflow of rank %0d reads %h", rank, value));
+    clear_done_and_error();
+
+    reg_write_word(ADDR_CTRL, 32'h1 << rank);
+    check_read(ADDR_OVERFLOW);
+    check_read_value(stage_free_address(rank), STAGE_BEATS, 32'hFFFF_FFFF);
+    job = new_job(active_tag, rank, 10, KIND_RANGE, 300);
+    run_job(rank, job);
+    wait_jobs(5000);
+    check_done_and_error();
+    check_rings_empty();
   endtask
 
   // one job on a rank whose beats wait, for the same-resource cases
@@ -1596,6 +1825,7 @@ module cse_top_tb;
       if (outcome[i] < outcome[i - 1])
         fail("the done bit ended clear for a set later than another that ended set");
     check_done_and_error();
+    check_rings_empty();
   endtask
 
   // Slice clock gate: disable mid-job, a word held at the disable, reset
@@ -1779,6 +2009,15 @@ module cse_top_tb;
       end
     join
 
+    // core reset while the receiver holds a word back
+    enable_ranks(4'hF);
+    ready_percent = 0;
+    traffic(0);
+    wait (result_valid === 1'b1);
+    wait_cycles($urandom_range(1, 20));
+    core_reset_pulse(CORE_RESET_CYCLES * clk_period_ns);
+    ready_percent = 80;
+
     // core reset under traffic, a read raised in the first cycle after it
     enable_ranks(4'hF);
     traffic(0);
@@ -1850,6 +2089,7 @@ module cse_top_tb;
         wait_jobs(20000);
       check_all_domains(4);
     end
+    check_rings_empty();
   endtask
 
   // A reset starting in each clk cycle of a register write's transfer.
@@ -2124,6 +2364,9 @@ module cse_top_tb;
     tag_count = DESCRIPTORS;
     vector_words = 16;
     word_bits = 128;
+    queue_count = 16;
+    turn_check = 1'b0;
+    reset_fall_ns = 0.0;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     trst_n = 1'b0;
