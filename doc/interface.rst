@@ -77,6 +77,10 @@ The result stream is a valid/ready stream. A word transfers in a cycle with
 ``result_valid`` and ``result_ready`` both 1. Once ``result_valid`` is 1, the
 word and its sideband hold until it transfers. Words of different jobs can
 interleave on the stream, because the drain serves its sixteen queues in turn.
+While no new word arrives, every queue that holds a word sends one between
+two words of any other queue. Each destination's bank holds four queues of
+64 words, one per source slice, and each queue's tag FIFO holds four jobs; a
+full queue or tag FIFO holds its source slice.
 A receiver separates them by ``result_rank`` and ``result_tag``. The words of
 one job arrive in order, and its last word has ``result_last`` set.
 
@@ -359,7 +363,8 @@ Code    Instruction      Length  Data register
 1111    ``BYPASS``       1       bypass bit
 ======  ===============  ======  ========================================================
 
-Fail bit ``4K + B`` is staging bank B of slice K, bits 16 to 19 are the
+Done is set about 1.9 us after the start at 1.4 GHz, and the fail bits read
+0 until done is 1. Fail bit ``4K + B`` is staging bank B of slice K, bits 16 to 19 are the
 write-buffer banks of ranks 0 to 3, and bit 20 is the descriptor table. The
 status register is captured in Capture-DR from synchronized copies of the
 core's BIST state.
@@ -388,7 +393,8 @@ Reset          Minimum length  Effect
 =============  ==============  ===============================================================
 
 No port takes a transfer while the logic behind it is in reset or its reset
-pipeline: rank beats are ignored, ``result_valid`` and ``reg_ack`` are 0. A
+pipeline: rank beats are ignored, ``result_valid`` and ``reg_ack`` are 0.
+``result_valid`` is 0 from the first ``clk`` edge after ``rst_n`` falls. A
 slice drops rank beats in the first two cycles after its ``rst_n`` rises, and
 the top passes a rank's beats only while the rank is enabled, not while reset
 or BIST merely forces its gate on. After reset the in-list vector is all
