@@ -76,7 +76,8 @@ equiv-top: top-synth top-final
 
 # Own checks -----------------------------------------------------------------
 # The targets that the sign-off command does not measure, on the final DEF of
-# each level: SLVT share, hold-buffer area, chain balance, the slice's
+# each level: SLVT share, hold-buffer area, chain balance (from the chain
+# definitions of the final netlists), the slice's
 # starting utilization (against the synthesized netlist) and the top's
 # channels
 
@@ -85,14 +86,14 @@ TOP_CHECK_DEF = $(TOP)/final/final.def
 CHECK_LEFS = $(CELL_LEFS) $(MACRO_LEFS) $(SLICE)/views/cse_slice.lef
 
 .PHONY: own-checks
-own-checks: slice-final top-final
+own-checks: slice-final top-final scan-chains
 	@status=0; \
 	$(PYTHON) scripts/check_vt_share.py --def $(SLICE_CHECK_DEF) --level cse_slice || status=1; \
 	$(PYTHON) scripts/check_vt_share.py --def $(TOP_CHECK_DEF) --level cse_top || status=1; \
 	$(PYTHON) scripts/check_hold_area.py --def $(SLICE_CHECK_DEF) --lef $(CHECK_LEFS) --level cse_slice || status=1; \
 	$(PYTHON) scripts/check_hold_area.py --def $(TOP_CHECK_DEF) --lef $(CHECK_LEFS) --level cse_top || status=1; \
-	$(PYTHON) scripts/check_chain_balance.py --def $(SLICE_CHECK_DEF) --config flow/cse_slice/config.mk --level cse_slice || status=1; \
-	$(PYTHON) scripts/check_chain_balance.py --def $(TOP_CHECK_DEF) --config flow/cse_top/config.mk --level cse_top || status=1; \
+	$(PYTHON) scripts/check_chain_balance.py --chains $(SLICE_CHAINS) --level cse_slice || status=1; \
+	$(PYTHON) scripts/check_chain_balance.py --chains $(TOP_CHAINS) --level cse_top || status=1; \
 	$(PYTHON) scripts/check_utilization.py --def $(SLICE_CHECK_DEF) --netlist $(SLICE)/synth/synth.v --lef $(CHECK_LEFS) || status=1; \
 	$(PYTHON) scripts/check_channels.py --def $(TOP_CHECK_DEF) --lef $(CHECK_LEFS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "own checks: a target is missed or could not be measured"; fi; \
