@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Router DRC, unrouted nets and slack of a routed level, against signoff/pending."""
+"""Router DRC, unrouted nets and slack of a routed level, against signoff/pending.
+
+A miss is listed under routed_LEVEL, or for DRC under LEVEL:routing."""
 
 import argparse
 import os
@@ -64,10 +66,10 @@ def main():
         print(f"{args.level} {corner}: setup {setup:+.1f} ps (TNS {tns:.1f}), hold {hold:+.1f} ps, {unrouted} unrouted nets")
         if unrouted:
             misses.append(f"{unrouted} unrouted nets")
-        if (setup < 0 or hold < 0) and f"{args.level}:slack" not in pending:
+        if (setup < 0 or hold < 0) and f"routed_{args.level}" not in pending:
             misses.append(f"negative slack at {corner} (setup {setup:+.1f} ps, hold {hold:+.1f} ps) not in pending")
         elif setup < 0 or hold < 0:
-            print(f"{args.level} {corner}: negative slack, listed in pending as {args.level}:slack")
+            print(f"{args.level} {corner}: negative slack, listed in pending as routed_{args.level}")
 
     for miss in misses:
         print(f"FAIL {args.level}: {miss}")

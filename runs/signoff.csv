@@ -1,0 +1,26 @@
+name,figure,value
+cse_slice,bench_cycles,2776
+cse_slice,bench_slice_beat_to_free_cycles,1
+cse_slice,bench_slice_beat_to_free_cycles_inlist,1
+cse_slice,bench_slice_beat_to_result_cycles,9
+cse_slice,bench_slice_beat_to_result_cycles_inlist,9
+cse_slice,bench_slice_bist_cycles,2567
+cse_slice,bench_slice_w10_codes_per_cycle,12.8
+cse_slice,bench_slice_w1_codes_per_cycle,16
+cse_slice,bench_slice_w32_codes_per_cycle,4
+cse_slice,bench_slice_w4_codes_per_cycle,16
+cse_slice,bench_slice_w8_codes_per_cycle,16.171
+cse_slice,bench_slice_w8_lost_scan_cycles,0
+cse_slice,bench_slice_w9_codes_per_cycle,14.222
+cse_slice,cell_area_um2,6765.67
+cse_slice,core_area_um2,18438.5
+cse_slice,die_area_um2,19279.2
+cse_slice,excepted_endpoints,32
+cse_slice,exceptions,11
+cse_slice,hold_slack_ns,0.006279
+cse_slice,period_ns,0.714
+cse_slice,power_mw,46.6239
+cse_slice,setup_slack_ns,0.008117
+cse_slice,synth_cells,34832
+cse_slice,timed_endpoints,63173
+cse_slice,wire_length_um,536813
