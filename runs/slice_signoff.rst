@@ -95,4 +95,5 @@ mutants, all and control    27 of 30, 17 of 20   28 of 30, 18 of 20
 During S3 the flow rebuilt the slice from synthesis, because the synthesis
 key holds tools/tools.mk, which had changed. The rebuilt final DEF equals
 the one that a clean checkout of the same commit builds, byte for byte, so
-the inputs that S3 read did not change in content.
+the layout that S3 read did not change; the GDS files differ in their
+bytes and were not compared shape by shape.
