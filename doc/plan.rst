@@ -282,6 +282,13 @@ flops sit roughly 300 to 450 ps from it. The one-cycle paths between slices
 and top are therefore judged by flat timing across the hierarchy, and the
 top-to-slice paths will need some hold buffering.
 
+The top's tree builder balances each slice's clock pin by the longest
+internal clock path in the slice's view, which leaves the slice's registers
+on average 40 to 50 ps ahead of the top's. The slice's views therefore
+record its mean register arrival, and the top's ECO round puts delay buffers
+in front of each slice's clock gate until the two means meet (one BUFx4 per
+slice in run T2b).
+
 Clock gating
 ~~~~~~~~~~~~
 

@@ -27,6 +27,18 @@ P8     cse_slice   placed     +33.6    0           -8.2       0.099     n/a    6
 P8     cse_top     placed     +25.9    0           +28.7      0.099     n/a    4,915       32,021  ci_rehearsal.rst
 S1     cse_slice   signoff    -7.3     -22.8       +10.0      n/a       0      7,118       48,205  slice_signoff.rst
 T1     cse_top     routed     -220.9   -1,506      +15.2      12 trk    0      6,165       45,929  top_route.rst
+S2g    cse_slice   routed     -4.6     -5.9        +7.4       n/a       0      6,766       44,774  slice_route.rst
+S3     cse_slice   signoff    +8.1     0           +6.3       n/a       0      6,766       44,774  slice_signoff.rst
+T2a    cse_top     routed     -55.7    -1,244      +15.0      n/a       0      5,979       n/a     top_route2.rst
+T2b    cse_top     routed     -0.0     -0.0        +12.8      n/a       0      5,270       36,986  top_route2.rst
 =====  ==========  =========  =======  ==========  =========  ========  =====  ==========  ======  ===========================
 
+From S2 on, routed figures are those of the routed check (``make
+slice-routed-check``, ``make top-routed-check``), which reads the final
+database with the flow's extraction after metal fill; S3 is the sign-off
+command's own. Cells from S2g on exclude taps and fill. Runs S2a to S2f are
+in slice_route.rst.
+
 The mutant runs of the benches are in top_mutants.rst and ci_rehearsal.rst.
+runs/signoff.csv is written by ``signoff run --record`` and holds the main
+figures of the last recorded whole run of each level.
