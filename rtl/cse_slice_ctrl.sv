@@ -385,20 +385,30 @@ module cse_slice_ctrl #(
   end
 
 `ifndef SYNTHESIS
+  // Checks start once a reset has been seen, since simulation may begin
+  // from a random state with rst_n already high
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   property no_command_while_pending;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       (transfer && cmd_addr != ADDR_RESTART) |-> !job_valid;
   endproperty
   assert property (no_command_while_pending);
 
   property arrival_awaited;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       job_arrive |-> arrive_wait[arrive_bank];
   endproperty
   assert property (arrival_awaited);
 
   property writes_into_clean_context;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       (is_inlist || is_range_a || is_range_b || is_start) |-> next_clean;
   endproperty
   assert property (writes_into_clean_context);

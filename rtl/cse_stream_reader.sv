@@ -126,15 +126,25 @@ module cse_stream_reader (
   end
 
 `ifndef SYNTHESIS
+  // Checks start once a reset has been seen, since simulation may begin
+  // from a random state with rst_n already high
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a taken beat is requested at the staging wrapper in the next cycle
   property beat_to_wrapper;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       accept |=> (write_valid && write_data == $past(rank_data));
   endproperty
   assert property (beat_to_wrapper);
 
   property no_read_past_write;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       read_issue |-> (unread != 11'd0);
   endproperty
   assert property (no_read_past_write);

@@ -2031,7 +2031,9 @@ module cse_top_tb;
     traffic(0);
     traffic(4);
 
-    // register-port reset under traffic cutting a write, a read right after
+    // register-port reset under traffic cutting a write, a read right after;
+    // the neighbouring word is written first, since a macro powers up unknown
+    reg_write_word(desc_address(9, 7), 32'hA5A5_0907);
     wait_cycles($urandom_range(100, 300));
     fork
       reg_access(1'b1, desc_address(9, 6), 32'h5A5A_0000 | $urandom_range(0, 65535), value, completed);
