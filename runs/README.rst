@@ -31,6 +31,7 @@ S2g    cse_slice   routed     -4.6     -5.9        +7.4       n/a       0      6
 S3     cse_slice   signoff    +8.1     0           +6.3       n/a       0      6,766       44,774  slice_signoff.rst
 T2a    cse_top     routed     -55.7    -1,244      +15.0      n/a       0      5,979       n/a     top_route2.rst
 T2b    cse_top     routed     -0.0     -0.0        +12.8      n/a       0      5,270       36,986  top_route2.rst
+T3     cse_top     signoff    -7.0     -168.7      -0.3       n/a       0      5,270       36,986  top_signoff.rst
 =====  ==========  =========  =======  ==========  =========  ========  =====  ==========  ======  ===========================
 
 From S2 on, routed figures are those of the routed check (``make

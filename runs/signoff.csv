@@ -24,3 +24,26 @@ cse_slice,setup_slack_ns,0.008117
 cse_slice,synth_cells,34832
 cse_slice,timed_endpoints,63173
 cse_slice,wire_length_um,536813
+cse_top,bench_back_to_back_gbps,179.27
+cse_top,bench_power_end_ns,2727.2
+cse_top,bench_power_start_ns,2198.8
+cse_top,bench_scan_gbps,179.27
+cse_top,bench_sustained_backlog_beats_first_half,65
+cse_top,bench_sustained_backlog_beats_second_half,65
+cse_top,bench_sustained_cycles,2164
+cse_top,bench_sustained_ready_stall_cycles,122
+cse_top,bench_sustained_words,504
+cse_top,bench_w9_codes_per_cycle,14.222
+cse_top,cell_area_um2,5270.25
+cse_top,core_area_um2,117045
+cse_top,die_area_um2,119678
+cse_top,excepted_endpoints,2008
+cse_top,exceptions,67
+cse_top,hold_slack_ns,-0.000258
+cse_top,max_delays_ns,34.714
+cse_top,period_ns,0.714
+cse_top,power_mw,37.0899
+cse_top,setup_slack_ns,-0.007043
+cse_top,synth_cells,28094
+cse_top,timed_endpoints,62240
+cse_top,wire_length_um,591310

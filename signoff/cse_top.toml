@@ -5,6 +5,7 @@ design = "design.json"
 # abstract for an early run of the placed top (-D slice_views=...)
 [vars]
 slice_views = "build/cse_slice/views"
+slice_gds = "build/cse_slice/final/final.gds"
 
 [files]
 synth = "build/cse_top/synth/synth.v"
@@ -38,6 +39,7 @@ sdc = ["constraints/cse_top/bist.sdc"]
 [[macro]]
 name = "cse_slice"
 lef = "$slice_views/cse_slice.lef"
+gds = "$slice_gds"
 lib = { slow = "$slice_views/cse_slice_slow.lib", typical = "$slice_views/cse_slice_typical.lib", fast = "$slice_views/cse_slice_fast.lib" }
 
 # Scan: the top's chains are swapped in after the floorplan and stitched by
