@@ -145,3 +145,26 @@ to R13 came from a second reading of the finished plan.
      - The plan's latency table, from a smoke simulation of the slice RTL
        at every width. The slice bench's ``+test=widths`` checks the result
        at every width but not this latency.
+   * - R14
+     - high
+     - In capture the tester pulses ``clk`` and ``reg_clk`` together, but the
+       two trees are not balanced against each other (about 350 ps apart at
+       SS). Words crossing the register port's synchronizers miss hold by up
+       to 290 ps (run T1), so capture patterns through them fail.
+     - A capture pulses one of the two clocks, never both, and a chain passes
+       from ``reg_clk`` flops to ``clk`` flops only through a lockup latch.
+       The tester holds ``rst_n`` and ``reg_rst_n`` high through scan test
+       ("Limequat-CSE plan", section "Clocks, resets and modes").
+     - Sign-off run T3, shift and capture modes; scan shift simulation of
+       the final netlist.
+   * - R15
+     - medium
+     - The top's tree builder balances each slice's clock pin by the longest
+       clock path in the slice's view, so the slice's registers run 37 to
+       49 ps ahead of the top's and the rank inputs, which count from the
+       top's mean clock arrival, miss setup by up to 56 ps (run T2a).
+     - The slice's views record its mean register arrival, and the top's ECO
+       round puts delay buffers in front of each slice's clock gate until
+       the two means meet ("Limequat-CSE plan", section "Clocks, resets and modes").
+       7 ps remain at the top's sign-off (run T3).
+     - Routed check of run T2b, sign-off run T3, flat timing.
