@@ -25,13 +25,17 @@ every check but clock-pin slew (63.5 ps at TT against 60). The top's whole
 run T3 passes DRC, LVS, IR drop, equivalence, crossings, mutants and
 coverage, and misses setup by 7.0 ps on the rank data into slice 0, hold by
 0.3 ps on one scan input, and clock-pin slew (84.5 ps) on the write-buffer
-banks' gated clocks ([runs/top_signoff.rst](runs/top_signoff.rst)). Every
+banks' gated clocks ([runs/top_signoff.rst](runs/top_signoff.rst)). Its
+gate-level simulation failed from unknown start states and passed 24 of 24
+on the same layout once the slice's assertions waited for a reset. Every
 miss stands in [signoff/pending](signoff/pending) with its figure.
 
 RTL freeze is declared at commit 5ed1d14 ("Let result_ready select the
 packer's queue writes last and register the slice's BIST fail flags"). From
 there on CI runs coverage, and an RTL change needs a reason from a report,
-a review finding or a failing test, written in its commit.
+a review finding or a failing test, written in its commit. The one change
+since, in code outside synthesis, is commit 99624a7, for the failing
+gate-level simulation of run T3.
 
 ## Targets and results
 
