@@ -41,3 +41,35 @@ cell area                 6,460 um2   4,915 um2
 SLVT share                7.2%        8.3%
 hold buffers              0.04%       0.00%
 ========================  ==========  ==========
+
+CI through detailed routing
+---------------------------
+
+Runs C1 and C2 ran ``.ci/run`` (C2) and its flow steps alone (C1) on fresh
+clones with an empty home folder. The flow now runs in the background
+beside the bench runs, through clock trees, detailed routing, the ECO rounds
+and GDS of both levels, with the routed checks, and then equivalence of the
+final netlists and the own checks.
+
+C1, on commit 95b5362's parent (ab1d898), failed once in the own checks:
+the DEF-based chain trace stopped at buffers that the routed flow put on
+scan paths, and read every chain as broken. The chain balance now comes
+from the chain definitions of the final netlists, and C1 at 95b5362 passed
+every step:
+
+===========================================  ===========  =========
+Step                                         Time         Result
+===========================================  ===========  =========
+``make ci-flow``, synthesis to GDS (8 thr.)  16.5 min     pass
+``make equiv`` on the final netlists         0.5 min      pass
+``make own-checks xcheck``                   1 min        pass
+===========================================  ===========  =========
+
+Its final DEFs equal those of the project's build of the same commit, byte
+for byte. C2 started the whole script at commit 3025412. Its flow passed
+the routed checks of both levels (slice -4.6 ps and top -0.0 ps at SS,
+listed as routed_cse_slice and routed_cse_top), and the slice's bench,
+coverage and mutants passed in 20 minutes. The top's bench, coverage and
+mutants, which take about an hour, were still running when this record was
+written; the same checks passed in the top's whole run T3, whose mutant
+draw was on the RTL before the one change since the freeze.
