@@ -9,7 +9,11 @@ predicate and packs one result bit per code into 128-bit bitmap words. The top
 level (``cse_top``) dispatches jobs from a 64-entry descriptor table, carries
 the words through a 4x4 crossbar into one write buffer per destination rank,
 and sends them north on a single result stream. The engine is built in ASAP7
-for 1.4 GHz, with about 315,000 cells and 21 SRAM macros.
+for 1.4 GHz with 21 SRAM macros. At 16 lanes a slice synthesizes to about
+35,000 cells and the top's own logic to about 27,500, some 167,500 cells in
+all. The requirements' estimate of about 315,000 cells counted about twice
+the slice's size at 16 lanes. The design was neither padded nor cut to meet
+that estimate (see "Cell counts and the lane count" in the run records).
 
 Every slice is the same hardened block with no parameter override. Its size is
 set by ``LANES``, the number of predicate lanes, which is 16 in this plan and

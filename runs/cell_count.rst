@@ -29,6 +29,7 @@ places at 40,465; the top synthesizes to 27,561 and places at 32,558 (run P7
 in the table of runs). The whole design, four slices and the top, is then
 about 162,000 placed cells against the requirements' 315,000.
 
-The locked sign-off limits plan 144,000 cells for the slice and 54,000 for
-the top, twice the requirements' figures; this stands as an open item in
-the pending list.
+The sign-off limits take these first synthesis counts at 16 lanes as the
+planned sizes (about 35,000 cells a slice and 27,500 for the top's own
+logic) and set the cell ceiling at twice a level's planned size, 70,000 for
+the slice, because synthesis settings alone move the count by about half.

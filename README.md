@@ -93,8 +93,7 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - the routed check's own slack readings (slice -4.6 ps, top -0.0 ps), which
   its extraction after metal fill reads below sign-off's;
 - the 11-cycle latency bound for codes of 1, 2, 3 and 5 bits, which 16 lanes
-  can't meet and which needs the customer's decision;
-- the locked planned cell counts, which are twice the requirements' estimates.
+  can't meet and which needs the customer's decision.
 
 ## Building and testing
 
