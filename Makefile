@@ -48,6 +48,10 @@ rtl_of = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(s
 SLICE_RTL ?= $(call rtl_of,designs/cse_slice.json)
 TOP_RTL ?= $(call rtl_of,design.json)
 
+# Outlines frozen at RTL freeze, derived in the plan ("Sizes and margins")
+SLICE_DIE := 92.016 209.520
+TOP_DIE := 489.240 244.620
+
 SLICE := $(BUILD)/cse_slice
 TOP := $(BUILD)/cse_top
 SLICE_RESULTS := $(SLICE)/orfs/results/asap7/cse_slice/base
@@ -88,9 +92,9 @@ $(SLICE)/synth/synth.v: $(SLICE)/synth/inputs.key
 
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 $(SLICE)/floorplan/plan.key: $(SLICE)/synth/synth.v FORCE
-	$(call stamp,$< scripts/floorplan.py $(CELL_LEFS) $(MACRO_LEFS),)
+	$(call stamp,$< scripts/floorplan.py $(CELL_LEFS) $(MACRO_LEFS),'$(SLICE_DIE)')
 $(SLICE)/floorplan/plan.done: $(SLICE)/floorplan/plan.key
-	$(PYTHON) scripts/floorplan.py --level cse_slice --netlist $(SLICE)/synth/synth.v \
+	$(PYTHON) scripts/floorplan.py --level cse_slice --netlist $(SLICE)/synth/synth.v --die $(SLICE_DIE) \
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) --out $(SLICE)/floorplan > $(SLICE)/floorplan/floorplan.log
 	touch $@
 $(SLICE)/floorplan/inputs.key: $(SLICE)/floorplan/plan.done FORCE
@@ -140,9 +144,9 @@ $(TOP)/synth/synth.v: $(TOP)/synth/inputs.key
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 $(TOP)/floorplan/plan.key: $(TOP)/synth/synth.v $(SLICE_VIEWS) FORCE
-	$(call stamp,$< $(SLICE)/abstract/cse_slice.lef scripts/floorplan.py $(CELL_LEFS) $(MACRO_LEFS),)
+	$(call stamp,$< $(SLICE)/abstract/cse_slice.lef scripts/floorplan.py $(CELL_LEFS) $(MACRO_LEFS),'$(TOP_DIE)')
 $(TOP)/floorplan/plan.done: $(TOP)/floorplan/plan.key
-	$(PYTHON) scripts/floorplan.py --level cse_top --netlist $(TOP)/synth/synth.v \
+	$(PYTHON) scripts/floorplan.py --level cse_top --netlist $(TOP)/synth/synth.v --die $(TOP_DIE) \
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) $(SLICE)/abstract/cse_slice.lef --out $(TOP)/floorplan > $(TOP)/floorplan/floorplan.log
 	touch $@
 $(TOP)/floorplan/inputs.key: $(TOP)/floorplan/plan.done FORCE

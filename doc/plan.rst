@@ -404,6 +404,21 @@ s x h = 23,203 um2 this gives a slice of 100.5 x 230.9 um. The die is then
 channels and gaps within the 12 um limit. The floorplan adds small end gaps
 and core margins to this, and its figures replace these.
 
+**Frozen outline.** At RTL freeze the outline was fixed from the first flow
+synthesis at 16 lanes, and the floorplan script now takes it as an input.
+The slice's cells take 5,967 um2 with their scan flops, and with the banks'
+5,618 um2 they need 18,389 um2 of core at 63%. The core lies 1.08 um inside
+the die at the west and east edges and 2.16 um at the south and north, and
+the slice's aspect is the one that makes the top 2:1 with a band of at least
+25 um. That gives a slice die of 92.016 x 209.520 um (19,279 um2), whose core
+of 89.856 x 205.2 um starts at 62.8% utilization. Along the top's south edge
+stand two 4.32 um end gaps, four slices, four channels of 10.0 to 10.4 um and
+the 69.4 um column, 489.24 um in all. Half of that, 244.62 um, is the top's
+height, which leaves 30.78 um above the slices for the band and the south
+strip of rows. The top's die is 119,678 um2. Both outlines stand as
+``SLICE_DIE`` and ``TOP_DIE`` in the Makefile, and the sign-off limits hold
+each level's die area to at most 19,500 um2 and 121,000 um2.
+
 **Column.** The column's macros stack to 2 x 84.0 + 46.8 = 214.8 um. With
 2 um halos (2 + 84 + 4 + 84 + 4 + 46.8 + 2) the stack is 226.8 um tall and
 fits beside the 230.9 um slices under the band, with 4 um to spare. Across

@@ -1,12 +1,11 @@
 #!/usr/bin/env python3
-"""Floorplan of cse_slice and cse_top, derived from the synthesized netlist.
+"""Floorplan of cse_slice and cse_top inside their frozen outlines.
 
-The slice outline comes from its cell and macro area at the starting
-utilization, with the aspect that makes the top 2:1 once four slices, the
-column and the channels stand in a row. The top's die comes from the slice
-outline. The script writes the die and core for the flow (outline.mk), a Tcl
-file that places macros and pins by query (floorplan.tcl), and the figures
-that the floorplan check reads (floorplan.json).
+Each level's die is an input, frozen at RTL freeze and derived in the plan
+("Sizes and margins"). The script places macros and pins by query in that
+outline, and writes the die and core for the flow (outline.mk), the Tcl file
+that places them (floorplan.tcl), and the figures that the floorplan check
+reads (floorplan.json).
 """
 
 import argparse
@@ -27,9 +26,8 @@ PLACE_Y = 2.16
 CORE_MARGIN_X = 1.08
 CORE_MARGIN_Y = 2.16
 
-UTILIZATION = 0.63
 BAND_MIN = 25.0
-COLUMN = 70.0
+COLUMN_MIN = 60.0
 CHANNEL = 10.0
 END_GAP = 4.32
 BANK_GAP = 4.32
@@ -89,23 +87,6 @@ def cell_area(counts, sizes, macros):
         else:
             cells += count * width * height
     return cells, macro_area
-
-
-def slice_outline(core_area):
-    """Slice die (w, h) such that the top built from it is 2:1."""
-    # Top width: 2 margins, 2 end gaps, 4 slices, 2 channels, 2 gaps, column.
-    # Top height: 2 margins, the slice and the band. Width = 2 * height.
-    # With h = 2 w + c, the core (w - 2 mx) (h - 2 my) = A is a quadratic in w.
-    fixed_width = 2 * CORE_MARGIN_X + 2 * END_GAP + 4 * CHANNEL + COLUMN
-    fixed_height = 2 * CORE_MARGIN_Y + SOUTH_ROWS + BAND_MIN
-    c = fixed_width / 2 - fixed_height
-    a2 = 2.0
-    a1 = c - 2 * CORE_MARGIN_Y - 4 * CORE_MARGIN_X
-    a0 = -2 * CORE_MARGIN_X * (c - 2 * CORE_MARGIN_Y) - core_area
-    width = (-a1 + math.sqrt(a1 * a1 - 4 * a2 * a0)) / (2 * a2)
-    core_width = snap_up(width - 2 * CORE_MARGIN_X, PLACE_X)
-    core_height = snap_up(core_area / core_width, PLACE_Y)
-    return core_width + 2 * CORE_MARGIN_X, core_height + 2 * CORE_MARGIN_Y
 
 
 def tcl_header(level):
@@ -180,8 +161,7 @@ def slice_floorplan(args, sizes):
     banks = counts.get(BANK, 0)
     if banks != 4:
         sys.exit(f"floorplan: cse_slice holds {banks} staging banks, not 4")
-    core_area = (cells + macros) / UTILIZATION
-    die_width, die_height = slice_outline(core_area)
+    die_width, die_height = args.die
     core = (CORE_MARGIN_X, CORE_MARGIN_Y, die_width - CORE_MARGIN_X, die_height - CORE_MARGIN_Y)
     bank_width, bank_height = sizes[BANK]
 
@@ -241,14 +221,12 @@ def top_floorplan(args, sizes):
     bank_width, bank_height = sizes[BANK]
     table_width, table_height = sizes[TABLE]
 
-    # The column runs the full height: the memories stand on the core's south
-    # edge and may reach into the band
-    stack = table_height + 2 * (bank_height + BANK_GAP) + ROW
-    width = 2 * CORE_MARGIN_X + 2 * END_GAP + 4 * slice_width + 4 * CHANNEL + COLUMN
-    height = max(width / 2, 2 * CORE_MARGIN_Y + SOUTH_ROWS + slice_height + BAND_MIN, 2 * CORE_MARGIN_Y + SOUTH_ROWS + stack)
-    height = snap_up(height, 2 * SITE * 5)
-    width = 2 * height
+    width, height = args.die
+    if abs(width - 2 * height) > 0.01:
+        sys.exit(f"floorplan: the top's die {width} x {height} is not 2:1")
     band = height - 2 * CORE_MARGIN_Y - slice_height
+    if band < SOUTH_ROWS + BAND_MIN:
+        sys.exit(f"floorplan: the band above the slices is {band - SOUTH_ROWS:.2f} um, under {BAND_MIN}")
     core = (CORE_MARGIN_X, CORE_MARGIN_Y, width - CORE_MARGIN_X, height - CORE_MARGIN_Y)
 
     slice_x = [snap_up(core[0] + END_GAP, PLACE_X)]
@@ -258,6 +236,8 @@ def top_floorplan(args, sizes):
     slice_x[2] = snap_down(slice_x[3] - CHANNEL - slice_width, PLACE_X)
     column_left = slice_x[1] + slice_width + CHANNEL
     column_right = slice_x[2] - CHANNEL
+    if column_right - column_left < COLUMN_MIN:
+        sys.exit(f"floorplan: the column is {column_right - column_left:.2f} um wide, under {COLUMN_MIN}")
     # A strip of rows along the south edge under the slices holds the rank
     # ports' buffers and the logic between them and the slices
     slice_y = core[1] + SOUTH_ROWS
@@ -349,6 +329,8 @@ def main():
     parser.add_argument("--level", choices=["cse_slice", "cse_top"], required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"),
+                        help="the level's frozen die in microns")
     parser.add_argument("--out", required=True, help="folder for outline.mk, floorplan.tcl and floorplan.json")
     args = parser.parse_args()
 
