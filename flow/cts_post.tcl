@@ -1,5 +1,6 @@
-# After the clock tree: each memory's clock pin on the leaf net of the
-# register tree nearest to it, the constraints again now that the tree is
+# After the clock tree: each memory's clock pin behind a buffer of its own,
+# at the level of the register tree's leaf buffer nearest to it, the
+# constraints again now that the tree is
 # built (port budgets follow it), scan_en left free so that shift paths get
 # hold repair too, then setup and hold repair and legal placement.
 
@@ -73,13 +74,19 @@ foreach entry $::memory_clock_pins {
     set distance [expr {abs($bx - $px) + abs($by - $py)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
+      set best_buffer $buffer
       set best_distance $distance
     }
   }
+  # A macro's clock pin hung on a leaf net slowed the edge at that leaf's
+  # other sinks to 76 ps at TT (run S4), so the macro gets a leaf buffer of
+  # its own, driven from the net that drives the nearest leaf buffer.
   if {$best eq ""} {
     $iterm connect [$block findNet $net_name]
   } else {
-    $iterm connect $best
+    $iterm connect [[$best_buffer findITerm A] getNet]
+    insert_buffer -load_pins [get_pins $inst_name/clk] -buffer_cell BUFx8_ASAP7_75t_R \
+      -buffer_name ${inst_name}_clock -net_name ${inst_name}_clock
   }
   puts "memory clock pin $inst_name/clk on [[$iterm getNet] getName]"
 }

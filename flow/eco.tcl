@@ -11,9 +11,7 @@ foreach library $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $library
 }
 read_db $::env(ODB)
-read_sdc $::env(SDC)
 source $::env(WIRE_VALUES)
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
 
@@ -47,7 +45,12 @@ proc net_signatures {block} {
   return $signatures
 }
 
+# The constraints after the parasitics, since the port budgets count from
+# the mean clock arrival that they compute when read
 extract $reports
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 report_state "routed"
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/setup_before.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/hold_before.txt

@@ -7,14 +7,17 @@ foreach library $::env(LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(ODB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
 source $::env(WIRE_VALUES)
-set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OUT)/cse_slice_$corner.spef
 read_spef $::env(OUT)/cse_slice_$corner.spef
+
+# Constraints after the parasitics, as the port budgets count from the mean
+# clock arrival on the extracted tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # Mean clock arrival at the slice's registers, for the top's tree
 set mean_file [open $::env(OUT)/cse_slice_${corner}_clock.txt w]
