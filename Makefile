@@ -70,7 +70,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PRO
   DONT_USE_CELLS='$(DONT_USE)' $(ORFS_TOOLS)
 
 SCAN_SCRIPTS := scripts/scan_swap.tcl scripts/scan_stitch.tcl scripts/scan_util.tcl
-SLICE_HOOKS := flow/tapcell.tcl flow/pdn_slice.tcl flow/place_repair.tcl flow/port_registers.tcl $(SCAN_SCRIPTS)
+SLICE_HOOKS := flow/tapcell.tcl flow/pdn_slice.tcl flow/place_repair.tcl flow/port_registers.tcl flow/placed_hooks.tcl $(SCAN_SCRIPTS)
 TOP_HOOKS := flow/tapcell.tcl flow/pdn_top.tcl flow/top_rc.tcl flow/place_repair.tcl $(SCAN_SCRIPTS)
 FORCE:
 .PHONY: FORCE
@@ -191,21 +191,30 @@ orfs_layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
 
 LAYOUT_HOOKS := flow/cts_pre.tcl flow/cts_post.tcl flow/port_buffers.tcl
 
-# The ECO round on a routed level: $(call eco_round,LEVEL,RESULTS,SLOW LIBS,FAST LIBS,WIRE VALUES,HOLD MARGIN)
-# The round runs ahead of metal fill, which made the final extraction read
+# The ECO rounds on a routed level, two in sessions of their own, the second
+# on the first one's routing and extraction:
+# $(call eco_round,LEVEL,RESULTS,SLOW LIBS,FAST LIBS,WIRE VALUES,HOLD MARGIN)
+# A round runs ahead of metal fill, which made the final extraction read
 # about 10 ps worse at SS than the round's own (run S2), hence its setup
-# margin.
+# margin. One round left the slice 11 ps short on its own extraction after
+# 2,309 hold buffers (run S6), hence the second.
 ECO_SETUP_MARGIN := 15
-define eco_round
-	mkdir -p $(BUILD)/$(1)/eco
-	rm -f $(BUILD)/$(1)/eco/eco_drc.rpt
-	env ODB=$(2)/5_3_fillcell.odb OUT=$(2)/5_route.odb SDC=$(2)/5_1_grt.sdc MODE_SDCS=constraints/$(1)/bist.sdc \
-	  SLOW_LIB_FILES='$(3)' FAST_LIB_FILES='$(4)' WIRE_VALUES=$(5) \
-	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PLATFORM_DIR=$(PLATFORM_DIR) REPORTS=$(BUILD)/$(1)/eco \
-	  HOLD_SLACK_MARGIN=$(6) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) \
-	  $(PNR_SHELL) -no_init -threads $(THREADS) -exit flow/eco.tcl > $(BUILD)/$(1)/eco/eco.log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/eco/eco.log; exit 1; }
+define eco_session
+	mkdir -p $(4)
+	rm -f $(4)/eco_drc.rpt
+	env ODB=$(2) OUT=$(3) SDC=$(RESULTS_OF_$(1))/5_1_grt.sdc MODE_SDCS=constraints/$(1)/bist.sdc \
+	  SLOW_LIB_FILES='$(5)' FAST_LIB_FILES='$(6)' WIRE_VALUES=$(7) DONT_USE='$(DONT_USE)' \
+	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PLATFORM_DIR=$(PLATFORM_DIR) REPORTS=$(4) \
+	  HOLD_SLACK_MARGIN=$(8) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) \
+	  $(PNR_SHELL) -no_init -threads $(THREADS) -exit flow/eco.tcl > $(4)/eco.log 2>&1 \
+	  || { tail -20 $(4)/eco.log; exit 1; }
 endef
+define eco_round
+	$(call eco_session,$(1),$(2)/5_3_fillcell.odb,$(2)/5_eco1.odb,$(BUILD)/$(1)/eco/round1,$(3),$(4),$(5),$(6))
+	$(call eco_session,$(1),$(2)/5_eco1.odb,$(2)/5_route.odb,$(BUILD)/$(1)/eco,$(3),$(4),$(5),$(6))
+endef
+RESULTS_OF_cse_slice = $(SLICE_LAYOUT)
+RESULTS_OF_cse_top = $(TOP_LAYOUT)
 
 # Routed timing of a level at each corner, in a session of its own:
 # $(call routed_report,LEVEL,ODB,SDC,SPEF,SLOW LIBS,FAST LIBS)
@@ -285,7 +294,7 @@ $(SLICE_ROUTED_VIEWS) &: $(SLICE)/final/final.def flow/views.tcl
 slice-routed-check: $(SLICE)/final/final.def
 	$(call routed_report,cse_slice,$(SLICE_LAYOUT)/6_final.odb,constraints/cse_slice/func.sdc,$(SLICE_LAYOUT)/6_final.spef,$(SLOW_LIBS),$(FAST_LIBS))
 	$(PYTHON) scripts/check_flow.py --level cse_slice --log $(SLICE)/routed/slow.log $(SLICE)/routed/fast.log \
-	  --drc $(SLICE)/layout/reports/asap7/cse_slice/base/5_route_drc.rpt $(SLICE)/eco/eco_drc.rpt --pending signoff/pending
+	  --drc $(SLICE)/layout/reports/asap7/cse_slice/base/5_route_drc.rpt $(SLICE)/eco/round1/eco_drc.rpt $(SLICE)/eco/eco_drc.rpt --pending signoff/pending
 
 signoff-slice: $(SLICE)/final/final.def
 	signoff run signoff/cse_slice.toml -j $(THREADS)
@@ -326,7 +335,7 @@ $(TOP)/final/final.def: $(TOP_LAYOUT)/5_route.odb $(SLICE)/final/final.def
 top-routed-check: $(TOP)/final/final.def
 	$(call routed_report,cse_top,$(TOP_LAYOUT)/6_final.odb,constraints/cse_top/func.sdc,$(TOP_LAYOUT)/6_final.spef,$(SLOW_LIBS) $(SLICE)/views/cse_slice_slow.lib,$(FAST_LIBS) $(SLICE)/views/cse_slice_fast.lib)
 	$(PYTHON) scripts/check_flow.py --level cse_top --log $(TOP)/routed/slow.log $(TOP)/routed/fast.log \
-	  --drc $(TOP)/layout/reports/asap7/cse_top/base/5_route_drc.rpt $(TOP)/eco/eco_drc.rpt --pending signoff/pending
+	  --drc $(TOP)/layout/reports/asap7/cse_top/base/5_route_drc.rpt $(TOP)/eco/round1/eco_drc.rpt $(TOP)/eco/eco_drc.rpt --pending signoff/pending
 
 signoff-top: $(TOP)/final/final.def
 	signoff run signoff/cse_top.toml -j $(THREADS)

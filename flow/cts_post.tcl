@@ -91,6 +91,42 @@ foreach entry $::memory_clock_pins {
   puts "memory clock pin $inst_name/clk on [[$iterm getNet] getName]"
 }
 
+# Tree buffers that drive 16 pins or more, or span more than 25 um, one size
+# up. Such a leaf (21 pins, 39 fF behind a BUFx8) gave 63.5 ps of clock-pin
+# slew at TT after routing against the tree's own 48 ps at SS (run S3).
+set upsized 0
+set unit [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match clkbuf_* [$inst getName]] || ![regexp {^BUFx(4|8|12)_ASAP7_75t_(\w+)$} $master -> size flavor]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set pins 0
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    incr pins
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {!$pins} {
+    continue
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($unit)}]
+  if {$pins < 16 && $span <= 25} {
+    continue
+  }
+  set bigger [dict get {4 BUFx8 8 BUFx12 12 BUFx16f} $size]_ASAP7_75t_$flavor
+  $inst swapMaster [[ord::get_db] findMaster $bigger]
+  incr upsized
+}
+puts "clock tree buffers one size up: $upsized"
+
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]

@@ -1,7 +1,8 @@
 # ECO round on the routed database: extracted timing at both corners,
 # incremental repair of design rules, setup and hold, legal places for new
 # and resized cells alone, and routing of the nets whose pins changed or
-# moved. With nothing to mend, the routing stays as it is.
+# moved. With nothing to mend, the routing stays as it is. The Makefile runs
+# two rounds, each in a session of its own.
 
 define_corners slow fast
 foreach library $::env(SLOW_LIB_FILES) {
@@ -13,6 +14,11 @@ foreach library $::env(FAST_LIB_FILES) {
 read_db $::env(ODB)
 source $::env(WIRE_VALUES)
 set block [ord::get_db_block]
+
+# The flow's own cells alone. Without this the repair took the platform's
+# barred hold cells, and one as a command input's port buffer cost 62 ps of
+# setup time at its register (run S6).
+set_dont_use $::env(DONT_USE)
 set reports $::env(REPORTS)
 
 proc report_state {label} {

@@ -27,7 +27,7 @@ export PDN_TCL = $(PROJECT)/flow/pdn_slice.tcl
 
 # Scan: sixteen chains from the west edge to the east edge
 export POST_FLOORPLAN_TCL = $(PROJECT)/scripts/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/placed_hooks.tcl
 export SCAN_CLOCKS = clk
 export SCAN_END_LATCH = 1
 export SCAN_PORTS = 0 15
@@ -40,7 +40,6 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN = 1
 export POST_RESIZE_TCL = $(PROJECT)/flow/place_repair.tcl
-export PRE_DETAIL_PLACE_TCL = $(PROJECT)/flow/port_registers.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
