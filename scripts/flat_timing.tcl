@@ -88,9 +88,55 @@ if {$missing} {
   lappend problems "$missing loaded drivers without parasitics"
 }
 
-# Constraints of the mode, behind the built tree. The SDC sources the
-# sign-off helper for its port budgets, which here count from the mean clock
-# arrival over every register of the flat design, slices included.
+# Reference of the core port budgets: the register nearest the mean clock
+# arrival over the top's own registers and the slices' clock pins, as when
+# the top is timed with the slices' views. A slice's clock pin arrives as its
+# clock net's first cells inside the slice do.
+create_clock -name clk -period 714 [get_ports clk]
+set_propagated_clock [all_clocks]
+proc clk_arrival {pin} {
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
+}
+set arrivals {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  set name [get_full_name $pin]
+  if {[string match u_slice* $name] || [get_property [$pin instance] is_macro]} continue
+  set time [clk_arrival $pin]
+  if {$time ne ""} {
+    dict set arrivals $name $time
+  }
+}
+set slice_pins {}
+foreach slice $slices {
+  set loads [get_pins -quiet -of_objects [get_nets [get_full_name $slice]/clk] -leaf -filter "direction == input"]
+  set times [lmap load $loads {clk_arrival $load}]
+  set times [lsearch -all -inline -not $times ""]
+  if {![llength $times]} {
+    lappend problems "no clock arrival inside [get_full_name $slice]"
+    continue
+  }
+  lappend slice_pins [tcl::mathfunc::min {*}$times]
+}
+set top_times [dict values $arrivals]
+set mean [expr {([tcl::mathop::+ {*}$top_times] + [tcl::mathop::+ {*}$slice_pins]) / ([llength $top_times] + [llength $slice_pins])}]
+set ::core_reference ""
+set nearest ""
+dict for {name time} $arrivals {
+  if {$nearest eq "" || abs($time - $mean) < $nearest} {
+    set nearest [expr {abs($time - $mean)}]
+    set ::core_reference $name
+  }
+}
+puts [format "core reference: %s, %.1f ps from the mean of %.1f ps over %d top registers and %d slice clock pins" \
+  $::core_reference $nearest $mean [llength $top_times] [llength $slice_pins]]
+
+# Constraints of the mode, behind the built tree
 set ::clock_tree_built 1
 with_output_to_variable messages { read_sdc $::env(SDC) }
 set faults [regexp -all -line {^\[(WARNING|ERROR)} $messages]
@@ -100,7 +146,7 @@ if {$faults} {
 }
 set_propagated_clock [all_clocks]
 if {[info commands mean_clock_arrival] ne ""} {
-  puts [format "mean clk arrival at registers: %.1f ps" [mean_clock_arrival clk]]
+  puts [format "mean clk arrival over every register: %.1f ps" [mean_clock_arrival clk]]
 }
 
 # Constraint gaps

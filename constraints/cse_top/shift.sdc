@@ -29,7 +29,14 @@ set_load 10 [all_outputs]
 
 # Port budgets: a fifth of the tester's period, the TAP's own
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
+# Flat timing of the whole block names the register nearest the mean
+# arrival at the top's registers and the slices' clock pins in
+# ::core_reference, as the block alone is timed
+if {[info exists ::core_reference]} {
+  set core [list -clock clk -reference_pin [get_pins $::core_reference]]
+} else {
+  set core [at_mean_arrival clk]
+}
 set port [at_mean_arrival reg_clk]
 set tap [at_mean_arrival tck]
 set budget [expr {0.2 * $period}]
