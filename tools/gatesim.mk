@@ -14,3 +14,17 @@ define gate_sim
 	  || { grep -v 'no time unit' $(1) | tail -30; echo "gate sim: $(2) failed, or ran past $(GATESIM_WALL_S) s, see $(1)"; exit 1; }
 	@grep '^$(6)' $(1) || { tail -30 $(1); echo "gate sim: no '$(6)' in $(1)"; exit 1; }
 endef
+
+# Latency of every code width on the RTL, in the simulator with the kit's
+# sequential cell models (the clock gate wrapper uses the kit's cell):
+# $(call latency_sim,LOG)
+LATENCY_WALL_S ?= 600
+
+define latency_sim
+	@mkdir -p $(dir $(1))
+	timeout $(LATENCY_WALL_S) poppy sim $(TOP_RTL) model/cse_model_pkg.sv model/cse_engine_model_pkg.sv \
+	  tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv tests/latency_tb.sv \
+	  -v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v -nospecify \
+	  --top latency_tb --threads 2 --build-threads 2 > $(1) 2>&1 \
+	  || { grep -v 'no time unit' $(1) | tail -30; echo "latency: simulation failed or ran past $(LATENCY_WALL_S) s, see $(1)"; exit 1; }
+endef
