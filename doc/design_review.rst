@@ -4,7 +4,8 @@ Design review
 Before design work the plan was worked through with concrete cases, and each
 fault that could be shown is kept below with the fix now in the
 specification (or the reason for none) and the run that covers it. Rows R10
-to R13 came from a second reading of the finished plan.
+to R13 came from a second reading of the finished plan, and R16 from a
+reading of the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -137,14 +138,17 @@ to R13 came from a second reading of the finished plan.
    * - R13
      - medium
      - Codes of 1 to 3 bits put more codes in a beat than there are lanes. At
-       16 lanes a word then takes up to 17, 13 or 13 cycles from its staging
-       read, and 12 at w = 5, against the 11 of the requirements, item 7.
-     - None. The counting point is settled in "Limequat-CSE plan", section
-       "Latency of narrow codes", the bound holds for w of 4, 6, 7 and 8 or
-       more, and w of 1, 2, 3 and 5 stays an open item for the customer.
-     - The plan's latency table, from a smoke simulation of the slice RTL
-       at every width. The slice bench's ``+test=widths`` checks the result
-       at every width but not this latency.
+       16 lanes a word of a job's last beat took up to 16, 12 or 12 cycles
+       from its staging read, and 11 at w = 5, against the 11 of the
+       requirements, item 7 (the plan's table had counted one stage more
+       than the RTL has).
+     - A split step takes the codes left in the window before the read of a
+       job's last beat, which brings w = 3 to 11 and w = 5 to 10. w of 1
+       and 2 are at their floor of 16 and 12 cycles and stay an open item
+       for the customer ("Limequat-CSE plan", section "Latency of narrow
+       codes").
+     - ``make latency`` on the RTL at every width; the run record
+       runs/latency.rst.
    * - R14
      - high
      - In capture the tester pulses ``clk`` and ``reg_clk`` together, but the
@@ -168,3 +172,17 @@ to R13 came from a second reading of the finished plan.
        the two means meet ("Limequat-CSE plan", section "Clocks, resets and modes").
        7 ps remain at the top's sign-off (run T3).
      - Routed check of run T2b, sign-off run T3, flat timing.
+   * - R16
+     - low
+     - A reading of the frozen RTL found logic that no step can use at 16
+       lanes: 4 of the unpacker's 17 byte shifts (0, 1, 3 and 7 once the
+       split step of R13 is in), the lane-field terms for codes that no step
+       takes, and the packer's second word of a step, which needs a step to
+       run past a word's first code.
+     - The unpacker builds its shifts and lane fields from constant functions
+       of ``LANES`` that follow the step plan, and the packer builds the
+       second-word path only where ``LANES`` does not divide 128. The slice
+       synthesizes to 33,334 cells in place of 34,836.
+     - scripts/step_reach.py, which enumerates every reachable step at
+       ``LANES`` of 8 to 16 and checks the built positions; equivalence,
+       both benches, mutants and coverage.

@@ -77,22 +77,23 @@ its write-buffer bank for codes of 8 bits or more, with no contention. Cycle
 A begins with the clock edge that loads the read address into the staging
 wrapper's register.
 
-=====  ==========================================  ==================================
-Cycle  Work in the cycle                           Loaded at the end of the cycle
-=====  ==========================================  ==================================
-A      staging macro reads the registered address  staging macro (read edge)
-A+1    read data goes straight to the window       window register
-A+2    window shifted by the bit offset            shifted window register
-A+3    per-lane field select                       lane code registers
-A+4    predicate, first stage                      lane compare and in-list registers
-A+5    predicate, second stage                     lane result bits
-A+6    pack                                        slice edge register (``result_*``)
-A+7    slice edge to the crossbar                  crossbar input register
-A+8    crossbar                                    write-buffer wrapper register
-A+9    bank write                                  write-buffer macro (write edge)
-=====  ==========================================  ==================================
+=====  ===============================================  ==========================================
+Cycle  Work in the cycle                                Loaded at the end of the cycle
+=====  ===============================================  ==========================================
+A      staging macro reads the registered address       staging macro (read edge)
+A+1    read data shifted by whole bytes in the window   shifted window register, window register
+A+2    shift by the last offset bits, per-lane fields   lane code registers
+A+3    predicate, first stage                           lane compare and in-list registers
+A+4    predicate, second stage                          lane result bits
+A+5    pack                                             slice edge register (``result_*``)
+A+6    slice edge to the crossbar                       crossbar input register
+A+7    crossbar                                         write-buffer wrapper register
+A+8    bank write                                       write-buffer macro (write edge)
+=====  ===============================================  ==========================================
 
-That is 10 of the 11 cycles allowed (requirements, item 7). Range and in-list
+That is 9 of the 11 cycles allowed (requirements, item 7). The byte shift
+works on the macro's read data as they arrive, and the bit shift and the
+field select share a cycle. Range and in-list
 predicates both take two stages, which gives every job the same depth.
 The south-edge path is shorter. Cycle P is the cycle in which the beat is
 valid at the top-level pins.
@@ -118,8 +119,11 @@ No beat waits in the window, which keeps cycle A well defined.
 Back-pressure never stalls a pipeline stage. Finished words enter a small
 result FIFO whose head is the slice edge register, and the slice issues a
 ring read only while that FIFO has room for all words that the groups in
-flight may still complete. One group can complete two words, a full word and
-the job's last word.
+flight may still complete. Where ``LANES`` does not divide 128, one group
+can complete two words, a full word and the job's last word. At 16 and 8
+lanes a group completes one word at most, so the packer's second-word path
+is built only for the other lane counts, and the FIFO's room for two words a
+group is a margin there.
 
 Throughput
 ~~~~~~~~~~
@@ -149,32 +153,54 @@ stream, across a beat boundary where needed, so the slice evaluates
 min(``LANES``, 128/w) codes a cycle at every width. A beat is read by the
 first step that needs any of its codes, and its last code may be taken some
 steps later. A word's latency, counted from the read of the beat that holds
-its last code, is 10 cycles plus one for each step between that read and the
-step that takes the code. The table gives the worst case at 16 lanes, from
-the smoke simulation of the slice RTL over jobs of about 1,000 beats at each
-width. The rate column is the share of the rank's beat rate that the slice
-consumes.
+its last code, is 9 cycles plus one for each step between that read and the
+step that takes the code.
+
+At 16 lanes and w of 8 or less, steps take 16 codes counted from the job's
+start, and a full word of 128 codes ends where a beat ends, on a step
+boundary. The read step of the word's last beat takes the codes left over
+from the beat before and then the beat's own, and the two fill whole steps,
+so the beat takes no more steps than its own codes need. At w = 3, for
+example, 5 codes are left over, and with the beat's 43 they fill three
+steps, which makes 11 cycles.
+
+A job's last word usually ends inside a beat, and the leftover codes could
+then push the beat's last code into one more step. The scheduler therefore
+takes the leftover codes in a step of their own (a split step) before it
+reads the job's last beat, whenever that does not lengthen the job. That is
+the case exactly when at least as many codes are left over as the job's
+last step would take otherwise. The beat's codes then start a fresh step. In
+the other case the read step already takes the beat's last code in time.
+
+The table gives the worst case at 16 lanes as ``make latency`` measures it
+on the RTL of the whole block (tests/latency_tb.sv). It follows each word
+from the staging read of the beat that holds its last code to the word in
+the write-buffer wrapper's register, over jobs of 1 to 256 codes and two
+longer ones at each width. The steps repeat every 128 codes, so this puts a
+job's last word at every position in its beats. A model of the step plan
+(``scripts/step_reach.py``) gives the same step counts. The rate column is
+the share of the rank's beat rate that the slice consumes.
 
 ========  ====================  =============  =========  ==========
 w (bits)  codes ending in beat  worst latency  within 11  rank rate
 ========  ====================  =============  =========  ==========
-1         128                   17             no         12.5%
-2         64                    13             no         25%
-3         42 or 43              13             no         37.5%
-4         32                    11             yes        50%
-5         25 or 26              12             no         62.5%
-6         21 or 22              11             yes        75%
-7         18 or 19              11             yes        87.5%
-8         16                    10             yes        100%
-9         14 or 15              10             yes        100%
-10 to 32  4 to 13               10             yes        100%
+1         128                   16             no         12.5%
+2         64                    12             no         25%
+3         42 or 43              11             yes        37.5%
+4         32                    10             yes        50%
+5         25 or 26              10             yes        62.5%
+6         21 or 22              10             yes        75%
+7         18 or 19              10             yes        87.5%
+8         16                    9              yes        100%
+9         14 or 15              9              yes        100%
+10 to 32  4 to 13               9              yes        100%
 ========  ====================  =============  =========  ==========
 
-The 11-cycle bound of requirement 7 is not met for w of 1 to 3 and 5, which
-is listed under `Open items`_. At w = 5 a beat holds 25.6 codes, which can't
-line up with steps of 16, so some beats spread over three steps. At 8 lanes,
-the smallest accepted size, the bound holds for w of 8 or more. Below 8 bits
-a streaming rank fills its ring faster than the slice empties it. The host
+The 11-cycle bound of requirement 7 is not met for w of 1 and 2, which is
+listed under `Open items`_. These widths are at their floor, since a beat of
+128 or 64 codes needs 8 or 4 steps of 16 codes. At 8 lanes, the smallest
+accepted size, the bound holds for w of 8 or more. Below 8 bits a
+streaming rank fills its ring faster than the slice empties it. The host
 must then keep such segments within the free space that ``stage_free``
 shows.
 
@@ -477,9 +503,9 @@ Open items
 ----------
 
 1. The 11-cycle bound from staging read to write-buffer bank (requirements,
-   item 7) is not met for codes of 1, 2, 3 and 5 bits, which take 17, 13, 13
-   and 12 cycles at 16 lanes (see `Latency of narrow codes`_). Meeting it at
-   w = 1 would need 64 lanes, four times the plan. The counting point is
-   settled here, and the bound holds for w of 4, 6, 7 and 8 or more. Whether
-   the bound applies to the narrowest codes must be settled with the
-   customer.
+   item 7) is not met for codes of 1 and 2 bits, which take 16 and 12 cycles
+   at 16 lanes (see `Latency of narrow codes`_), each at its floor. Meeting it
+   at w = 1 would need three steps for a beat of 128 codes, 43 lanes or more,
+   nearly three times the plan. The bound holds for w of 3 or more. Whether
+   it applies to the narrowest codes, or is counted from another point, must
+   be settled with the customer.

@@ -1,12 +1,13 @@
 // Packer and result queue.
 // Alongside the two lane stages the packer tracks each job's fill position
 // and decodes it one-hot, so the pack stage only places the step's match
-// bits from that position and ORs them into the open word. A step that
-// crosses a word boundary completes one word and opens the next; at the
-// end of a job it can complete two, the last zero-filled. Completed words
-// go straight into the edge register when the queue is empty, else into a
-// four-entry queue behind it, which the scheduler's credits keep from
-// overflowing, so result_ready stops only the queue.
+// bits from that position and ORs them into the open word. Where LANES
+// does not divide 128, a step can cross a word boundary, completing one
+// word and opening the next, and at the end of a job it can complete two,
+// the last zero-filled. Completed words go straight into the edge register
+// when the queue is empty, else into a four-entry queue behind it, which
+// the scheduler's credits keep from overflowing, so result_ready stops only
+// the queue.
 module cse_packer #(
   parameter int LANES = 16
 ) (
@@ -35,6 +36,14 @@ module cse_packer #(
 );
 
   localparam int QUEUE_DEPTH = 4;
+
+  // Where LANES divides 128, every word starts at a multiple of LANES codes
+  // and at the first code of a beat. Each step then lies within LANES codes
+  // from such a multiple or within the codes that end in one beat, so no
+  // step runs on past a word's first code, and the second word and the
+  // bits placed beyond the word's end are left out. scripts/step_reach.py
+  // checks this against the scheduler's steps.
+  localparam bit TWO_WORDS = (128 % LANES) != 0;
 
   // first lane stage
   logic       compare_valid;
@@ -90,11 +99,17 @@ module cse_packer #(
     for (int k = 0; k < 128; k++)
       select_fill_hot[k] <= (fill == k[6:0]);
     select_wrap <= fill_sum[7];
-    select_spill <= compare_job_last && fill_sum[7] && (fill_sum[6:0] != 7'd0);
     select_job_last <= compare_job_last;
     select_abort <= compare_abort;
     select_tag <= compare_tag;
     select_dest <= compare_dest;
+  end
+
+  if (TWO_WORDS) begin : g_spill
+    always_ff @(posedge clk)
+      select_spill <= compare_job_last && fill_sum[7] && (fill_sum[6:0] != 7'd0);
+  end else begin : g_no_spill
+    assign select_spill = 1'b0;
   end
 
   // pack stage
@@ -115,7 +130,7 @@ module cse_packer #(
       for (int j = 0; j < LANES; j++) begin
         if (k >= j)
           low_bit = low_bit | (select_fill_hot[k - j] & match[j]);
-        else
+        else if (TWO_WORDS)
           high_bit = high_bit | (select_fill_hot[k - j + 128] & match[j]);
       end
       placed_low[k] = low_bit;

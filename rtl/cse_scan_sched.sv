@@ -5,9 +5,11 @@
 // across a beat boundary. The scheduler counts the codes of the read beats
 // not yet taken (avail) and keeps the bit offset of the next code in the
 // last beat read; beat k holds the ends of floor((r + 128) / w) codes with
-// r = 128k mod w, tracked as a remainder and a carry. The pending job is
-// taken in the cycle of the active job's final step. A step runs only
-// while two result words are free, since one step completes two at most.
+// r = 128k mod w, tracked as a remainder and a carry. Before the read of a
+// job's last beat, a split step first takes the codes left in the window
+// where that saves the beat a step. The pending job is taken in the cycle
+// of the active job's final step. A step runs only while two result words
+// are free, since one step completes two at most.
 module cse_scan_sched #(
   parameter int LANES = 16
 ) (
@@ -63,6 +65,7 @@ module cse_scan_sched #(
   logic [7:0]  per_beat_plus;
   logic [4:0]  beat_rest;
   logic [9:0]  lane_span;
+  logic [4:0]  tail;
   logic        first;
 
   // stream position
@@ -75,6 +78,7 @@ module cse_scan_sched #(
   logic [7:0]  offset;
   logic [4:0]  rest;
   logic        carry;
+  logic        split_due;
   logic [6:0]  fill;
 
   logic [2:0]  credits;
@@ -88,6 +92,7 @@ module cse_scan_sched #(
   logic [4:0]  rest_next;
   logic [6:0]  rest_twice;
   logic        carry_next;
+  logic [7:0]  beat_codes_next;
 
   always_comb begin
     width = {1'b0, width_m1} + 6'd1;
@@ -97,6 +102,7 @@ module cse_scan_sched #(
     rest_next = carry ? 5'(rest_plus - width) : rest_plus[4:0];
     rest_twice = {2'd0, rest} + {1'b0, beat_rest, 1'b0};
     carry_next = carry ? (rest_twice >= width_twice) : (rest_twice >= {1'b0, width});
+    beat_codes_next = carry_next ? per_beat_plus : per_beat;
   end
 
   // read step plan
@@ -122,10 +128,13 @@ module cse_scan_sched #(
   // codes left after a step
   logic [5:0] read_left;
   logic [5:0] hold_left;
+  logic [5:0] split_left;
   logic [4:0] read_want_next;
   logic [4:0] hold_want_next;
+  logic [4:0] split_want_next;
   logic       read_last_next;
   logic       hold_last_next;
+  logic       split_last_next;
   logic       read_need_next;
   logic       hold_need_next;
   logic [7:0] hold_avail;
@@ -145,13 +154,35 @@ module cse_scan_sched #(
   always_comb begin
     read_left = read_short ? remain_less_sum[5:0] : remain_less_want[5:0];
     hold_left = remain_less_want[5:0];
+    split_left = remain_less_avail[5:0];
     read_last_next = near_end && (read_left <= {1'b0, LANE_COUNT});
     hold_last_next = near_end && (hold_left <= {1'b0, LANE_COUNT});
+    split_last_next = near_end && (split_left <= {1'b0, LANE_COUNT});
     read_want_next = read_last_next ? read_left[4:0] : LANE_COUNT;
     hold_want_next = hold_last_next ? hold_left[4:0] : LANE_COUNT;
+    split_want_next = split_last_next ? split_left[4:0] : LANE_COUNT;
     hold_avail = avail - {3'd0, want};
     read_need_next = (read_avail < {3'd0, read_want_next});
     hold_need_next = (hold_avail < {3'd0, hold_want_next});
+  end
+
+  // split step plan
+  // Codes are left in the window only where LANES codes fit in 128 bits,
+  // and there every step but the job's last takes LANES codes, the last
+  // one tail codes. When the next beat is the job's last and the window
+  // still holds at least tail codes, a step that takes just those costs no
+  // step and lets the beat's codes start a fresh step. The flag is formed a
+  // step ahead to keep it off the read request.
+  logic [5:0] want_tail;
+  logic       read_end_beat;
+  logic       read_split_due;
+  logic       hold_split_due;
+
+  always_comb begin
+    want_tail = {1'b0, want} + {1'b0, tail};
+    read_end_beat = (remain_less_sum[23:8] == 16'd0) && (remain_less_sum[7:0] <= beat_codes_next);
+    read_split_due = read_end_beat && (read_sum >= {3'd0, want_tail});
+    hold_split_due = split_due && (avail >= {2'd0, want_tail});
   end
 
   // step choice
@@ -159,22 +190,24 @@ module cse_scan_sched #(
   logic hold_step;
   logic read_step;
   logic abort_step;
+  logic split_step;
   logic step_go;
   logic job_end;
   logic [4:0] count;
 
   always_comb begin
     credit_ok = (credits >= {1'b0, credits_spent} + 3'd2);
-    read_want = active && need_read && !scan_stop && !scan_hold && credit_ok;
+    read_want = active && need_read && !split_due && !scan_stop && !scan_hold && credit_ok;
     read_step = read_issue;
     hold_step = active && !need_read && !scan_hold && credit_ok;
     abort_step = active && need_read && scan_stop && !scan_hold && credit_ok;
-    step_go = read_step || hold_step || abort_step;
+    split_step = active && need_read && split_due && !scan_stop && !scan_hold && credit_ok;
+    step_go = read_step || hold_step || abort_step || split_step;
     job_end = (hold_step && last) || (read_step && last && !read_short) || abort_step;
     job_take = job_valid && !scan_stop && (!active || job_end);
     if (read_step)
       count = read_count;
-    else if (abort_step)
+    else if (need_read)
       count = avail[4:0];
     else
       count = want;
@@ -186,7 +219,7 @@ module cse_scan_sched #(
   always_comb begin
     if (read_step && read_short)
       remain_next = remain_less_sum;
-    else if (!read_step && abort_step)
+    else if (!read_step && need_read)
       remain_next = remain_less_avail;
     else
       remain_next = remain_less_want;
@@ -223,6 +256,7 @@ module cse_scan_sched #(
       per_beat_plus <= job_per_beat + 8'd1;
       beat_rest <= job_beat_rest;
       lane_span <= job_lane_span;
+      tail <= 5'((job_count - 24'd1) % 24'(LANES)) + 5'd1;
     end
   end
 
@@ -238,6 +272,7 @@ module cse_scan_sched #(
       offset <= 8'd128;
       rest <= 5'd0;
       carry <= 1'b0;
+      split_due <= 1'b0;
       fill <= 7'd0;
     end else if (step_go) begin
       first <= 1'b0;
@@ -252,12 +287,21 @@ module cse_scan_sched #(
         offset <= read_offset;
         rest <= rest_next;
         carry <= carry_next;
+        split_due <= read_split_due;
+      end else if (need_read) begin
+        want <= split_want_next;
+        last <= split_last_next;
+        avail <= 8'd0;
+        need_read <= 1'b1;
+        offset <= 8'd128 - {3'd0, rest};
+        split_due <= 1'b0;
       end else begin
         want <= hold_want_next;
         last <= hold_last_next;
         avail <= hold_avail;
         need_read <= hold_need_next;
         offset <= 8'(span_end);
+        split_due <= hold_split_due;
       end
     end
   end

@@ -5,7 +5,8 @@
 // Codes start at window bit 0 to 128, so the window is shifted in two
 // cycles: by whole bytes as the macro data arrive, then by the last three
 // offset bits, and lane j takes bits j*w to j*w+w-1 of the result,
-// zero-extended. Every step carries its job parameters down with it.
+// zero-extended. Only the shifts and lane fields that the scheduler's steps
+// can use are built. Every step carries its job parameters down with it.
 module cse_unpacker #(
   parameter int LANES = 16
 ) (
@@ -48,6 +49,85 @@ module cse_unpacker #(
   localparam int LANE_GROUP = 4;
   localparam int LANE_GROUPS = (LANES + LANE_GROUP - 1) / LANE_GROUP;
 
+  // Step reach
+  // These follow the scheduler's step plan over every width and job length.
+  // Where LANES codes fit in 128 bits, a step takes LANES codes from a
+  // multiple of LANES codes, or from the first code of a job's last beat
+  // after a split step. Wider steps take the codes that end in one beat.
+  // The result is, for each byte shift, the end of the furthest step's
+  // codes in the shifted bits (0 where no step starts), and, for each
+  // width, the most codes in a step. scripts/step_reach.py enumerates the
+  // steps and checks the positions built.
+  function automatic logic [COARSE_STEPS-1:0][7:0] reach_step(input logic [COARSE_STEPS-1:0][7:0] reach,
+                                                             input int offset, input int bits);
+    if (offset % 8 + bits > int'(reach[offset / 8]))
+      reach[offset / 8] = 8'(offset % 8 + bits);
+    return reach;
+  endfunction
+
+  function automatic logic [COARSE_STEPS-1:0][7:0] coarse_reach(input int lanes);
+    logic [COARSE_STEPS-1:0][7:0] reach;
+    int span;
+    int start;
+    int codes;
+    int left;
+    int taken;
+    reach = '0;
+    for (int width = 1; width <= 32; width++) begin
+      span = lanes * width;
+      if (span > 128) begin
+        // steps of one beat's codes
+        for (int beat = 0; beat < width; beat++) begin
+          start = (128 * beat) % width;
+          reach = reach_step(reach, 128 - start, (start + 128) / width * width);
+        end
+      end else begin
+        // steps of LANES codes
+        for (int step = 0; step < 128; step++)
+          reach = reach_step(reach, (step * span + 127) % 128 + 1, span);
+
+        // A split is due before beat k when codes are left over (left) and
+        // the job ends in the beat with a last step of more than
+        // LANES - left codes, which bounds the steps that follow the read.
+        for (int beat = 1; beat <= span; beat++) begin
+          start = (128 * beat) % width;
+          codes = (start + 128) / width;
+          left = (128 * beat / width) % lanes;
+          if (left != 0) begin
+            reach = reach_step(reach, 128 - start, span);
+            for (int step = 1; step * lanes + lanes - left < codes; step++) begin
+              taken = codes - step * lanes;
+              if (taken > lanes)
+                taken = lanes;
+              reach = reach_step(reach, step * span - start, taken * width);
+            end
+          end
+        end
+      end
+    end
+    return reach;
+  endfunction
+
+  function automatic logic [31:0][4:0] step_codes(input int lanes);
+    logic [31:0][4:0] most;
+    int codes;
+    for (int width = 1; width <= 32; width++) begin
+      most[width - 1] = 5'(lanes);
+      if (lanes * width > 128) begin
+        most[width - 1] = 5'd0;
+        for (int beat = 0; beat < width; beat++) begin
+          codes = ((128 * beat) % width + 128) / width;
+          if (codes > int'(most[width - 1]))
+            most[width - 1] = 5'(codes);
+        end
+      end
+    end
+    return most;
+  endfunction
+
+  localparam logic [COARSE_STEPS-1:0][7:0] COARSE_REACH = coarse_reach(LANES);
+  localparam logic [31:0][4:0] STEP_CODES = step_codes(LANES);
+
   // window control, in the macro read cycle
   logic                      shift_valid;
   logic                      shift_read;
@@ -75,8 +155,6 @@ module cse_unpacker #(
     shift_read <= step_read;
     for (int b = 0; b < 4; b++)
       shift_bank_hot[b] <= step_valid && step_read && (step_bank == b[1:0]);
-    for (int q = 0; q < COARSE_STEPS; q++)
-      shift_coarse_hot[q] <= (step_offset[7:3] == 5'(q));
     shift_fine <= step_offset[2:0];
     shift_count <= step_count;
     shift_job_first <= step_job_first;
@@ -87,6 +165,15 @@ module cse_unpacker #(
     shift_context <= step_context;
     shift_tag <= step_tag;
     shift_dest <= step_dest;
+  end
+
+  for (genvar q = 0; q < COARSE_STEPS; q++) begin : g_coarse_hot
+    if (COARSE_REACH[q] != 8'd0) begin : g_used
+      always_ff @(posedge clk)
+        shift_coarse_hot[q] <= (step_offset[7:3] == 5'(q));
+    end else begin : g_unused
+      assign shift_coarse_hot[q] = 1'b0;
+    end
   end
 
   // window
@@ -121,7 +208,7 @@ module cse_unpacker #(
       logic bit_value;
       bit_value = 1'b0;
       for (int q = 0; q < COARSE_STEPS; q++)
-        if (8 * q + i < 256)
+        if (i < int'(COARSE_REACH[q]) && 8 * q + i < 256)
           bit_value = bit_value | (shift_coarse_hot[q] & window[8 * q + i]);
       coarse[i] = bit_value;
     end
@@ -195,7 +282,7 @@ module cse_unpacker #(
         logic bit_value;
         bit_value = 1'b0;
         for (int w = b + 1; w <= 32; w++)
-          if (j * w + b < SHIFTED_WIDTH)
+          if (j < int'(STEP_CODES[w - 1]) && j * w + b < SHIFTED_WIDTH)
             bit_value = bit_value | (field_width_hot[j / LANE_GROUP][w - 1] & fine[j * w + b]);
         field_code[j][b] = bit_value;
       end
