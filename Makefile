@@ -251,7 +251,9 @@ $(SLICE_LAYOUT)/3_place.odb: $(SLICE_RESULTS)/3_place.odb
 	cp $< $@
 
 slice-cts: $(SLICE_LAYOUT)/4_cts.odb
-$(SLICE_LAYOUT)/4_cts.odb: $(SLICE_LAYOUT)/3_place.odb $(LAYOUT_HOOKS) flow/cse_slice/layout.mk flow/cse_slice/config.mk constraints/cse_slice/func.sdc
+$(SLICE)/cts/inputs.key: $(SLICE_LAYOUT)/3_place.odb FORCE
+	$(call stamp,$(SLICE_LAYOUT)/3_place.odb $(LAYOUT_HOOKS) flow/cse_slice/layout.mk flow/cse_slice/config.mk constraints/cse_slice/func.sdc,)
+$(SLICE_LAYOUT)/4_cts.odb: $(SLICE)/cts/inputs.key
 	$(call orfs_layout,cse_slice) do-cts
 
 slice-grt: $(SLICE_LAYOUT)/5_1_grt.odb
@@ -278,7 +280,9 @@ $(SLICE)/final/final.def: $(SLICE_LAYOUT)/5_route.odb
 # from the functional constraints without their driving cells
 SLICE_ROUTED_VIEWS := $(SLICE)/views/cse_slice.lef $(foreach corner,slow typical fast,$(SLICE)/views/cse_slice_$(corner).lib $(SLICE)/views/cse_slice_$(corner)_clock.txt)
 slice-views: $(SLICE_ROUTED_VIEWS)
-$(SLICE_ROUTED_VIEWS) &: $(SLICE)/final/final.def flow/views.tcl
+$(SLICE)/views/inputs.key: $(SLICE)/final/final.def FORCE
+	$(call stamp,$(SLICE)/final/final.def flow/views.tcl constraints/cse_slice/func.sdc,)
+$(SLICE_ROUTED_VIEWS) &: $(SLICE)/views/inputs.key
 	mkdir -p $(SLICE)/views
 	grep -v '^set_driving_cell' constraints/cse_slice/func.sdc > $(SLICE)/views/views.sdc
 	for corner in slow typical fast; do \
@@ -307,8 +311,10 @@ $(TOP_LAYOUT)/3_place.odb: $(TOP_RESULTS)/3_place.odb
 	cp $< $@
 
 top-cts: $(TOP_LAYOUT)/4_cts.odb
-$(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/3_place.odb $(SLICE_ROUTED_VIEWS) $(LAYOUT_HOOKS) flow/cse_top/layout.mk flow/cse_top/config.mk \
-  flow/top_rc.tcl flow/cse_top/cts.sdc constraints/cse_top/func.sdc
+$(TOP)/cts/inputs.key: $(TOP_LAYOUT)/3_place.odb $(SLICE_ROUTED_VIEWS) FORCE
+	$(call stamp,$(TOP_LAYOUT)/3_place.odb $(SLICE_ROUTED_VIEWS) $(LAYOUT_HOOKS) flow/cse_top/layout.mk flow/cse_top/config.mk \
+	  flow/top_rc.tcl flow/cse_top/cts.sdc constraints/cse_top/func.sdc,)
+$(TOP_LAYOUT)/4_cts.odb: $(TOP)/cts/inputs.key
 	$(call orfs_layout,cse_top) do-cts
 
 top-grt: $(TOP_LAYOUT)/5_1_grt.odb
@@ -328,7 +334,9 @@ $(TOP_LAYOUT)/5_route.odb: $(TOP_LAYOUT)/5_3_fillcell.odb $(TOP)/eco/inputs.key
 	$(call eco_round,cse_top,$(TOP_LAYOUT),$(SLOW_LIBS) $(SLICE)/views/cse_slice_slow.lib,$(FAST_LIBS) $(SLICE)/views/cse_slice_fast.lib,flow/top_rc.tcl,$(TOP_ECO_HOLD_MARGIN))
 
 top-final: $(TOP)/final/final.def
-$(TOP)/final/final.def: $(TOP_LAYOUT)/5_route.odb $(SLICE)/final/final.def
+$(TOP)/final/inputs.key: $(TOP_LAYOUT)/5_route.odb $(SLICE)/final/final.def FORCE
+	$(call stamp,$(TOP_LAYOUT)/5_route.odb $(SLICE)/final/final.gds,)
+$(TOP)/final/final.def: $(TOP)/final/inputs.key
 	$(call orfs_layout,cse_top) do-5_route.sdc do-finish do-gds
 	$(call final_files,cse_top,$(TOP_LAYOUT),$(MACRO_LEFS) $(SLICE)/views/cse_slice.lef)
 
