@@ -403,15 +403,22 @@ tap-bist: $(TOP)/final/final.v $(SLICE)/final/final.v $(GATESIM_CELLS)
 	$(call gate_sim,$(GATESIM)/bist_write_buffer_fault.log,tap_bist_tb,$(TOP_GATE_FILES) tests/tap_bist_tb.sv,,+mem_fault=u_write_buffer.u_bank2 +expect_fail=040000,TAP BIST PASS)
 	$(call gate_sim,$(GATESIM)/bist_staging_fault.log,tap_bist_tb,$(TOP_GATE_FILES) tests/tap_bist_tb.sv,,+mem_fault=u_slice1.u_staging.u_bank3 +expect_fail=000080,TAP BIST PASS)
 
+# Staging read to write-buffer write for every code width, on the RTL,
+# against the 11-cycle bound and signoff/pending
+.PHONY: latency
+latency:
+	$(call latency_sim,$(BUILD)/latency/sim.log)
+	$(PYTHON) scripts/check_latency.py --log $(BUILD)/latency/sim.log --pending signoff/pending
+
 # Sign-off ---------------------------------------------------------------------
-# Every level to GDS with its ECO round, the sign-off command on the slice
-# and then on the top, and the project's own checks. Each part runs however
-# the others end, and the target fails if any fails. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv.
+# Every level to GDS with its ECO rounds, the sign-off command on the slice
+# and then on the top, the project's own checks and the hand-off views. Each
+# part runs however the others end, and the target fails if any fails.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff own-signoff-checks
-own-signoff-checks: slice-routed-check top-routed-check own-checks xcheck flat-timing scan-chains gate-checks
+own-signoff-checks: slice-routed-check top-routed-check own-checks xcheck latency flat-timing scan-chains gate-checks
 
 signoff: check-tools
 	@mkdir -p $(BUILD)
