@@ -39,8 +39,8 @@
     "data": [],
     "seconds": 30,
     "plusargs": [
+      "+test=workload",
       "+test=widths +seed=1",
-      "+test=widths +seed=2",
       "+test=shifts +seed=7",
       "+test=rate",
       "+test=backtoback +seed=3",

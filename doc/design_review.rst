@@ -4,8 +4,8 @@ Design review
 Before design work the plan was worked through with concrete cases, and each
 fault that could be shown is kept below with the fix now in the
 specification (or the reason for none) and the run that covers it. Rows R10
-to R13 came from a second reading of the finished plan, and R16 from a
-reading of the frozen RTL.
+to R13 came from a second reading of the finished plan, R16 from a reading
+of the frozen RTL, and R17 from the slice bench's peak-load run.
 
 .. list-table::
    :header-rows: 1
@@ -186,3 +186,16 @@ reading of the frozen RTL.
      - scripts/step_reach.py, which enumerates every reachable step at
        ``LANES`` of 8 to 16 and checks the built positions; equivalence,
        both benches, mutants and coverage.
+   * - R17
+     - medium
+     - The slice bench's peak-load run (4-bit codes against the in-list
+       vector while the rank sends a beat every cycle) scans 13.72 codes a
+       cycle in place of 16. Below 8 bits the ring fills, the scan reads
+       every second cycle or so, and a read that falls in the bank the rank
+       is writing waits for the write, which happens far more often than
+       the plan's "rare cycle" when the rank writes every cycle.
+     - None yet: letting the read win needs a one-beat write slot in front of
+       the banks and a change to the reader's unread count, an architecture
+       change that is left open. From 8 bits on the rate is met.
+     - Slice bench ``+test=workload`` (figure
+       ``slice_workload_codes_per_cycle``); open in the pending list.

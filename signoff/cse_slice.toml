@@ -46,6 +46,13 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Peak load: the workload run's window, in which 4-bit codes are scanned
+# against the in-list vector while the rank sends a beat every cycle
+[power]
+workload = "+test=workload"
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cse_slice/func.sdc"]

@@ -14,6 +14,9 @@ module cse_slice_tb;
   localparam int OVERFLOW_START_LIMIT = 8;
   localparam int MARCH_CYCLES = 10 * 256;
   localparam int BIST_CYCLES = MARCH_CYCLES + 7;
+  localparam int TAIL_STALL_CYCLES = 60;
+  localparam int WORKLOAD_JOBS = 4;
+  localparam int WORKLOAD_BEATS = 420;
 
   // Ports
   logic         clk;
@@ -110,6 +113,7 @@ module cse_slice_tb;
     bit           aborted;
     bit           after_overflow;
     bit           was_pending;
+    bit           tail_stalled;
     int           word_cycles[$];
   endclass
 
@@ -123,6 +127,7 @@ module cse_slice_tb;
   bit           junk_beats;
   int           ready_percent;
   bit           ready_stalls;
+  bit           tail_stalls;
   int           reset_remaining;
   bit           bist_request;
   bit           overflow_allowed;
@@ -157,6 +162,8 @@ module cse_slice_tb;
   int           free_checks;
   int           first_result_cycle;
   int           last_result_cycle;
+  int           words_taken;
+  int           overflow_rise_cycle;
   int           last_progress_cycle;
   int           free_change_cycle;
   int           valid_rise_cycle;
@@ -225,6 +232,7 @@ module cse_slice_tb;
     expected = record.words[record.next_word];
     expected_last = record.next_word == record.words.size() - 1;
     record.word_cycles.push_back(cycle);
+    words_taken++;
     if (first_result_cycle < 0)
       first_result_cycle = cycle;
     last_result_cycle = cycle;
@@ -305,6 +313,20 @@ module cse_slice_tb;
         active_found = 1'b1;
       end
     end
+  endfunction
+
+  // True once a job, in the first cycle in which the word ahead of its last
+  // two is presented
+  function automatic bit word_before_tail();
+    foreach (records[i]) begin
+      if (records[i].last_word_cycle < 0 && !records[i].after_overflow) begin
+        if (records[i].tail_stalled || records[i].next_word != records[i].words.size() - 3)
+          return 1'b0;
+        records[i].tail_stalled = 1'b1;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   // Output checks of one cycle
@@ -435,6 +457,8 @@ module cse_slice_tb;
     cycle++;
     if (int'(stage_free) != seen_stage_free)
       free_change_cycle = cycle;
+    if (overflow && !seen_overflow)
+      overflow_rise_cycle = cycle;
     if (result_valid && !seen_result_valid)
       valid_rise_cycle = cycle;
     seen_stage_free = stage_free;
@@ -487,6 +511,10 @@ module cse_slice_tb;
       next_ready = chance(ready_percent);
       if (ready_stalls && chance(1))
         stall_remaining = 20 + random_below(300);
+      if (tail_stalls && result_valid && word_before_tail()) begin
+        next_ready = 1'b0;
+        stall_remaining = TAIL_STALL_CYCLES;
+      end
     end
     if (!next_rst_n)
       next_ready = 1'b0;
@@ -538,7 +566,7 @@ module cse_slice_tb;
         if (started != null && overflow_seen)
           foreach (records[i])
             if (!records[i].after_overflow && records[i].last_word_cycle < 0)
-              fail($sformatf("start taken before the aborted job %0d sent its last word",
+              fail($sformatf("start taken before the aborted job %0d had ended",
                              records[i].job.tag));
         if (started != null) begin
           if (job_order.size() == 0) begin
@@ -1084,6 +1112,23 @@ module cse_slice_tb;
     wait_idle(40000);
     ready_stalls = 1'b0;
     stall_remaining = 0;
+
+    // Jobs ending a few codes past a word, with result_ready held while the
+    // word ahead of the last two waits, so the job's last words queue
+    ready_percent = 100;
+    beat_percent = 100;
+    tail_stalls = 1'b1;
+    for (int unsigned w = 1; w <= 32; w++) begin
+      j = new_job(w, w <= 10 && chance(50) ? KIND_INLIST : KIND_RANGE,
+                  128 * (2 + random_below(3)) + 1 + random_below(15));
+      if (j.kind == KIND_RANGE)
+        observable_codes(j);
+      else
+        random_codes(j, next_random(random_state));
+      queue_job(j, 1'b1, 1'b1);
+    end
+    wait_idle(20000);
+    tail_stalls = 1'b0;
   endtask
 
   // Staging overflow, later starts, restart
@@ -1195,6 +1240,64 @@ module cse_slice_tb;
     random_codes(j, 6);
     queue_job(j, 1'b1, 1'b1);
     wait_idle(2000);
+
+    test_overflow_pending();
+  endtask
+
+  // Overflow that meets a start while its job is pending and none is
+  // active. The beat that overflows follows the start by one cycle, so the
+  // flag rises just as the start has been executed. The pending job must
+  // end by its own done before the next command transfers.
+  task automatic test_overflow_pending();
+    cse_job pending;
+    cse_job refused;
+    cse_command_t commands[$];
+    int start_cycle;
+    beats_enabled = 1'b1;
+    beats_gated = 1'b0;
+    beat_percent = 100;
+    ready_percent = 100;
+    pending = new_job(8, KIND_RANGE, 16 * 16);
+    pending.tag = 6'd49;
+    set_bounds(pending, 7);
+    random_codes(pending, 10);
+    refused = new_job(6, KIND_RANGE, 40);
+    refused.tag = 6'd50;
+    random_codes(refused, 11);
+
+    // a full ring that starts with the pending job's beats
+    queue_beats(pending);
+    for (int n = 16; n < 1024; n++)
+      beat_queue.push_back(random_beat());
+    while (beat_queue.size() > 0)
+      @(posedge clk);
+    wait_cycles(8);
+    expect_equal("stage_free with a full ring", seen_stage_free, 0);
+
+    job_commands(pending, commands);
+    for (int n = 0; n < commands.size() - 1; n++)
+      cmd_queue.push_back(commands[n]);
+    while (cmd_queue.size() > 0)
+      @(posedge clk);
+    overflow_allowed = 1'b1;
+    cmd_queue.push_back(commands[commands.size() - 1]);
+    job_order.push_back(pending);
+    while (cmd_queue.size() > 0)
+      @(posedge clk);
+    start_cycle = last_start_cycle;
+    beat_queue.push_back(random_beat());
+    cmd_queue.push_back('{CMD_START, start_command(refused)});
+    job_order.push_back(refused);
+    wait_cycles(4);
+    if (overflow_rise_cycle != start_cycle + 2)
+      fail($sformatf("overflow rose %0d cycles after the start transferred, not 2",
+                     overflow_rise_cycle - start_cycle));
+    wait_idle(200);
+
+    cmd_queue.push_back('{CMD_RESTART, 64'd0});
+    wait_idle(100);
+    overflow_allowed = 1'b0;
+    expect_equal("stage_free after restart", seen_stage_free, 1024);
   endtask
 
   task automatic test_restart_running();
@@ -1351,6 +1454,60 @@ module cse_slice_tb;
     wait_idle(4000);
   endtask
 
+  // Peak load: 4-bit codes against full in-list vectors while a beat
+  // arrives every cycle. The slice takes at most half a beat a cycle at this
+  // width, so the ring fills and the beats stop before it is full.
+  task automatic test_workload();
+    cse_job j;
+    int start_cycle;
+    int start_words;
+    int lowest_free;
+    real rate;
+    ready_percent = 95;
+    beat_percent = 100;
+    beats_gated = 1'b0;
+    beats_enabled = 1'b0;
+    for (int n = 0; n < WORKLOAD_JOBS; n++) begin
+      j = new_job(4, KIND_INLIST, 32 * WORKLOAD_BEATS);
+      random_codes(j, next_random(random_state));
+      queue_job(j, 1'b1, 1'b1);
+    end
+    while (records.size() == 0)
+      @(posedge clk);
+    beats_enabled = 1'b1;
+
+    // power window: first result word to last beat
+    while (first_result_cycle < 0)
+      @(posedge clk);
+    $display("FIGURE power_start_ns %0.1f", $realtime);
+    start_cycle = cycle;
+    start_words = words_taken;
+    lowest_free = 1024;
+    while (beat_queue.size() > 0) begin
+      @(posedge clk);
+      if (seen_stage_free < lowest_free)
+        lowest_free = seen_stage_free;
+    end
+    $display("FIGURE power_end_ns %0.1f", $realtime);
+    rate = 128.0 * real'(words_taken - start_words) / real'(cycle - start_cycle);
+    print_figure("slice_workload_codes_per_cycle", rate);
+    print_figure("slice_workload_ring_beats", 1024 - lowest_free);
+    if (lowest_free > 1024 - WORKLOAD_JOBS * WORKLOAD_BEATS / 3)
+      fail($sformatf("ring held at most %0d beats under peak load", 1024 - lowest_free));
+    wait_idle(20000);
+    expect_equal("stage_free after every job ended", seen_stage_free, 1024);
+  endtask
+
+  // Start again from a reset with a new seed, as a run of its own would
+  task automatic restart_run(int unsigned seed);
+    wait_idle(2000);
+    random_state = seed * 32'h2545_F491 + 32'd12345;
+    reset_remaining = RESET_CYCLES;
+    while (reset_remaining > 0)
+      @(posedge clk);
+    wait_cycles(2);
+  endtask
+
   // Watchdog
   int max_cycles;
   int trace_from;
@@ -1385,6 +1542,8 @@ module cse_slice_tb;
     error_count = 0;
     first_result_cycle = -1;
     last_result_cycle = -1;
+    words_taken = 0;
+    overflow_rise_cycle = -1;
     last_any_beat_cycle = 0;
     restart_cycle = 0;
     free_checks = 0;
@@ -1405,6 +1564,7 @@ module cse_slice_tb;
     junk_beats = 1'b0;
     ready_percent = 100;
     ready_stalls = 1'b0;
+    tail_stalls = 1'b0;
     stall_remaining = 0;
     overflow_allowed = 1'b0;
     bist_request = 1'b0;
@@ -1430,7 +1590,13 @@ module cse_slice_tb;
     wait_cycles(2);
 
     case (test_name)
-      "widths": test_widths();
+      "workload": test_workload();
+      "widths": begin
+        // two seeds, the second from a reset
+        test_widths();
+        restart_run(seed + 1);
+        test_widths();
+      end
       "shifts": test_shifts();
       "rate": test_rate();
       "backtoback": test_back_to_back();
