@@ -429,9 +429,12 @@ signoff: check-tools
 	signoff run signoff/cse_top.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_cse_top.log 2>&1 || status=1; \
 	tail -3 $(BUILD)/signoff_cse_top.log; \
 	$(MAKE) --no-print-directory -k own-signoff-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a level or a check failed"; fi; \
 	exit $$status
 
 ci-equiv: equiv
 clean:
 	rm -rf $(SLICE) $(TOP)
+
+include flow/handoff.mk

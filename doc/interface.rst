@@ -351,23 +351,67 @@ cycles plus 6 ``clk`` cycles.
 TAP
 ---
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Test-Logic-Reset
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, shifted least
+significant bit first, which captures 0001 in Capture-IR. Test-Logic-Reset
 selects IDCODE. Codes not listed select BYPASS.
 
-======  ===============  ======  ========================================================
-Code    Instruction      Length  Data register
-======  ===============  ======  ========================================================
-0001    ``IDCODE``       32      0x10CE_5001
-1000    ``MBIST_CTRL``   1       Update-DR with 1 requests a BIST start
-1001    ``MBIST_STATUS`` 24      ``[0]`` running, ``[1]`` done, ``[2]`` refused, ``[23:3]`` fail bits 20 to 0
-1111    ``BYPASS``       1       bypass bit
-======  ===============  ======  ========================================================
+======  ================  ======  ========================================================
+Code    Instruction       Length  Data register
+======  ================  ======  ========================================================
+0001    ``IDCODE``        32      0x10CE_5001
+1000    ``MBIST_CTRL``    1       Update-DR with 1 requests a BIST start
+1001    ``MBIST_STATUS``  24      BIST status, below
+1111    ``BYPASS``        1       bypass bit
+======  ================  ======  ========================================================
 
-Done is set about 1.9 us after the start at 1.4 GHz, and the fail bits read
-0 until done is 1. Fail bit ``4K + B`` is staging bank B of slice K, bits 16 to 19 are the
-write-buffer banks of ranks 0 to 3, and bit 20 is the descriptor table. The
-status register is captured in Capture-DR from synchronized copies of the
-core's BIST state.
+The status register is captured in Capture-DR from synchronized copies of the
+core's BIST state. Done is set about 1.9 us after the start at 1.4 GHz, and
+the fail bits read 0 until done is 1. Each fail bit belongs to one macro,
+named below by its memory wrapper's instance in the final netlists, where a
+slice's instances stand under ``u_sliceK/``.
+
+===  =======  =========================================================
+Bit  Field    Content
+===  =======  =========================================================
+0    running  BIST is running
+1    done     the last run has ended
+2    refused  the last start request was refused
+3    fail 0   staging bank 0 of slice 0, ``u_slice0/u_staging.u_bank0``
+4    fail 1   staging bank 1 of slice 0, ``u_slice0/u_staging.u_bank1``
+5    fail 2   staging bank 2 of slice 0, ``u_slice0/u_staging.u_bank2``
+6    fail 3   staging bank 3 of slice 0, ``u_slice0/u_staging.u_bank3``
+7    fail 4   staging bank 0 of slice 1, ``u_slice1/u_staging.u_bank0``
+8    fail 5   staging bank 1 of slice 1, ``u_slice1/u_staging.u_bank1``
+9    fail 6   staging bank 2 of slice 1, ``u_slice1/u_staging.u_bank2``
+10   fail 7   staging bank 3 of slice 1, ``u_slice1/u_staging.u_bank3``
+11   fail 8   staging bank 0 of slice 2, ``u_slice2/u_staging.u_bank0``
+12   fail 9   staging bank 1 of slice 2, ``u_slice2/u_staging.u_bank1``
+13   fail 10  staging bank 2 of slice 2, ``u_slice2/u_staging.u_bank2``
+14   fail 11  staging bank 3 of slice 2, ``u_slice2/u_staging.u_bank3``
+15   fail 12  staging bank 0 of slice 3, ``u_slice3/u_staging.u_bank0``
+16   fail 13  staging bank 1 of slice 3, ``u_slice3/u_staging.u_bank1``
+17   fail 14  staging bank 2 of slice 3, ``u_slice3/u_staging.u_bank2``
+18   fail 15  staging bank 3 of slice 3, ``u_slice3/u_staging.u_bank3``
+19   fail 16  write-buffer bank of rank 0, ``u_write_buffer.u_bank0``
+20   fail 17  write-buffer bank of rank 1, ``u_write_buffer.u_bank1``
+21   fail 18  write-buffer bank of rank 2, ``u_write_buffer.u_bank2``
+22   fail 19  write-buffer bank of rank 3, ``u_write_buffer.u_bank3``
+23   fail 20  descriptor table, ``u_desc.u_table``
+===  =======  =========================================================
+
+A BIST run from the tester goes as follows, with ``tck`` at up to 50 MHz:
+
+1. Hold ``trst_n`` low for 2 ``tck`` cycles, or clock 5 cycles with ``tms``
+   high, and go to Run-Test/Idle. The core must be idle and out of reset.
+2. Load ``MBIST_CTRL`` (1000), shift in a 1 and pass Update-DR. The request
+   crosses into the core through a synchronizer.
+3. Load ``MBIST_STATUS`` (1001) and read its 24 bits until ``done`` is 1,
+   about 1.9 us later (100 ``tck`` cycles at 50 MHz). If ``refused`` is 1
+   the core was busy and nothing ran, and the request may be repeated.
+4. With ``done`` at 1, each fail bit reads 1 for a macro that failed and 0
+   for one that passed.
+5. Reset the core with ``rst_n`` and write the descriptor table again before
+   functional use.
 
 A start request is accepted only while the core is idle: no slice busy, every
 command queue, write buffer and the drain empty. Otherwise ``refused`` is set

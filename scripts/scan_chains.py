@@ -16,6 +16,9 @@ of the bit that entered at the scan input, and INVERTED is the parity at the
 scan output. BIT numbers the flops from 1 at the scan input, so a bit
 shifted in appears at the scan output after FLOPS clock cycles. Instances in
 a partition are named INSTANCE/NAME.
+
+With --stil, the chains also go into a STIL (IEEE 1450) test protocol, with
+the level's signals, the tester's waveforms and the pins held during test.
 """
 
 import argparse
@@ -424,6 +427,150 @@ def read_netlist(path, top):
     return modules[top]
 
 
+def stil_list(names):
+    return " + ".join(f'"{name}"' for name in names)
+
+
+def write_protocol(path, args, netlist, chains):
+    """STIL test protocol: signals, chains, waveforms, shift and capture."""
+    module = netlist.module
+    inputs = [bit for port in module.port_order if module.ports[port] == "input" for bit in netlist.port_bits(port)]
+    outputs = [bit for port in module.port_order if module.ports[port] == "output" for bit in netlist.port_bits(port)]
+    if any(module.ports[port] == "inout" for port in module.port_order):
+        raise ChainError(f"{args.top} has inout ports, which the protocol does not drive")
+    held = {}
+    for setting in args.hold:
+        name, value = setting.split("=", 1)
+        if value not in ("0", "1"):
+            raise ChainError(f"--hold {setting}: the level must be 0 or 1")
+        held[name] = value
+    for name in [*args.clocks, args.scan_enable, *held]:
+        if name not in inputs:
+            raise ChainError(f"{name} is not an input of {args.top}")
+    scan_inputs = [f"scan_in[{index}]" for index in chains]
+    scan_outputs = [f"scan_out[{index}]" for index in chains]
+
+    period = args.period
+    strobe = 0.4 * period
+    rise = 0.5 * period
+    lines = [
+        "STIL 1.0;",
+        "",
+        "Header {",
+        f'  Title "{args.top} scan test protocol";',
+        f"  Ann {{* chains traced in {os.path.basename(args.netlist)} *}}",
+        "}",
+        "",
+        "Signals {",
+    ]
+    lines += [f'  "{name}" In {{ ScanIn; }}' if name in scan_inputs else f'  "{name}" In;' for name in inputs]
+    lines += [f'  "{name}" Out {{ ScanOut; }}' if name in scan_outputs else f'  "{name}" Out;' for name in outputs]
+    lines += [
+        "}",
+        "",
+        "SignalGroups {",
+        f"""  "_pi" = '{stil_list(inputs)}';""",
+        f"""  "_po" = '{stil_list(outputs)}';""",
+        f"""  "_si" = '{stil_list(scan_inputs)}' {{ ScanIn; }}""",
+        f"""  "_so" = '{stil_list(scan_outputs)}' {{ ScanOut; }}""",
+        f"""  "_clocks" = '{stil_list(args.clocks)}';""",
+        "}",
+        "",
+        "ScanStructures {",
+    ]
+
+    # Cell order with the inversions between cells; a flop holds the parity at its input
+    for index, elements in chains.items():
+        parity = 0
+        held_parity = 0
+        cells = []
+        latches = []
+        previous = None
+        for kind, cell, name, inverts in elements:
+            if kind == "flop":
+                inversion = "! " if parity != held_parity else ""
+                cells.append(f'{inversion}"{name}"')
+                held_parity = parity
+            elif kind == "latch":
+                latches.append(f"{name} after {previous or 'the scan input'}")
+            if kind in ("flop", "latch"):
+                previous = name
+            parity ^= inverts
+        lines += [
+            f'  ScanChain "chain_{index}" {{',
+            f"    ScanLength {len(cells)};",
+            f'    ScanIn "scan_in[{index}]";',
+            f'    ScanOut "scan_out[{index}]";',
+            f"    ScanInversion {parity};",
+        ]
+        for latch in latches:
+            lines.append(f"    Ann {{* lockup latch {latch} *}}")
+        lines.append("    ScanCells")
+        lines += [f"      {cell}" for cell in cells]
+        lines += ["      ;", "  }"]
+    lines += [
+        "}",
+        "",
+        "Timing {",
+        '  WaveformTable "_default_WFT_" {',
+        f"    Period '{period:g}ns';",
+        "    Waveforms {",
+        """      "_pi" { 01ZN { '0ns' D/U/Z/N; } }""",
+        f"""      "_po" {{ LHTX {{ '0ns' X; '{strobe:g}ns' L/H/T/X; }} }}""",
+        f"""      "_clocks" {{ P {{ '0ns' D; '{rise:g}ns' U; }} }}""",
+        "    }",
+        "  }",
+        "}",
+        "",
+    ]
+
+    # Procedures: every clock pulses in each shift cycle, and one clock alone in a capture
+    fixed = " ".join(f'"{name}"={value};' for name, value in held.items())
+    measure = f'    V {{ "_pi"=\\r{len(inputs)} #; "_po"=\\r{len(outputs)} #; }}'
+    stopped = " ".join(f'"{name}"=0;' for name in args.clocks)
+    lines += [
+        "Procedures {",
+        '  "load_unload" {',
+        '    W "_default_WFT_";',
+        f"    F {{ {fixed} }}",
+        f'    V {{ {stopped} "{args.scan_enable}"=1; }}',
+        "    Shift {",
+        f'      V {{ "_si"=\\r{len(scan_inputs)} #; "_so"=\\r{len(scan_outputs)} #; "_clocks"=\\r{len(args.clocks)} P; }}',
+        "    }",
+        "  }",
+        '  "capture" {',
+        '    W "_default_WFT_";',
+        f"    F {{ {fixed} }}",
+        measure,
+        "  }",
+    ]
+    for clock in args.clocks:
+        lines += [
+            f'  "capture_{clock}" {{',
+            '    W "_default_WFT_";',
+            f"    F {{ {fixed} }}",
+            measure,
+            f'    V {{ "{clock}"=P; }}',
+            "  }",
+        ]
+    lines += [
+        "}",
+        "",
+        "MacroDefs {",
+        '  "test_setup" {',
+        '    W "_default_WFT_";',
+        f'    V {{ {stopped} {fixed} "{args.scan_enable}"=0; }}',
+        "  }",
+        "}",
+    ]
+
+    temporary = f"{path}.tmp"
+    os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+    with open(temporary, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    os.replace(temporary, path)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--netlist", required=True, help="the level's routed netlist")
@@ -432,10 +579,16 @@ def main():
                         help="a partition's routed netlist, read for its instances")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF views of the cells and macros")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--stil", help="the test protocol to write as well")
+    parser.add_argument("--clocks", nargs="+", default=["clk"], help="clocks pulsed together in shift")
+    parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--hold", nargs="*", default=[], metavar="PIN=LEVEL", help="pins held through the test")
+    parser.add_argument("--period", type=float, default=10.0, help="tester period in ns")
     args = parser.parse_args()
 
-    if os.path.exists(args.out):
-        os.remove(args.out)
+    for path in (args.out, args.stil):
+        if path and os.path.exists(path):
+            os.remove(path)
     errors = []
     try:
         outputs = read_lef_outputs(args.lef)
@@ -521,6 +674,14 @@ def main():
     os.replace(temporary, args.out)
     print(f"scan chains: {args.top}: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops, "
           f"{len(owner)} flops and latches, written to {args.out}")
+
+    if args.stil:
+        try:
+            write_protocol(args.stil, args, netlist, chains)
+        except ChainError as error:
+            print(f"scan chains: FAIL: {error}")
+            return 1
+        print(f"scan chains: test protocol written to {args.stil}")
     return 0
 
 
