@@ -125,6 +125,11 @@ reason = "IEEE 1149.1 TAP reset, asynchronous on every TAP flop including its sy
 # Supply bumps on a 50 um grid, VDD and VSS each on its own M9 straps, 25 um
 # apart; each bump is a 16 um pad over its strap, fed at five points along it
 [power]
+# Peak load: the window of the workload run in which every slice scans 4-bit
+# codes against its in-list vector while its rank streams
+workload = "+test=workload"
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"
 sources.VDD = [
   ["M9", 38.58, 39.66], ["M9", 38.58, 43.66], ["M9", 38.58, 47.66],
   ["M9", 38.58, 81.66], ["M9", 38.58, 85.66], ["M9", 38.58, 89.66], ["M9", 38.58, 93.66], ["M9", 38.58, 97.66],
