@@ -83,8 +83,8 @@
       "+test=resets +seed=3",
       "+test=reset_transfer",
       "+test=bist",
-      "+test=bist +mem_fault=u_write_buffer.u_bank2",
-      "+test=bist +mem_fault=u_slice1.u_staging.u_bank3"
+      "+test=bist +mem_fault=u_macro +mem_fault_word=0",
+      "+test=bist +mem_fault=u_macro +mem_fault_word=255"
     ]
   },
   "spec": "doc/interface.rst",

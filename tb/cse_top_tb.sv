@@ -160,6 +160,7 @@ module cse_top_tb;
   bit           judge_core;
   bit           core_quiet;
   int           ready_percent;
+  int           ready_period;
 
   // rank job lists in queue order, for queue room
   int rank_job_tags [4][$];
@@ -338,9 +339,12 @@ module cse_top_tb;
     end
   end
 
-  // receiver
+  // receiver, at random or one cycle in every ready_period
   always @(posedge clk)
-    result_ready <= $urandom_range(0, 99) < ready_percent;
+    if (ready_period > 0)
+      result_ready <= cycle % ready_period == 0;
+    else
+      result_ready <= $urandom_range(0, 99) < ready_percent;
 
   // rank beat drivers
   always @(posedge clk) begin
@@ -1546,21 +1550,24 @@ module cse_top_tb;
     check_read(ADDR_OVERFLOW);
     check_rings_empty();
 
-    for (int k = 1; k < 4; k++)
-      overflow_rank(k, 50 + k, 54 + k);
+    for (int k = 0; k < 4; k++)
+      overflow_rank(k, 50 + k, 54 + k, 58 + k);
   endtask
 
   // An overflow of one rank with a pending job whose tag was the last to
-  // leave that slice, then a restart and a job on the emptied ring.
-  task automatic overflow_rank(input int rank, input int pending_tag, input int active_tag);
+  // leave that slice, a restart while the aborted job's last word still
+  // waits in the slice, and a job on the emptied ring.
+  task automatic overflow_rank(input int rank, input int pending_tag, input int active_tag, input int next_tag);
     cse_job job;
     logic [31:0] value;
     logic [127:0] beats [$];
+    int polls;
     job = new_job(pending_tag, rank, 8, KIND_RANGE, 128);
     run_job(rank, job);
     wait_jobs(3000);
     clear_done_and_error();
 
+    // the receiver stalls, so the slice stops reading and the ring fills
     job = new_job(active_tag, (rank + 1) % 4, 1, KIND_RANGE, 128 * 1400);
     run_job(rank, job, HOLD);
     expect_abort[active_tag] = 1'b1;
@@ -1569,29 +1576,51 @@ module cse_top_tb;
     expect_active[pending_tag] = 1'b0;
     expect_words[pending_tag].delete();
     jobs_open--;
+    ready_percent = 0;
     pack_beats(expect_job[active_tag], beats);
     foreach (beats[i])
       beat_queue[rank].push_back(beats[i]);
-    wait_job_end(active_tag, 20000);
-    if (!job_truncated[active_tag] && words_seen[active_tag] >= 1400)
-      fail($sformatf("the 1-bit job on rank %0d ran to its end without an overflow", rank));
+    polls = 0;
+    do begin
+      reg_read_word(ADDR_OVERFLOW, value);
+      polls++;
+    end while (!value[rank] && polls < 200);
+    if (!value[rank])
+      fail($sformatf("rank %0d did not overflow with the receiver stalled", rank));
     beat_queue[rank].delete();
     model.job_ended(pending_tag, rank, ERROR_OVERFLOW);
     drop_rank_job(rank, pending_tag);
     model.overflow[rank] = 1'b1;
-    wait_cycles(100);
-    check_read(ADDR_OVERFLOW);
-    check_read(ADDR_DONE_LO);
-    check_read(ADDR_DONE_HI);
-    reg_read_word(ADDR_ERROR, value);
-    if (value[0] != 1'b1 || value[3:1] != 3'(ERROR_OVERFLOW) || value[5:4] != 2'(rank) ||
-        !(int'(value[11:6]) inside {active_tag, pending_tag}) || value[31] != 1'b1)
-      fail($sformatf("ERROR after the overflow of rank %0d reads %h", rank, value));
-    clear_done_and_error();
 
+    // the pending job has ended with its error, the active one not yet
+    check_read(ADDR_OVERFLOW);
+    check_done_and_error();
+    reg_write_word(ADDR_ERROR, 32'h1);
+
+    // Two words leave, so the aborted job makes its last word behind the
+    // words still held. The restart and the next job then queue a word
+    // behind that one, and the receiver takes a word in eight cycles, so
+    // the last word waits at the slice's edge with another queued behind it.
+    ready_period = 8;
+    wait_cycles(16);
+    ready_period = 0;
+    wait_cycles(50);
     reg_write_word(ADDR_CTRL, 32'h1 << rank);
     check_read(ADDR_OVERFLOW);
     check_read_value(stage_free_address(rank), STAGE_BEATS, 32'hFFFF_FFFF);
+    job = new_job(next_tag, (rank + 1) % 4, 8, KIND_RANGE, 512);
+    run_job(rank, job);
+    wait_cycles(100);
+    ready_period = 8;
+    wait_jobs(20000);
+    ready_period = 0;
+    ready_percent = 100;
+    if (!job_truncated[active_tag] && words_seen[active_tag] >= 1400)
+      fail($sformatf("the 1-bit job on rank %0d ran to its end without an overflow", rank));
+    wait_cycles(20);
+    check_done_and_error();
+    clear_done_and_error();
+
     job = new_job(active_tag, rank, 10, KIND_RANGE, 300);
     run_job(rank, job);
     wait_jobs(5000);
@@ -2178,24 +2207,26 @@ module cse_top_tb;
     check_all_domains(0);
   endtask
 
+  // The memory model holds a stuck bit in every macro whose instance path
+  // contains the +mem_fault name, so one name can cover many macros.
+  function automatic string macro_path(int macro);
+    if (macro < 16)
+      return $sformatf("u_slice%0d.u_staging.u_bank%0d.u_macro", macro / 4, macro % 4);
+    if (macro < 20)
+      return $sformatf("u_write_buffer.u_bank%0d.u_macro", macro - 16);
+    return "u_desc.u_table.u_macro";
+  endfunction
+
   function automatic logic [31:0] fault_bits(string name);
-    int position;
     logic [31:0] bits;
-    string buffer_bank;
-    string slice;
-    string staging_bank;
+    string path;
     bits = '0;
-    buffer_bank = "u_write_buffer.u_bank";
-    slice = "u_slice";
-    staging_bank = ".u_staging.u_bank";
-    for (int i = 0; i + buffer_bank.len() < name.len(); i++)
-      if (name.substr(i, i + buffer_bank.len() - 1) == buffer_bank)
-        bits[16 + (name.getc(i + buffer_bank.len()) - "0")] = 1'b1;
-    position = slice.len() + 1 + staging_bank.len();
-    for (int i = 0; i + position < name.len(); i++)
-      if (name.substr(i, i + slice.len() - 1) == slice &&
-          name.substr(i + slice.len() + 1, i + position - 1) == staging_bank)
-        bits[4 * (name.getc(i + slice.len()) - "0") + (name.getc(i + position) - "0")] = 1'b1;
+    for (int m = 0; m < BIST_MACROS; m++) begin
+      path = macro_path(m);
+      for (int i = 0; i + name.len() <= path.len(); i++)
+        if (path.substr(i, i + name.len() - 1) == name)
+          bits[m] = 1'b1;
+    end
     if (bits == 0)
       $display("BENCH FAIL: no fail bit known for +mem_fault=%s", name);
     return bits;
@@ -2383,6 +2414,7 @@ module cse_top_tb;
     scan_in = '0;
     result_ready = 1'b0;
     ready_percent = 100;
+    ready_period = 0;
     judge_core = 1'b0;
     judge_reg = 1'b0;
     core_quiet = 1'b0;
