@@ -330,6 +330,7 @@ TOP_ECO_HOLD_MARGIN := 8
 $(TOP)/eco/inputs.key: FORCE
 	$(call stamp,flow/eco.tcl flow/slice_clock.tcl flow/port_buffers.tcl constraints/cse_top/bist.sdc $(SLICE)/views/cse_slice_slow_clock.txt,hold_margin=$(TOP_ECO_HOLD_MARGIN) setup_margin=$(ECO_SETUP_MARGIN))
 $(TOP_LAYOUT)/5_route.odb: export SLICE_CLOCK_MEAN = $(SLICE)/views/cse_slice_slow_clock.txt
+$(TOP_LAYOUT)/5_route.odb: export SCAN_HOLD_MARGIN = $(TOP_ECO_HOLD_MARGIN)
 $(TOP_LAYOUT)/5_route.odb: $(TOP_LAYOUT)/5_3_fillcell.odb $(TOP)/eco/inputs.key
 	$(call eco_round,cse_top,$(TOP_LAYOUT),$(SLOW_LIBS) $(SLICE)/views/cse_slice_slow.lib,$(FAST_LIBS) $(SLICE)/views/cse_slice_fast.lib,flow/top_rc.tcl,$(TOP_ECO_HOLD_MARGIN))
 
@@ -410,6 +411,27 @@ latency:
 	$(call latency_sim,$(BUILD)/latency/sim.log)
 	$(PYTHON) scripts/check_latency.py --log $(BUILD)/latency/sim.log --pending signoff/pending
 
+# Clock-pin slew of both routed levels at SS, TT and FF, gates and macros
+# included, where sign-off reads only the registers at TT. A report: it
+# fails only where a session fails.
+CLOCK_SLEW_LIMIT_PS := 60
+.PHONY: clock-slew
+clock-slew: $(SLICE)/final/final.def $(TOP)/final/final.def
+	mkdir -p $(SLICE)/routed $(TOP)/routed
+	for corner in slow typical fast; do \
+	  libs="$$(case $$corner in slow) echo '$(SLOW_LIBS)';; typical) echo '$(TYPICAL_LIBS)';; fast) echo '$(FAST_LIBS)';; esac)"; \
+	  env LEVEL=cse_slice CORNER=$$corner LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) OUT=$(SLICE)/routed/clock_slew_$$corner.txt \
+	    ODB=$(SLICE_LAYOUT)/6_final.odb SPEF=$(SLICE_LAYOUT)/6_final.spef SDC=constraints/cse_slice/func.sdc LIB_FILES="$$libs" \
+	    $(PNR_SHELL) -no_init -threads $(THREADS) -exit scripts/clock_slew.tcl > $(SLICE)/routed/clock_slew_$$corner.log 2>&1 \
+	    || { tail -20 $(SLICE)/routed/clock_slew_$$corner.log; exit 1; }; \
+	  view=$(SLICE)/views/cse_slice_$$corner.lib; \
+	  env LEVEL=cse_top CORNER=$$corner LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) OUT=$(TOP)/routed/clock_slew_$$corner.txt \
+	    ODB=$(TOP_LAYOUT)/6_final.odb SPEF=$(TOP_LAYOUT)/6_final.spef SDC=constraints/cse_top/func.sdc LIB_FILES="$$libs $$view" \
+	    $(PNR_SHELL) -no_init -threads $(THREADS) -exit scripts/clock_slew.tcl > $(TOP)/routed/clock_slew_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP)/routed/clock_slew_$$corner.log; exit 1; }; \
+	  grep -h '^clock slew' $(SLICE)/routed/clock_slew_$$corner.log $(TOP)/routed/clock_slew_$$corner.log; \
+	done
+
 # Sign-off ---------------------------------------------------------------------
 # Every level to GDS with its ECO rounds, the sign-off command on the slice
 # and then on the top, the project's own checks and the hand-off views. Each
@@ -418,7 +440,7 @@ latency:
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff own-signoff-checks
-own-signoff-checks: slice-routed-check top-routed-check own-checks xcheck latency flat-timing scan-chains gate-checks
+own-signoff-checks: slice-routed-check top-routed-check clock-slew own-checks xcheck latency flat-timing scan-chains gate-checks
 
 signoff: check-tools
 	@mkdir -p $(BUILD)

@@ -97,6 +97,20 @@ foreach mode_sdc $::env(MODE_SDCS) {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 }
 
+# Hold on the scan inputs, where SCAN_HOLD_MARGIN is set (the top): the
+# functional constraints with scan_en free, so that setup at the functional
+# period still bounds the repair. Flat timing found three scan inputs into
+# u_slice0 3.6 ps short at FF (run T5), and reads hold inside a slice a few
+# ps worse than its view does, hence the margin. A repair in the shift
+# mode's own constraints, blind to that setup, cost the slice 14 ps of it
+# (run S12), and one with scan_en free still cost it 8 ps (run S13), so the
+# slice, whose own sign-off meets shift hold, leaves it out.
+if {[info exists ::env(SCAN_HOLD_MARGIN)]} {
+  unset_case_analysis [get_ports scan_en]
+  report_state "scan_en free"
+  repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN) -verbose
+}
+
 # A buffer on any port that has lost its own
 source [file join [file dirname [info script]] port_buffers.tcl]
 set clock_ports {}

@@ -26,7 +26,7 @@ proc align_slice_clocks {mean_path} {
   set top_mean [mean_clock_arrival clk slow]
   set step_delay 35.0
   set added 0
-  foreach slice [lsort [lmap cell [get_cells u_slice*] {get_full_name $cell}]] {
+  foreach slice [lsort [lmap cell [get_cells -filter "ref_name == cse_slice" *] {get_full_name $cell}]] {
     set rank [string range $slice end end]
     set gate_clock [get_pins g_slice*$rank*.u_gate.u_icg/CLK]
     if {[llength $gate_clock] != 1} {

@@ -23,6 +23,7 @@ foreach pin [get_pins -hierarchical *] {
 }
 set worst 0.0
 set worst_pin ""
+set worst_register 0.0
 set over 0
 set listing [open $::env(OUT) w]
 foreach pin $pins {
@@ -35,7 +36,10 @@ foreach pin $pins {
     set worst $slew
     set worst_pin [get_full_name $pin]
   }
+  if {[get_property $pin is_register_clock] && $slew > $worst_register} {
+    set worst_register $slew
+  }
 }
 close $listing
-puts [format "clock slew %s %s: worst %.1f ps at %s, %d of %d clock pins over %.0f ps" \
-  $::env(LEVEL) $::env(CORNER) $worst $worst_pin $over [llength $pins] $limit]
+puts [format "clock slew %s %s: worst %.1f ps at %s, worst register clock pin %.1f ps, %d of %d clock pins over %.0f ps" \
+  $::env(LEVEL) $::env(CORNER) $worst $worst_pin $worst_register $over [llength $pins] $limit]

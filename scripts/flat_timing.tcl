@@ -114,7 +114,7 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
 }
 set slice_pins {}
 foreach slice $slices {
-  set loads [get_pins -quiet -of_objects [get_nets [get_full_name $slice]/clk] -leaf -filter "direction == input"]
+  set loads [get_pins -quiet -of_objects [get_nets [get_full_name $slice]/clk] -filter "is_hierarchical == 0 && direction == input"]
   set times [lmap load $loads {clk_arrival $load}]
   set times [lsearch -all -inline -not $times ""]
   if {![llength $times]} {
@@ -135,6 +135,7 @@ dict for {name time} $arrivals {
 }
 puts [format "core reference: %s, %.1f ps from the mean of %.1f ps over %d top registers and %d slice clock pins" \
   $::core_reference $nearest $mean [llength $top_times] [llength $slice_pins]]
+delete_clock [get_clocks clk]
 
 # Constraints of the mode, behind the built tree
 set ::clock_tree_built 1

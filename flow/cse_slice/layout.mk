@@ -4,13 +4,14 @@
 include $(PROJECT)/flow/cse_slice/config.mk
 
 # Clock tree: BUFx12 leaves on M5, slew aimed under the 60 ps limit at SS,
-# no tree wire longer than 40 um (the root net's 100 um span had left three
-# clock gates at up to 64 ps at TT, run S10),
-# and repair once the constraints see the built tree
+# and repair once the constraints see the built tree. Tree wires bounded at
+# 40 um brought every clock pin under 33 ps at TT but added 50 ps of
+# insertion, which left the top's slice clock gates 19 ps short of their
+# enable's setup (runs S11 and T6).
 export LEVEL_SDC = $(PROJECT)/constraints/cse_slice/func.sdc
 export PRE_CTS_TCL = $(PROJECT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT)/flow/cts_post.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R} -max_slew 50 -max_skew 25 -distance_between_buffers 40
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R} -max_slew 50 -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 10
 # Hold at the tree is mended only where it misses by more than 30 ps. On
