@@ -1,67 +1,22 @@
 Integration notes
 =================
 
-Limequat-CSE is handed over as one hard block, ``cse_top``, about
-512 x 256 um in ASAP7, which contains four placed copies of the hardened
-slice ``cse_slice`` and 21 SRAM macros. It runs on three clocks, is fed power
-from bumps over its whole outline, and has full scan and memory BIST behind
-an IEEE 1149.1 TAP. The outline figure is the plan's, and the final layout's
-replaces it.
+Limequat-CSE is handed over as one hard block, ``cse_top``, of 489.24 x
+244.62 um in ASAP7. It holds four placed copies of the hardened slice
+``cse_slice`` (92.016 x 209.520 um each) and 21 SRAM macros, runs on three
+clocks, is fed power from bumps over its whole outline, and has full scan
+and memory BIST behind an IEEE 1149.1 TAP. This note gives what the chip
+needs to place, connect, time and test it. ``make handoff`` writes every
+view named here from one build (see the README's hand-off list), and each
+figure names the run that made it.
 
-Hand-off views
---------------
+Outline and pins
+----------------
 
-The build produces every view from one clean checkout.
-
-======================  ====================================================================================================
-View                    Content
-======================  ====================================================================================================
-GDS                     ``cse_top`` with the four slices merged in
-LEF                     abstracts of ``cse_top`` and ``cse_slice``
-Liberty                 timing views of ``cse_top`` and ``cse_slice`` at SS 0.63 V 100 C and FF 0.77 V 0 C, and TT for power
-netlist                 final Verilog netlists of ``cse_top`` and ``cse_slice``, scan stitched
-SPEF                    extracted parasitics of both levels, per corner
-SDC                     one file per mode: ``func``, ``shift``, ``capture``, ``bist``
-scan chain definitions  24 chains with their ports, lengths and order (see `Test`_)
-TAP instruction set     "Limequat-CSE interface", section "TAP"
-======================  ====================================================================================================
-
-The kit's fakeram macros have an abstract view and typical-only timing but no
-layout. In the GDS they are empty cells of their LEF size, which chip
-integration must replace with the real memories' layout. Every figure that
-rests on these macros is an estimate, their timing (with its 10% derate) and
-power included, and must be checked again with the real memories' views.
-
-Clocks and resets
------------------
-
-=============  ================================  ==================================================
-Input          Functional use                    Scan test (``shift``, ``capture``)
-=============  ================================  ==================================================
-``clk``        1.4 GHz, also in BIST             100 MHz from the tester, in phase with ``reg_clk``
-``reg_clk``    250 MHz, asynchronous to ``clk``  100 MHz from the tester, in phase with ``clk``
-``tck``        50 MHz, asynchronous to both      50 MHz
-``test_mode``  held at 0                         held at 1
-``scan_en``    held at 0                         1 in shift, 0 in capture
-``rst_n``      core reset                        held at 1
-``reg_rst_n``  register-port reset               held at 1
-=============  ================================  ==================================================
-
-In capture the tester pulses either ``clk`` or ``reg_clk``, never both in
-one pattern, because the two clock trees are not balanced against each
-other.
-
-``rst_n``, ``reg_rst_n`` and ``trst_n`` are active low and may be asserted
-asynchronously. Each must be held for the minimum length given in
-"Limequat-CSE interface", section "Resets". The port budgets that the chip
-must meet are those of the requirements, item 6: 286 ps input delay on the
-rank inputs, 321 ps both ways on the result stream, 2 ns on ``reg_clk`` for
-the register port, 8 ns on ``tck`` for the TAP, and 20% of the clock's period
-on the test ports. The views assume a BUFx4 driving each input and 10 fF on
-each output.
-
-Pins and layers
----------------
+The block is 2:1 with its long sides south and north. Signals are routed up
+to M7 and the power grid uses M8 and M9, so chip-level routing must not
+cross the block on M1 to M9. Each slice routes up to M6, with its supply
+pins on M6, and the top reaches them through M7.
 
 =====  ====================================================================================================================
 Edge   Ports
@@ -72,42 +27,162 @@ west   ``reg_*``, ``tck``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``trst_n``, ``
 east   ``scan_out[23:0]``
 =====  ====================================================================================================================
 
-The block routes signals up to M7, and M8 and M9 carry its power grid, so
-chip-level signals must not cross the block on M1 to M9.
+Signal pins are on M4 (west and east) and M5 (south and north), on the top's
+routing tracks. The port and pin lists of both levels are in
+"Limequat-CSE interface".
 
 Power
 -----
 
-The M8 and M9 straps are fed from VDD and VSS bumps on a 50 um grid over the
-whole outline, and the chip's bump map must place bumps on that grid. The
-block's IR analysis takes the bump positions as its sources. The static drop
-limit is 3% per rail at 1.25 times the peak-load power, which is 2.4% at the
-workload's power, shared as 1.8% for the top and 0.6% inside each slice.
+VDD and VSS come from bumps on a 50 um grid over the whole outline, each
+supply on its own M9 straps, 25 um apart. The block's layout has no supply
+pins of its own: the chip's bumps land on the M9 straps, and the hand-off
+abstract marks those straps as VDD and VSS pins. The IR analysis feeds each
+strap at five points under a 16 um bump pad, at the positions listed under
+``[power]`` in signoff/cse_top.toml, and the chip's bump map must put its
+bumps there.
 
-Test
-----
+The static drop limit of 3% per rail at 1.25 times the peak-load power is
+2.4% at the peak-load power itself, and it is shared as 1.8% for the top
+(bumps to the slices' M6 pins) and 0.6% inside each slice. The peak load is
+the workload runs' window in which every slice scans 4-bit codes against its
+in-list vector while its rank sends a beat every cycle. The macros are taken
+at 3.0 mW (256x128) and 2.5 mW (64x256), as the requirements give.
 
-The 24 scan chains run from ``scan_in[23:0]`` on the west edge to
+Clocks
+------
+
+=============  ================  =============================================================
+Clock          Period            Relation
+=============  ================  =============================================================
+``clk``        0.714 ns          core and BIST, 21 ps setup and 8 ps hold uncertainty
+``reg_clk``    4.0 ns            asynchronous to ``clk``
+``tck``        20.0 ns           asynchronous to both
+=============  ================  =============================================================
+
+The block's clock tree is built and balanced inside it. Its insertion delay
+from the ``clk`` pin to the mean of the top's registers and the slices'
+clock pins is given per corner below (run T8, ``make clock-slew`` and the
+timing views). The chip's tree should deliver ``clk`` to the pin with that
+delay subtracted from its own target.
+
+========  ==========================  ===========================
+Corner    Mean insertion at ``clk``   Spread over the registers
+========  ==========================  ===========================
+SS        INSERTION_SS                SPREAD_SS
+TT        INSERTION_TT                SPREAD_TT
+FF        INSERTION_FF                SPREAD_FF
+========  ==========================  ===========================
+
+Port budgets
+------------
+
+Every budget of a ``clk`` port counts from one reference: the clock arrival
+of the block's register nearest the mean clock arrival over the top's own
+registers and the four slices' clock pins. That is the edge the timing
+views count from, and flat timing of the whole block takes the same one. A
+budget of 286 ps on a rank input therefore means that the data reach the pin
+286 ps after that mean arrival at the block's registers.
+
+===============================  ===========  ======================================  ======================
+Ports                            Clock        Budget outside the block                Requirements
+===============================  ===========  ======================================  ======================
+``rankK_valid``, ``rankK_data``  ``clk``      input, 286 ps                           item 6, south edge
+``result_*``, ``result_ready``   ``clk``      321 ps, both ways                       item 6, north edge
+``reg_*``                        ``reg_clk``  2 ns, both ways                         item 6, west edge
+``tms``, ``tdi``, ``tdo``        ``tck``      8 ns, both ways                         item 6, west edge
+``scan_in``, ``scan_out``        ``clk``      20% of the period, both ways            test ports
+``rst_n``, ``reg_rst_n``         none         one ``clk`` period to the synchronizer  asynchronous assertion
+===============================  ===========  ======================================  ======================
+
+Every hold budget is 0 ps. The views assume a BUFx4 driving each input and
+10 fF on each output. The SDC of each mode in the hand-off views has these
+budgets written out as numbers.
+
+Resets
+------
+
+``rst_n``, ``reg_rst_n`` and ``trst_n`` are active low and may be asserted
+asynchronously. Each is released through a synchronizer into its own domain
+and must be held for at least its minimum length: 16 ``clk`` cycles for
+``rst_n``, 8 ``reg_clk`` cycles for ``reg_rst_n`` and 2 ``tck`` cycles for
+``trst_n``. Any order works, and each may be asserted alone; what a reset of
+one domain alone does is given in "Limequat-CSE interface", section
+"Resets". After power-up, assert all three together. After BIST, reset the
+core with ``rst_n`` and write the descriptor table again before functional
+use.
+
+Scan test
+---------
+
+=============  ================================  ==================================================
+Input          Functional use                    Scan test (``shift``, ``capture``)
+=============  ================================  ==================================================
+``clk``        1.4 GHz, also in BIST             100 MHz from the tester, in phase with ``reg_clk``
+``reg_clk``    250 MHz, asynchronous to ``clk``  100 MHz from the tester, in phase with ``clk``
+``tck``        50 MHz                            held at 0
+``test_mode``  held at 0                         held at 1
+``scan_en``    held at 0                         1 in shift, 0 in capture
+``rst_n``      core reset                        held at 1
+``reg_rst_n``  register-port reset               held at 1
+``trst_n``     TAP reset                         held at 0
+=============  ================================  ==================================================
+
+In capture the tester pulses either ``clk`` or ``reg_clk``, never both in
+one pattern, because the two clock trees are not balanced against each
+other. The 24 chains run from ``scan_in[23:0]`` on the west edge to
 ``scan_out[23:0]`` on the east edge. Chains 0 to 15 pass through the four
 slices in order, and chains 16 to 23 hold the top's own flops. The scan flops
 have only an inverting output, so each chain's definition gives its
-inversion.
+inversion. The hand-off views hold the chain definitions of both levels and
+a STIL test protocol with these waveforms.
 
-``make scan-chains`` traces the chains in the final netlists and writes one
-definition file a level (``build/cse_slice/final/scan_chains.txt`` and
-``build/cse_top/final/scan_chains.txt``). Each chain has a line
-``chain INDEX SCAN_IN SCAN_OUT FLOPS LATCHES INVERTED``, followed by one line
-``element INDEX POSITION KIND PARITY BIT CELL INSTANCE`` for each element
-from the scan input on. KIND is ``flop``, ``latch``, ``buffer``,
-``inverter`` or ``pin`` (a slice's scan pin), PARITY is 1 where the element
-carries the complement of the bit that entered, and BIT numbers the flops
-from 1. A bit shifted in appears at the scan output after FLOPS cycles.
-Cells inside a slice are named ``u_sliceK/NAME``.
+Each chain definition file has a line ``chain INDEX SCAN_IN SCAN_OUT FLOPS
+LATCHES INVERTED`` for each chain, followed by one line ``element INDEX
+POSITION KIND PARITY BIT CELL INSTANCE`` for each element from the scan
+input on. KIND is ``flop``, ``latch``, ``buffer``, ``inverter`` or ``pin``
+(a slice's scan pin), PARITY is 1 where the element carries the complement
+of the bit that entered, and BIT numbers the flops from 1. A bit shifted in
+appears at the scan output after FLOPS cycles. Cells inside a slice are
+named ``u_sliceK/NAME``.
 
-BIST runs March C- on all 21 macros and is started and read
-through the TAP. A start is refused unless the core is idle, which the TAP
-status shows.
+Memory BIST
+-----------
 
-BIST leaves the contents of every macro undefined. After BIST the core must
-be reset with ``rst_n`` for at least its minimum length, and the descriptor
-table and any in-list vectors written again, before functional use.
+BIST runs March C- on all 21 macros, one fail bit each, and is started and
+read through the TAP, whose instructions, data registers, fail-bit map and
+run sequence are in "Limequat-CSE interface", section "TAP", and in the
+hand-off file of TAP instructions. A start is refused unless the core is
+idle. A run takes about 1.9 us at 1.4 GHz and leaves every macro's contents
+undefined.
+
+Latency
+-------
+
+A beat takes 3 cycles from the south pins to its staging bank. A result word
+takes 9 cycles from the staging read of the beat that holds its last code to
+its write-buffer bank for codes of 8 bits or more, and one more for each
+further step that a narrower beat needs, within 11 cycles for codes of 3
+bits or more:
+
+========  ==  ==  ==  ==  ==  ==  ==  =======
+w (bits)  1   2   3   4   5   6   7   8 to 32
+========  ==  ==  ==  ==  ==  ==  ==  =======
+cycles    16  12  11  10  10  10  10  9
+========  ==  ==  ==  ==  ==  ==  ==  =======
+
+Codes of 1 and 2 bits exceed the requirements' 11 cycles at their floor for
+16 lanes. Whether the bound applies to them is open with the customer.
+
+What the figures rest on
+------------------------
+
+The kit's fakeram macros have an abstract and a typical-only timing view but
+no layout. In the GDS they are empty cells of their LEF size, which chip
+integration must replace with the real memories' layout. Every timing, power
+and IR figure that involves them rests on those views and is an estimate:
+their timing carries a 10% derate in place of a slow and a fast view, their
+power is the requirements' per-macro figure, and their pins' supply current
+is spread as the IR analysis assumes. All of them must be checked again with
+the real memories' views. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV
+derates on the kit's extraction rules, which hold a single process corner.

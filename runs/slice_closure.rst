@@ -65,7 +65,7 @@ S6     slew aim 50 ps, leaves of 20 pins, 30 um            338 to 362 ps     63.
 S8     slew aim 50 ps, large tree buffers one size up      338 to 362 ps     54.1 ps (gate)  -18.2 ps
 S9     S8 with the port registers placed before the stitch 338 to 362 ps     52.3 ps (gate)  +11.0 ps
 S10    S9 on the new RTL                                   360 to 388 ps     64.0 ps (gate)  +5.1 ps
-S11    S10, no tree wire longer than 40 um                 411 to 449 ps     32.2 ps         +11.3 ps
+S11    S10, no tree wire longer than 40 um (not kept)      411 to 449 ps     32.2 ps         +11.3 ps
 =====  ==================================================  ================  ==============  ============
 
 The smaller leaves of S4 deepened the tree by 60 ps, and the 5% derates on
@@ -80,7 +80,13 @@ pins spread over 100 um, at up to 64.0 ps at TT. S11 bounds every tree wire
 at 40 um, which buffers that net and costs 50 ps of insertion; its worst
 clock pin is a register at 32.2 ps at TT, 46.3 ps at SS and 28.1 ps at FF,
 with routed setup +11.3 ps at SS, hold +9.9 ps at FF, hold buffers at 5.30%
-of cell area and a view period of 702.7 ps. That is the tree the flow keeps.
+of cell area and a view period of 702.7 ps. At the top, though, the slices'
+later registers make the top's tree clock each slice's clock gate earlier
+against the top's own registers, and the gate's enable from the CSR then
+missed setup by 19 ps (run T6, in top_closure.rst). The flow keeps the tree
+of S10, whose register clock pins sign-off reads at TT, and lists the three
+gates as a weakness: they are not register pins and sign-off does not read
+them, but they are over 60 ps at TT by the flow's extraction.
 
 Routed timing
 -------------
