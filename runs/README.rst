@@ -32,12 +32,33 @@ S3     cse_slice   signoff    +8.1     0           +6.3       n/a       0      6
 T2a    cse_top     routed     -55.7    -1,244      +15.0      n/a       0      5,979       n/a     top_route2.rst
 T2b    cse_top     routed     -0.0     -0.0        +12.8      n/a       0      5,270       36,986  top_route2.rst
 T3     cse_top     signoff    -7.0     -168.7      -0.3       n/a       0      5,270       36,986  top_signoff.rst
+S4     cse_slice   routed     -2.7     -4.8        +8.9       n/a       0      n/a         n/a     slice_closure.rst
+S5     cse_slice   routed     -5.6     -5.8        +6.6       n/a       0      n/a         n/a     slice_closure.rst
+S6     cse_slice   routed     -11.4    -14.4       +6.4       n/a       0      n/a         n/a     slice_closure.rst
+S7     cse_slice   routed     -23.4    -360.1      +1.4       n/a       0      n/a         n/a     slice_closure.rst
+S8     cse_slice   routed     -18.2    -351.3      +5.7       n/a       0      n/a         n/a     slice_closure.rst
+S9     cse_slice   routed     +11.0    0           +8.5       n/a       0      6,975       n/a     slice_closure.rst
+S9     cse_slice   signoff    +15.4    0           +7.5       n/a       n/a    6,975       n/a     slice_closure.rst
+T4     cse_top     routed     +5.6     0           +8.4       n/a       0      n/a         n/a     top_closure.rst
+S10    cse_slice   routed     +5.1     0           +9.6       n/a       0      6,789       n/a     slice_closure.rst
+T5     cse_top     routed     +15.4    0           +14.9      n/a       0      5,367       n/a     top_closure.rst
+S11    cse_slice   routed     +11.3    0           +9.9       n/a       0      6,872       n/a     slice_closure.rst
+T6     cse_top     routed     -19.0    -232.2      +5.2       n/a       0      n/a         n/a     top_closure.rst
+S12    cse_slice   routed     -14.3    -14.3       +9.8       n/a       0      6,959       n/a     top_closure.rst
+T7     cse_top     routed     -27.3    -236.1      +14.6      n/a       0      n/a         n/a     top_closure.rst
+S13    cse_slice   routed     -3.3     -5.6        +9.9       n/a       0      n/a         n/a     top_closure.rst
+T8     cse_top     routed     +15.1    0           +13.1      n/a       0      n/a         n/a     top_closure.rst
 =====  ==========  =========  =======  ==========  =========  ========  =====  ==========  ======  ===========================
 
 From S2 on, routed figures are those of the routed check (``make
 slice-routed-check``, ``make top-routed-check``), which reads the final
-database with the flow's extraction after metal fill; S3 is the sign-off
-command's own. Cells from S2g on exclude taps and fill. Runs S2a to S2f are
+database with the flow's own extraction (there is no metal fill); S3, T3
+and the sign-off row of S9 are the sign-off command's. From S4 on, hold is
+the routed check's at FF, and area is standard-cell area from the hold
+check where it was read. S4 to S9 and T4 ran on the RTL of the freeze, the
+later runs on the RTL of design review rows R13 and R16. The latency runs
+L1 and L2 are in latency.rst, and the surviving mutants of S3 and T3 in
+mutant_survivors.rst. Cells from S2g on exclude taps and fill. Runs S2a to S2f are
 in slice_route.rst.
 
 The mutant runs of the benches are in top_mutants.rst and ci_rehearsal.rst.

@@ -20,12 +20,12 @@ cycles for codes of 8 bits or more.
 
 Run L1 is the RTL of the freeze, L2 the RTL with the split step (below).
 
-=====  ==  ==  ==  ==  ==  ==  ==  =======
-Run    w=1 2   3   4   5   6   7   8 to 32
-=====  ==  ==  ==  ==  ==  ==  ==  =======
-L1     16  12  12  10  11  10  10  9
-L2     16  12  11  10  10  10  10  9
-=====  ==  ==  ==  ==  ==  ==  ==  =======
+===  =====  ==  ==  ==  ==  ==  ==  =======
+Run  w = 1  2   3   4   5   6   7   8 to 32
+===  =====  ==  ==  ==  ==  ==  ==  =======
+L1   16     12  12  10  11  10  10  9
+L2   16     12  11  10  10  10  10  9
+===  =====  ==  ==  ==  ==  ==  ==  =======
 
 The floor
 ---------

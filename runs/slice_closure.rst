@@ -56,17 +56,17 @@ reads only registers) showed worse pins on clock gates: a staging bank's
 clock pin, hung on the leaf nearest to it, had slowed that leaf's gate to
 76.4 ps (S4).
 
-=====  ==================================================  ================  ==============  ============
-Run    Tree                                                Latency at SS     Worst pin, TT   Routed WNS
-=====  ==================================================  ================  ==============  ============
-S4     slew aim 40 ps, leaves of 16 pins, 30 um            410 to 430 ps     76.4 ps (gate)  -2.7 ps
-S5     S4, each bank's clock pin on a buffer of its own    410 to 430 ps     57.8 ps (gate)  -5.6 ps
-S6     slew aim 50 ps, leaves of 20 pins, 30 um            338 to 362 ps     63.0 ps (gate)  -11.4 ps
-S8     slew aim 50 ps, large tree buffers one size up      338 to 362 ps     54.1 ps (gate)  -18.2 ps
-S9     S8 with the port registers placed before the stitch 338 to 362 ps     52.3 ps (gate)  +11.0 ps
-S10    S9 on the new RTL                                   360 to 388 ps     64.0 ps (gate)  +5.1 ps
-S11    S10, no tree wire longer than 40 um (not kept)      411 to 449 ps     32.2 ps         +11.3 ps
-=====  ==================================================  ================  ==============  ============
+===  ================================================  =============  ==============  ==========
+Run  Tree                                              Latency at SS  Worst pin, TT   Routed WNS
+===  ================================================  =============  ==============  ==========
+S4   slew aim 40 ps, leaves of 16 pins, 30 um          410 to 430 ps  76.4 ps (gate)  -2.7 ps
+S5   S4, each bank's clock pin on a buffer of its own  410 to 430 ps  57.8 ps (gate)  -5.6 ps
+S6   slew aim 50 ps, leaves of 20 pins, 30 um          338 to 362 ps  63.0 ps (gate)  -11.4 ps
+S8   slew aim 50 ps, large tree buffers one size up    338 to 362 ps  54.1 ps (gate)  -18.2 ps
+S9   S8, port registers placed before the stitch       338 to 362 ps  52.3 ps (gate)  +11.0 ps
+S10  S9 on the new RTL                                 360 to 388 ps  64.0 ps (gate)  +5.1 ps
+S11  S10, no tree wire longer than 40 um (not kept)    411 to 449 ps  32.2 ps         +11.3 ps
+===  ================================================  =============  ==============  ==========
 
 The smaller leaves of S4 deepened the tree by 60 ps, and the 5% derates on
 that latency cost port paths and hold; S6 gave the same tree as the stock
@@ -122,3 +122,8 @@ every item of the four modes: setup +15.4 ps and hold +7.5 ps, clock-pin
 slew 30.3 ps at TT on the registers, and port-register skew 32.3 ps at SS
 against 35.7 ps. The only failing line was the pending row for the clock
 check, which must now go.
+
+Runs S12 and S13 tried a hold repair on the scan paths in the slice's ECO
+rounds (top_closure.rst, "Hold on the scan inputs"). Both cost setup (-14.3
+and -3.3 ps at SS), and the slice's own sign-off already met hold in shift
+and capture, so the slice leaves it out and keeps the layout of S10.

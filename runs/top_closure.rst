@@ -35,8 +35,7 @@ HB2xp67, 126 ps at SS) between the top's pin and the slice's pin. The ECO
 round now keeps to the flow's cells and runs twice, and every level reads
 its parasitics before its constraints. The top's tree keeps its leaves within
 30 um, which splits the 70 um leaf along write-buffer bank 1's pins, and
-its large tree buffers go one size up. The ECO round also mends hold in the
-shift mode (T7), where the scan inputs reach their chains' first flops.
+its large tree buffers go one size up.
 
 =====  ==============  ================  ===============  ===============  ==============  =============
 Run    Slice           Tree latency, SS  ECO rounds (SS)  Routed WNS, SS   Routed hold FF  Hold buffers
@@ -88,3 +87,29 @@ capture three scan inputs of ``u_slice0`` missed hold by up to 3.6 ps at FF:
 
 The functional constraints hold ``scan_en`` at 0, so the ECO round's hold
 repair never saw these paths. It now repairs hold in the shift mode too.
+
+Hold on the scan inputs
+-----------------------
+
+The functional constraints hold ``scan_en`` at 0, so the ECO round's hold
+repair never saw these paths. Three ways to mend them were run on S10 and
+T5:
+
+=====  ==========================================================  ==============  ==============  ====================
+Runs   Hold repair on the scan paths                               Slice WNS, SS   Top WNS, SS     Flat hold, shift FF
+=====  ==========================================================  ==============  ==============  ====================
+S12    in the shift mode's constraints, 5 and 8 ps margins,        -14.3 ps        -27.3 ps        +4.9 ps
+T7     both levels
+S13    functional constraints with ``scan_en`` free, no margin,    -3.3 ps         +15.1 ps        -2.5 ps
+T8     both levels
+=====  ==========================================================  ==============  ==============  ====================
+
+The shift mode's constraints run the clock at 10 ns, so that repair could
+not see the functional setup that its buffers took (898 and 754 of them in
+the slice's two rounds). With ``scan_en`` free under the functional
+constraints the setup stays bounded, but the slice still lost 8 ps to 854
+more buffers on chains whose own sign-off already met shift hold, and one
+scan input stayed 2.5 ps short in flat timing, which reads hold inside a
+slice a few picoseconds worse than its view. The flow now does the second
+kind of repair at the top alone, with the top's 8 ps hold margin, and the
+slice keeps S10's layout.
