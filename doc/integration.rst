@@ -60,19 +60,21 @@ Clock          Period            Relation
 ``tck``        20.0 ns           asynchronous to both
 =============  ================  =============================================================
 
-The block's clock tree is built and balanced inside it. Its insertion delay
-from the ``clk`` pin to the mean of the top's registers and the slices'
-clock pins is given per corner below (run T8, ``make clock-slew`` and the
-timing views). The chip's tree should deliver ``clk`` to the pin with that
-delay subtracted from its own target.
+The block's clock tree is built and balanced inside it. The table gives the
+insertion delay from the ``clk`` pin to the block's registers per corner,
+without the 5% derates, on the layout of run F1. The slices' own registers
+sit as late as the top's: each slice's ``clk`` pin is reached about 200 ps
+after the block's pin at SS, and its tree adds the rest. The chip's tree
+should deliver ``clk`` to the pin with the mean subtracted from its own
+target.
 
-========  ==========================  ===========================
-Corner    Mean insertion at ``clk``   Spread over the registers
-========  ==========================  ===========================
-SS        INSERTION_SS                SPREAD_SS
-TT        INSERTION_TT                SPREAD_TT
-FF        INSERTION_FF                SPREAD_FF
-========  ==========================  ===========================
+========  =============================  ================================
+Corner    Mean insertion at ``clk``      Range over the top's registers
+========  =============================  ================================
+SS        493 ps                         473 to 543 ps
+TT        353 ps                         340 to 390 ps
+FF        274 ps                         262 to 303 ps
+========  =============================  ================================
 
 Port budgets
 ------------

@@ -73,3 +73,18 @@ coverage and mutants passed in 20 minutes. The top's bench, coverage and
 mutants, which take about an hour, were still running when this record was
 written; the same checks passed in the top's whole run T3, whose mutant
 draw was on the RTL before the one change since the freeze.
+
+CI time
+-------
+
+The landing of commit 1aef356 ran ``.ci/run`` in 4,061 s (68 minutes),
+against an aim of 30. The flow through routing (about 17 minutes at 8
+threads) ran beside the function checks, which ran one level after the
+other at 4 threads each (the slice's bench, coverage and mutants in about
+20 minutes, the top's in most of the rest). The function checks of the two levels
+now run side by side, the slice's on 3 threads and the top's on 5, beside
+the flow on 8, and ``make latency`` (about 25 s) joins the own checks. No
+check was dropped and no bench run was shortened: the top's twelve runs
+take about 15 s of simulation in all, and its mutant check is mostly the
+build of the mutated design. The new script has not been timed on a clean
+checkout in this work; its first landing gives the figure.
