@@ -39,8 +39,10 @@ slice BIST       ``cse_slice_bist``     March C- (``cse_march``) on the four sta
 ===============  =====================  =========================================================================================
 
 A rank write and a scan read fall in different banks except when their
-address phases slip. In that rare cycle the write goes first and the read
-waits one cycle. The in-list vector (1,024 flops, plus as many for the next
+address phases slip. In that cycle the write goes first and the read waits
+one cycle. That is rare while the ring is near empty, but with a rank that
+writes every cycle and codes under 8 bits it costs about a seventh of the
+scan rate (see `Open items`_). The in-list vector (1,024 flops, plus as many for the next
 job) fans out to every lane, and it may be copied once per group of lanes
 where its fan-out limits timing or routing.
 
@@ -509,3 +511,9 @@ Open items
    nearly three times the plan. The bound holds for w of 3 or more. Whether
    it applies to the narrowest codes, or is counted from another point, must
    be settled with the customer.
+
+2. With a rank writing a beat every cycle, a slice scans 13.72 codes a cycle
+   at w = 4 instead of 16 (design review R17), because a scan read that
+   meets the rank's write in one staging bank waits for it. Letting the read
+   win needs a one-beat write slot ahead of the banks and a change to the
+   reader's count of unread beats. From 8 bits on the rate is met.

@@ -58,3 +58,21 @@ The two top BIST runs that now put a fault in every macro no longer check
 which fail bit belongs to which macro; the gate-level TAP BIST runs of
 ``make tap-bist`` still check that for two macros, and
 scripts/tap_instructions.py traces the map in the RTL.
+
+Survivors of the slice's draw in run F1
+---------------------------------------
+
+The RTL of design review rows R13 and R16 drew new mutants. The slice bench
+caught 28 of 30 over all modules and 19 of 20 in control logic. Of the
+three survivors, S 10 is the one above. The other two:
+
+- control 109, staging: ``read_addr[1:0] == b[1:0]`` stuck at 1 in the
+  banks' chip enables. Every bank is then enabled on every ring read, with
+  its write enable low. The extra reads return nothing that is used, and a
+  bank written in the same cycle keeps its own address and write enable,
+  so nothing changes at the ports but the power. Not seen at the ports.
+- all 1, unpacker: one term of the byte shift stuck at 0. The mutant's
+  description does not say which of the 1,429 terms it hit, and the bench
+  reaches every byte shift that steps use but not every bit of each one.
+  A run that sweeps every width through every job length of its step period
+  would reach them; it is not written yet, and this survivor is open.
