@@ -4,12 +4,17 @@
 # moved. With nothing to mend, the routing stays as it is. The Makefile runs
 # two rounds, each in a session of its own.
 
-define_corners slow fast
-foreach library $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $library
-}
-foreach library $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $library
+# A scan-hold round (ECO_SCAN_ONLY) loads the fast corner alone, as sign-off
+# judges hold: with both corners loaded the port budgets' reference
+# register read 8 ps later at FF, and a scan input into u_slice0 that the
+# round read as met missed hold at sign-off (run F1).
+set scan_only [info exists ::env(ECO_SCAN_ONLY)]
+set corners [expr {$scan_only ? {fast} : {slow fast}}]
+define_corners {*}$corners
+foreach corner $corners {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
+  }
 }
 read_db $::env(ODB)
 source $::env(WIRE_VALUES)
@@ -30,8 +35,9 @@ proc extract {reports} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $reports/routed.spef
-  read_spef -corner slow $reports/routed.spef
-  read_spef -corner fast $reports/routed.spef
+  foreach corner $::corners {
+    read_spef -corner $corner $reports/routed.spef
+  }
 }
 
 # Each net's pins with their cells, places and orientations
@@ -79,36 +85,58 @@ foreach inst [$block getInsts] {
 
 # Repairs
 global_route -start_incremental
-if {[info exists ::env(SLICE_CLOCK_MEAN)]} {
+if {!$scan_only} {
+  if {[info exists ::env(SLICE_CLOCK_MEAN)]} {
+    set ::clock_tree_built 1
+    source [file join [file dirname [info script]] slice_clock.tcl]
+    puts "eco: [align_slice_clocks $::env(SLICE_CLOCK_MEAN)] slice clock delay buffers"
+  }
+  repair_design -verbose
+  repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+  # Setup in the other fast modes, whose constraints add case analysis to the
+  # functional ones
   set ::clock_tree_built 1
-  source [file join [file dirname [info script]] slice_clock.tcl]
-  puts "eco: [align_slice_clocks $::env(SLICE_CLOCK_MEAN)] slice clock delay buffers"
-}
-repair_design -verbose
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-
-# Setup in the other fast modes, whose constraints add case analysis to the
-# functional ones
-set ::clock_tree_built 1
-foreach mode_sdc $::env(MODE_SDCS) {
-  source $mode_sdc
-  set_propagated_clock [all_clocks]
-  report_state "[file rootname [file tail $mode_sdc]] mode"
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  foreach mode_sdc $::env(MODE_SDCS) {
+    source $mode_sdc
+    set_propagated_clock [all_clocks]
+    report_state "[file rootname [file tail $mode_sdc]] mode"
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  }
 }
 
-# Hold on the scan inputs, where SCAN_HOLD_MARGIN is set (the top): the
-# functional constraints with scan_en free, so that setup at the functional
-# period still bounds the repair. Flat timing found three scan inputs into
-# u_slice0 3.6 ps short at FF (run T5), and reads hold inside a slice a few
-# ps worse than its view does, hence the margin. A repair in the shift
-# mode's own constraints, blind to that setup, cost the slice 14 ps of it
-# (run S12), and one with scan_en free still cost it 8 ps (run S13), so the
-# slice, whose own sign-off meets shift hold, leaves it out.
-if {[info exists ::env(SCAN_HOLD_MARGIN)]} {
-  unset_case_analysis [get_ports scan_en]
-  report_state "scan_en free"
-  repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN) -verbose
+# Hold on the scan inputs (the top's last round, ECO_SCAN_ONLY). The
+# functional constraints make the slices' scan pins a false path, so the
+# rounds above never see them; the shift mode's constraints, which this
+# round reads in their place (SDC), do. A repair in
+# that mode, blind to functional setup, cost the slice 14 ps and the top 27
+# ps of it (runs S12 and T7), so only the nets from the scan input ports to
+# the slices' scan pins get delay buffers here, one at a time, until each
+# meets hold by SCAN_HOLD_MARGIN at FF. A scan input into u_slice0 missed
+# hold by 8.4 ps at sign-off without this (run F1).
+if {$scan_only} {
+  report_state "shift mode"
+  set margin $::env(SCAN_HOLD_MARGIN)
+  set added 0
+  foreach pin [get_pins -quiet -filter "direction == input" u_slice*/scan_in*] {
+    set name [get_full_name $pin]
+    for {set step 0} {$step < 6} {incr step} {
+      set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
+      if {$path eq ""} {
+        break
+      }
+      set slack [get_property $path slack]
+      puts [format "eco: %s hold %.1f ps" $name $slack]
+      if {$slack >= $margin} {
+        break
+      }
+      set label [string map {/ _ [ _ ] _} $name]_hold_$step
+      insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R -buffer_name $label -net_name $label
+      incr added
+    }
+  }
+  puts "eco: $added delay buffers on the scan inputs into the slices"
+  report_state "shift mode, scan inputs mended"
 }
 
 # A buffer on any port that has lost its own
