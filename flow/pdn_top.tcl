@@ -15,11 +15,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# Each slice draws about 72 mA through the M7 straps over it. With 0.544 um
-# M7 straps and one M8 strap of each net every 50 um the drop reached 3.9%
-# at the slices (run F1), so M7 is twice as wide and a second set of M8
+# Each slice draws about 72 mA through the M7 straps over it. With a pair of
+# M7 straps every 10.8 um and one M8 strap of each net every 50 um the drop
+# reached 3.9% at the slices (run F1), so the M7 pairs come every 5.4 um (the
+# widest M7 that the width table allows is 0.544 um) and a second set of M8
 # straps sits 25 um from the first. M9 keeps the bump positions.
-add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 23.0 -pitch 50 -offset 12.5
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 23.0 -pitch 50 -offset 25.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 12.5
