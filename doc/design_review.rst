@@ -170,7 +170,8 @@ of the frozen RTL, and R17 from the slice bench's peak-load run.
      - The slice's views record its mean register arrival, and the top's ECO
        round puts delay buffers in front of each slice's clock gate until
        the two means meet ("Limequat-CSE plan", section "Clocks, resets and modes").
-       7 ps remain at the top's sign-off (run T3).
+       With the ECO rounds on the flow's own cells the top's sign-off meets
+       setup by 6.0 ps (run F1).
      - Routed check of run T2b, sign-off run T3, flat timing.
    * - R16
      - low

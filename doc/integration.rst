@@ -47,7 +47,10 @@ The static drop limit of 3% per rail at 1.25 times the peak-load power is
 (bumps to the slices' M6 pins) and 0.6% inside each slice. The peak load is
 the workload runs' window in which every slice scans 4-bit codes against its
 in-list vector while its rank sends a beat every cycle. The macros are taken
-at 3.0 mW (256x128) and 2.5 mW (64x256), as the requirements give.
+at 3.0 mW (256x128) and 2.5 mW (64x256), as the requirements give. Each
+slice draws 50.13 mW there and its own drop is 0.46%. The top's drop at the
+slices is still 2.27% (VDD) and 2.45% (VSS) against its 1.8%, an open item of
+the block.
 
 Clocks
 ------

@@ -48,12 +48,16 @@ S12    cse_slice   routed     -14.3    -14.3       +9.8       n/a       0      6
 T7     cse_top     routed     -27.3    -236.1      +14.6      n/a       0      n/a         n/a     top_closure.rst
 S13    cse_slice   routed     -3.3     -5.6        +9.9       n/a       0      n/a         n/a     top_closure.rst
 T8     cse_top     routed     +15.1    0           +13.1      n/a       0      n/a         n/a     top_closure.rst
+F1     cse_slice   signoff    +16.8    0           +9.3       n/a       0      6,789       n/a     final_signoff.rst
+F1     cse_top     signoff    +6.0     0           -8.4       n/a       0      5,374       n/a     final_signoff.rst
+I5     cse_top     signoff    +12.3    0           +14.4      n/a       n/a    n/a         n/a     final_signoff.rst
 =====  ==========  =========  =======  ==========  =========  ========  =====  ==========  ======  ===========================
 
 From S2 on, routed figures are those of the routed check (``make
 slice-routed-check``, ``make top-routed-check``), which reads the final
 database with the flow's own extraction (there is no metal fill); S3, T3
-and the sign-off row of S9 are the sign-off command's. From S4 on, hold is
+the sign-off row of S9, F1 and I5 are the sign-off command's (F1 whole
+runs from a clean checkout, I5 the slack check alone). From S4 on, hold is
 the routed check's at FF, and area is standard-cell area from the hold
 check where it was read. S4 to S9 and T4 ran on the RTL of the freeze, the
 later runs on the RTL of design review rows R13 and R16. The latency runs

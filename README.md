@@ -12,88 +12,151 @@ stream. Test access is full scan and memory BIST through an IEEE 1149.1 TAP.
 
 ![cse_top after routing](runs/cse_top_routed.png)
 
-The routed top (run T2b in [runs](runs/README.rst)): the four slices along
-the south edge, the write-buffer banks as two facing pairs in the central
-column with the descriptor table below them, and the north band that
-carries the crossbar's buses, the command bus, the register port and the
-TAP.
+The routed top of run F1: the four slices along the south edge, the
+write-buffer banks as two facing pairs in the central column with the
+descriptor table below them, and the north band that carries the crossbar's
+buses, the command bus, the register port and the TAP.
 
-The design is **not signed off**. Both levels reach routed GDS at full size
-with all 21 macros, 0 router violations and no unrouted net. The slice's
-whole sign-off run S3 passes setup and hold in every mode and corner and
-every check but clock-pin slew (63.5 ps at TT against 60). The top's whole
-run T3 passes DRC, LVS, IR drop, equivalence, crossings, mutants and
-coverage, and misses setup by 7.0 ps on the rank data into slice 0, hold by
-0.3 ps on one scan input, and clock-pin slew (84.5 ps) on the write-buffer
-banks' gated clocks ([runs/top_signoff.rst](runs/top_signoff.rst)). Its
-gate-level simulation failed from unknown start states and passed 24 of 24
-on the same layout once the slice's assertions waited for a reset. Every
-miss stands in [signoff/pending](signoff/pending) with its figure.
-
-RTL freeze is declared at commit 5ed1d14 ("Let result_ready select the
-packer's queue writes last and register the slice's BIST fail flags"). From
-there on CI runs coverage, and an RTL change needs a reason from a report,
-a review finding or a failing test, written in its commit. The one change
-since, in code outside synthesis, is commit 99624a7, for the failing
-gate-level simulation of run T3.
+**Status.** The slice is signed off: run F1, one `make signoff` from a clean
+checkout of commit 504bbbd, gave `SIGNOFF PASS cse_slice`. The top is **not
+signed off**. In the same run it passed 27 checks, the levels check on the
+slice's passing run among them, and failed two: static IR drop (3.95% and
+4.09% against 1.8%, now that the analysis carries the slices' current) and
+hold in shift and capture at FF on three scan inputs into slice 0 (-8.4 ps).
+The scan inputs are mended by an ECO round of their own (partial runs I5 and
+I9 pass every slack item, flat timing passes every mode). The grid over the
+slices is stronger, which brought the drop to 2.27% and 2.45% (run I8), still
+over the top's 1.8% after three grids, so it stays open in
+[signoff/pending](signoff/pending). No whole run of the top has been made
+with these fixes, and release 1.0 waits for one that passes.
 
 ## Targets and results
 
-Figures come from the runs named, whose records are in [runs](runs/README.rst).
-S2g, S3, T2b and T3 ran on the RTL of the freeze commit; the flow figures of
-S2g and T2b are the routed check's, which a clean checkout of commit 95b5362
-reproduced byte for byte in the final DEFs. Figures resting on the fakeram
-macros' typical-only views (timing, power, IR) are estimates.
+Every figure comes from run F1, one `make signoff SIGNOFF_ARGS=--record`
+from a clean checkout of commit 504bbbd, unless another run is named
+([runs](runs/README.rst), [runs/final_signoff.rst](runs/final_signoff.rst)).
+Figures resting on the fakeram macros' typical-only views (timing, power,
+IR) are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Setup and hold, every mode, SS and FF, cse_slice | met | setup +8.1 ps, hold +6.3 ps | S3 |
-| Setup and hold, cse_top (flow's routed check) | met | setup -0.0 ps at SS (between -0.05 and 0), hold +12.8 ps | T2b |
-| Setup and hold, cse_top (sign-off) | met | setup -7.0 ps at SS (58 endpoints), hold -0.3 ps in shift at FF | T3 |
-| Flat timing of the top with the slices' netlists | met | hold met in every mode; setup met in shift and capture, -29.0 ps at SS in func and bist | T2b, `make flat-timing` |
-| Clock-pin slew at TT | at most 60 ps | slice 63.5 ps on one leaf net (22 pins), top 84.5 ps (23 pins) | S3, T3 |
-| Scan rate, 8-bit codes | at least 179.2 Gb/s | 179.27 Gb/s | top bench, `+test=workload` |
-| Codes a cycle | min(LANES, 128/w) | 16 for w = 1 to 8, 14.222 at w = 9, 128/w above | slice bench |
-| Beat to staging write | at most 5 cycles | 3 cycles (RTL assertion) | slice bench |
-| Staging read to write-buffer write | at most 11 cycles | 10 for w of 8 or more; 17, 13, 13, 12 for w = 1, 2, 3, 5 (open) | plan, "Latency of narrow codes" |
-| Cells, cse_slice | about 72,000 (LANES 8 to 16) | 34,832 synthesized at LANES = 16, 44,774 routed | S3 |
-| Cells, cse_top own logic | about 27,000 | 27,561 synthesized (P8), 36,986 routed | T2b |
-| SLVT share | at most 35% | slice 8.1%, top 10.0% | S2g, T2b |
-| Hold buffers | under 7% of cell area | slice 3.1%, top 3.6% | S2g, T2b |
-| Longest chain over shortest | at most 3% | slice 474/473; top 1,896/1,892 through the slices, 848/847 own | S2g, T2b |
-| Static IR drop | slice 0.6%, top 1.8% | slice 0.43%, top 1.63% | S3, T3 |
-| Outline | 2:1 | 491.40 x 245.70 um | P8 |
-| Slice starting utilization | 63% | 62.8% | S2g |
-| Top channels and gaps | at most 12 um | 10.0 to 10.4 um | T2b |
-| Router DRC, DRC deck, LVS | clean | slice 0, pass, pass; top 0, pass, pass | S3, T3 |
-| Mutants | 85% of all, 70% of control | slice 28 of 30 and 18 of 20; top 29 of 30 and 16 of 20 | S3, T3 |
-| Coverage | 90% of lines and branches | slice 99.1% and 99.0%; top 99.4% and 99.0% | S3, T3 |
-| Scan shift through every chain, final netlists | passes | 16 slice chains and 24 top chains pass | T2b, `make scan-shift` |
-| BIST through the TAP, final netlist | pass on all 21 macros | pass; a fault in write-buffer bank 2 or staging bank 3 of slice 1 shows its fail bit | T2b, `make tap-bist` |
+| Sign-off, cse_slice | SIGNOFF PASS | PASS, 28 checks | F1 |
+| Sign-off, cse_top | SIGNOFF PASS | FAIL on IR drop and scan-input hold (F1); the hold is mended, the drop is open | F1, I8, I9 |
+| Setup and hold, every mode, SS and FF, cse_slice | met | setup +16.8 ps, hold +9.3 ps | F1 |
+| Setup and hold, every mode, SS and FF, cse_top | met | setup +6.0 ps; hold -8.4 ps in shift at FF (F1); every item met after the scan-input round (I5, I9) | F1, I5, I9 |
+| Routed check on the flow's own extraction | met | slice +5.1 ps SS, +9.6 ps hold FF; top +14.9 ps, +14.9 ps | F1 |
+| Flat timing of the top with the slices' netlists | met | func and bist met (+5.0 ps); shift and capture hold -4.2 ps (F1); every mode met (I7, I11) | F1, I11 |
+| Clock-pin slew at TT, registers | at most 60 ps | slice 27.6 ps, top 31.0 ps (sign-off); every clock pin under 60 at TT but three slice gates at 64 ps | F1, `make clock-slew` |
+| Static IR drop | slice 0.6%, top 1.8% | slice 0.463%; top 3.95% and 4.09% (F1), 2.27% and 2.45% (I8, open) | F1, I8 |
+| Power in the peak-load window | estimate | slice 50.13 mW; top 242.3 mW with the four slices | F1 |
+| Scan rate, 8-bit codes | at least 179.2 Gb/s | 179.27 Gb/s | F1, top bench |
+| Codes a cycle | min(LANES, 128/w) | 16 for w = 1 to 8 with the ring near empty; 13.72 at w = 4 under peak load (open) | F1, slice bench |
+| Beat to staging write | at most 5 cycles | 3 cycles | slice bench |
+| Staging read to write-buffer write | at most 11 cycles | 9 for w of 8 or more, 11 at w = 3; 16 and 12 at w = 1 and 2 (open) | F1, `make latency` |
+| Cells, cse_slice | 70,000 at most (planned 35,000) | 33,313 synthesized | F1 |
+| Cells, cse_top own logic | 81,000 at most (planned 27,500) | 28,084 synthesized | F1 |
+| Die area | slice 19,500 um2, top 121,000 um2 | 19,279 and 119,678 um2 | F1 |
+| SLVT share | at most 35% | slice 8.4%, top 10.0% | F1 |
+| Hold buffers | under 7% of cell area | slice 4.83%, top 5.28% | F1 |
+| Longest chain over shortest | at most 3% | slice 473/472; top 1,892/1,888 through the slices, 848/847 own | F1 |
+| Slice starting utilization | 63% | 62.1% | F1 |
+| Top channels and gaps | at most 12 um | 10.0 to 10.4 um | F1 |
+| Router DRC, DRC deck, LVS | clean | 0, pass, pass at both levels | F1 |
+| Mutants | 85% of all, 70% of control | slice 28 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | F1 |
+| Coverage | 90% of lines and branches | slice 100% and 99.5%; top 99.7% and 99.2% | F1 |
+| Scan shift through every chain, final netlists | passes | 16 slice chains and 24 top chains pass | F1 |
+| BIST through the TAP, final netlist | pass on all 21 macros | pass; a fault in write-buffer bank 2 or staging bank 3 of slice 1 shows its fail bit | F1 |
+| Four-state simulation after reset | no unknown control output | 3,705 samples, none unknown | F1 |
 
 ## What is closed and open
 
-Closed: the specification ([plan](doc/plan.rst), [interface](doc/interface.rst),
-[design review](doc/design_review.rst), [integration notes](doc/integration.rst)),
-the RTL of both levels (frozen), the reference model and both self-checking
-benches with mutants and coverage, constraints by mode, the flow from
-synthesis to routed GDS with an ECO round at both levels, equivalence of the
-final netlists with the RTL, the chain definitions, the scan shift and TAP
-BIST simulations of the final netlists, flat timing, and the project's own
-checks.
+Closed in this work: the outline frozen at its RTL-freeze figures and taken
+as an input; the unpacker's and packer's unreachable logic taken out (design
+review R16); the split step that brings codes of 3 and 5 bits to their
+latency floor (R13), with a committed latency check of every width; the
+slice's clock-pin slew and its timing on both extractions (the flow's own
+extraction gives nets 14% more capacitance than sign-off's, and the
+constraints now follow the parasitics; runs/slice_closure.rst); the top's
+boundary, with one reference for the port budgets in the block's own and
+flat timing (runs/top_closure.rst); power and IR over the peak-load window
+at both levels; the levels check; better tests for the mutants that ports
+can show (runs/mutant_survivors.rst); CI's function checks side by side; and
+`make handoff` with the integration notes.
 
-Open, each with its figure in [signoff/pending](signoff/pending):
+Open, with their figures in [signoff/pending](signoff/pending):
 
-- clock-pin slew on long leaves of the clock trees, in the slice (one leaf
-  net) and at the top (the write-buffer banks' gated clocks);
-- the top's setup (-7.0 ps) and hold (-0.3 ps) misses at the slice
-  boundary, and the levels check, which needs a passing slice run;
-- flat timing of func and bist at SS, whose port budgets count from the
-  mean clock arrival over the flat design's registers;
-- the routed check's own slack readings (slice -4.6 ps, top -0.0 ps), which
-  its extraction after metal fill reads below sign-off's;
-- the 11-cycle latency bound for codes of 1, 2, 3 and 5 bits, which 16 lanes
-  can't meet and which needs the customer's decision.
+- the top's static IR drop, 2.27% (VDD) and 2.45% (VSS) against 1.8% after
+  three grids, with each slice's 50 mW now in the analysis;
+- a whole sign-off run of the top with the scan-input round and the new
+  grid (partial runs pass slack, power and flat timing);
+- the 11-cycle latency bound for codes of 1 and 2 bits (16 and 12 cycles at
+  their floor), which needs the customer's decision on the counting point;
+- the slice's scan rate at peak load below 8 bits (13.72 codes a cycle at
+  w = 4), which needs a write slot ahead of the staging banks (R17);
+- release 1.0, which waits for a clean rebuild that passes at both levels
+  and `signoff run --release` on each.
+
+## Listed weaknesses
+
+These were found by a run, a probe or by reasoning and are left as they
+are, each for the reason given.
+
+- The staging wrapper's assertion that a bank takes one request a cycle
+  (`no_bank_clash`) is disabled only by the BIST select, not until a reset
+  has been seen, so in a four-state run from unknown registers it can fire
+  before the first reset. The four-state check (`make xcheck`) starts with
+  a reset, and sign-off's gate-level runs judge nothing before reset.
+- A set and a clear of one DONE bit in one cycle leave it set ("Limequat-CSE
+  interface", section "Done vector"), but the benches can't tell from the
+  ports which of the two came first, so this rule is stated and not tested.
+- The benches' macro models hold `rd_out` while `ce_in` is low, where the
+  kit's model drives X. A read result used a cycle late would pass in the
+  benches and fail on the real memory. The RTL takes read data in the cycle
+  after the read; no bench checks that against an X.
+- At peak load a slice scans 13.72 codes a cycle at 4 bits, not 16, because
+  a scan read that meets the rank's write in one staging bank waits for it
+  (design review R17, listed in signoff/pending).
+- Clock gates on the slice's root clock net read up to 64 ps of clock-pin
+  slew at TT by the flow's extraction (79 ps at SS), and the top's slice
+  gates 59 ps; sign-off reads only register clock pins, which are at most
+  28 ps at TT. Bounding tree wires at 40 um fixed the gates but broke the
+  top's gate-enable timing (runs S11 and T6).
+- `make clock-slew` reads register, gate and macro clock pins but not the
+  inputs of the tree's own buffers. Flat timing reads those too, and finds
+  up to 109 ps at SS on two of the top's buffers near the root (run I11).
+- Four surviving mutants change nothing at the ports (a staging write enable
+  and chip enable in the slice, a range bound's clear, the packer's output
+  term under contention and the restart settle count), and one in the
+  unpacker's byte shift has no better test yet
+  ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
+- The top's layout has no supply pins of its own; the hand-off abstract
+  marks its M9 straps as VDD and VSS pins. `write_timing_model` leaves out
+  exceptions with `-through` and `-to`, so the hand-off timing views may be
+  tighter than the block.
+
+## Hand-off views
+
+`make handoff` (which `make signoff` ends with) writes these into
+`build/handoff/`, from the final databases of the build; none is committed.
+Run F1 made them. `<level>` is `cse_slice` or `cse_top`.
+
+| File | Content |
+|---|---|
+| `MANIFEST.txt` | SHA-256 and size of every file, the commit, and whether the tree was clean |
+| `<level>/<level>.gds` | final GDS, the top with the four slices merged; the fakeram macros are empty cells |
+| `<level>/<level>.lef` | abstract: signal pins, obstructions, VDD and VSS pins (M6 for the slice, M9 for the top) |
+| `<level>/<level>_{ss,tt,ff}.lib` | timing model per corner from extracted parasitics, each written in a session of its own |
+| `<level>/<level>_{ss,tt,ff}.spef` | parasitics per corner (the kit's rules hold one process corner, so the three agree) |
+| `<level>/<level>.v` | final netlist without physical-only cells (taps, fill, decaps) |
+| `<level>/<level>_physical.v` | final netlist with every cell and its supply connections |
+| `<level>/<level>_{func,bist,shift,capture}.sdc` | each mode's constraints with the port budgets as numbers |
+| `<level>/<level>_scan_chains.txt` | chains: ports, length, element order with inversion parity, lockup latches |
+| `<level>/<level>_scan.stil` | STIL test protocol: chains, 100 MHz waveforms, shift and capture procedures, held pins |
+| `cse_top/cse_top_tap.txt` | TAP instructions, IDCODE, status bits with each fail bit's macro, BIST run sequence |
+
+The integration notes ([doc/integration.rst](doc/integration.rst)) give the
+outline, pins, supply and bump plan, clock insertion, port budgets, resets,
+scan and BIST protocols and latency that go with these views.
 
 ## Building and testing
 
@@ -102,39 +165,26 @@ the synthesis, layout, simulation and equivalence tools listed with their
 versions in [tools/README.rst](tools/README.rst), OpenROAD-flow-scripts with the
 ASAP7 platform (`FLOW_HOME`), Verilator and Python 3.
 
-The test command, which CI runs (`.ci/run`):
-
-```
-make ci-flow &
-signoff run signoff/cse_slice.toml --only lock,design,bench,coverage,mutants
-signoff run signoff/cse_top.toml --only lock,design,bench,coverage,mutants
-wait
-make equiv own-checks xcheck
-```
-
-`make ci-flow` synthesizes both levels, builds the floorplans, swaps in scan
-flops, stitches the chains, places both levels at full size, writes the
-slice's abstract and timing views, runs `signoff run --early` on each placed
-DEF, checks the floorplan and scan targets (`scripts/check_floorplan.py`),
-and goes on through the clock trees, detailed routing, the ECO rounds, fill
-and GDS of both levels. The routed checks then fail on a router DRC
-violation, an unrouted net or negative slack that signoff/pending doesn't
-list. CI then proves each final netlist equal to its RTL under `scan_en` = 0,
-runs the targets that sign-off doesn't measure on the final DEFs, and a
-four-state simulation in which no control output is unknown after reset.
-The flow runs beside the benches; on 15 cores the flow takes about 35
-minutes and the benches with their mutants about 75.
+The test command, which CI runs (`.ci/run`), runs the flow through detailed
+routing (`make ci-flow`) on 8 threads beside the bench, coverage and mutant
+checks of both levels (`signoff run signoff/cse_slice.toml --only
+lock,design,bench,coverage,mutants` on 3 threads and the same for the top on
+5), then `make equiv own-checks xcheck latency`. `make ci-flow` synthesizes
+both levels, builds the floorplans inside the frozen outlines, swaps in scan
+flops, stitches the chains, places both levels, runs `signoff run --early`
+on each placed DEF, checks the floorplan and scan targets, and goes on
+through the clock trees, detailed routing, the two ECO rounds and GDS of
+both levels. The routed checks then fail on a router DRC violation, an
+unrouted net or negative slack that signoff/pending doesn't list.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff` whole on the
-slice and then on the top, and then the project's own checks: the routed
-checks, own checks, the four-state simulation, flat timing (`make
-flat-timing`), the chain definitions (`make scan-chains`, one file a level
-under `build/LEVEL/final/`), the scan shift through every chain and BIST
-through the TAP on the final netlists (`make gate-checks`). It runs outside
-CI and takes about two and a half hours; each whole sign-off run needs
-about 30 GB. `SIGNOFF_ARGS=--record` renews runs/signoff.csv. Its parts
-have each been run (S3, T3 and the own checks on T2b), but not yet as one
-`make signoff` from a clean checkout.
+slice and then on the top, then the project's own checks (the routed
+checks, the clock-pin slew of every clock pin at each corner, the own
+targets, the four-state simulation, the latency of every code width, flat
+timing, the chain definitions, the scan shift through every chain and BIST
+through the TAP on the final netlists) and the hand-off views. Run F1 took
+122 minutes on 15 cores; each whole sign-off run needs about 30 GB.
+`SIGNOFF_ARGS=--record` renews runs/signoff.csv.
 
 ## Layout of the repository
 
@@ -143,9 +193,10 @@ have each been run (S3, T3 and the own checks on T2b), but not yet as one
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `model/` | transaction-level reference model that the benches import |
 | `tb/` | self-checking benches of `cse_slice` and `cse_top`, macro models |
+| `tests/` | the latency bench and the gate-level scan, BIST and four-state benches |
 | `constraints/` | SDC per level and mode (func, shift, capture, bist) |
-| `flow/`, `scripts/` | flow settings, hooks, floorplan generation, scan swap and stitch, checks |
+| `flow/`, `scripts/` | flow settings, hooks, floorplan, scan swap and stitch, ECO, hand-off views, checks |
 | `tools/` | everything that names the team's four tools |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | specification, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs and their records |
