@@ -112,6 +112,6 @@ I11    grid of I8; flat timing of every mode            pass, 8 of 8, setup +5.0
 =====  ===============================================  ==============================================
 
 Runs I9 and I10 were stopped when this work had to end: the clock check of
-I9 had not finished, and the DRC deck of I10 had read 37 of the top's 245
-windows, whose markers fell in the same classes as F1's, which passed. A
+I9 had not finished after 30 minutes, and the DRC deck of I10 had read 98 of
+the top's 245 windows, whose markers fell in the same classes as F1's, which passed. A
 whole sign-off run of the top with these fixes has not been made.
