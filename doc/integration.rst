@@ -34,13 +34,14 @@ routing tracks. The port and pin lists of both levels are in
 Power
 -----
 
-VDD and VSS come from bumps on a 50 um grid over the whole outline, each
-supply on its own M9 straps, 25 um apart. The block's layout has no supply
-pins of its own: the chip's bumps land on the M9 straps, and the hand-off
-abstract marks those straps as VDD and VSS pins. The IR analysis feeds each
-strap at five points under a 16 um bump pad, at the positions listed under
-``[power]`` in signoff/cse_top.toml, and the chip's bump map must put its
-bumps there.
+VDD and VSS come from bumps on a 50 um grid over the whole outline, the VSS
+bumps 25 um from the VDD bumps in both directions. The block's layout has
+no supply pins of its own: the chip's bumps land on the M9 straps, three
+2.0 um straps of a net under each 16 um bump pad, and the hand-off abstract
+marks those straps as VDD and VSS pins. The IR analysis feeds each pad's
+straps at five points along each, at the positions listed under
+``[power]`` in signoff/cse_top.toml (written by scripts/bump_sources.py),
+and the chip's bump map must put its bumps there.
 
 The static drop limit of 3% per rail at 1.25 times the peak-load power is
 2.4% at the peak-load power itself, and it is shared as 1.8% for the top
@@ -49,8 +50,7 @@ the workload runs' window in which every slice scans 4-bit codes against its
 in-list vector while its rank sends a beat every cycle. The macros are taken
 at 3.0 mW (256x128) and 2.5 mW (64x256), as the requirements give. Each
 slice draws 50.13 mW there and its own drop is 0.46%. The top's drop at the
-slices is still 2.27% (VDD) and 2.45% (VSS) against its 1.8%, an open item of
-the block.
+slices is 1.29% (VDD) and 1.42% (VSS) in run I12.
 
 Clocks
 ------
