@@ -51,6 +51,7 @@ T8     cse_top     routed     +15.1    0           +13.1      n/a       0      n
 F1     cse_slice   signoff    +16.8    0           +9.3       n/a       0      6,789       n/a     final_signoff.rst
 F1     cse_top     signoff    +6.0     0           -8.4       n/a       0      5,374       n/a     final_signoff.rst
 I5     cse_top     signoff    +12.3    0           +14.4      n/a       n/a    n/a         n/a     final_signoff.rst
+I12    cse_top     routed     +19.9    0           +13.5      n/a       0      n/a         n/a     final_signoff.rst
 =====  ==========  =========  =======  ==========  =========  ========  =====  ==========  ======  ===========================
 
 From S2 on, routed figures are those of the routed check (``make

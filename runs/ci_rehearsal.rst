@@ -86,5 +86,8 @@ now run side by side, the slice's on 3 threads and the top's on 5, beside
 the flow on 8, and ``make latency`` (about 25 s) joins the own checks. No
 check was dropped and no bench run was shortened: the top's twelve runs
 take about 15 s of simulation in all, and its mutant check is mostly the
-build of the mutated design. The new script has not been timed on a clean
-checkout in this work; its first landing gives the figure.
+build of the mutated design. The landing of commit a9875ca ran this script
+in 3,180 s (53 minutes), 15 minutes less than before and still over the aim
+of 30. The rest is the top's function checks and the flow through the ECO
+rounds of both levels, which run side by side and take about the same time,
+followed by equivalence and the own checks.

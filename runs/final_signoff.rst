@@ -80,14 +80,30 @@ Grid     Straps                                                                D
 F1       M7 pairs every 10.8 um, one M8 and one M9 strap of each net every 50  3.95%, 4.09%
 I4       as F1 but 1.088 um M7 and a second set of 2.0 um M8 straps             2.40%, 2.51%
 I8       M7 pairs every 5.4 um, the second set of M8 straps                     2.27%, 2.45%
+I12      as I8, but M8 of each net every 12.5 um and three 2.0 um M9 a bump     1.29%, 1.42%
 =======  ====================================================================  ===================
 
 The grid of I4 broke the M7 width table (``M7.W.2``, which ends at 0.544 um;
 a DRC run on it, I6, was stopped once 78 such markers had come up), so the
 flow keeps the grid of I8. Moving M8 to one set every 25 um (runs I1 and I2)
 cut M9 short of one bump point at the top edge, which the IR check refuses.
-All three grids leave the top over its 1.8%, and the drop stays listed in
-signoff/pending.
+These three grids left the top over its 1.8%.
+
+The kit's M7, M8 and M9 are all 0.4 ohm a square in the IR analysis, so
+after I8 most of the drop lay in the lateral runs on M8 and M9. A rough sum
+for one 50 um bump cell (3.7 uA per um2 over the slices) gave about 10 mV
+along the single 1.6 um M9 strap between bump rows, 6 mV along the M8
+straps between M9 columns and 1 mV on M7, close to I8's 15.9 mV. Grid I12
+puts three 2.0 um M9 straps of the net under each 16 um bump pad, 5 um apart
+(the grid generator drops a strap 2 um from its neighbour, which it did to
+every second strap of a first try at four), reaching the die's edges so that
+the outer rows' pads lie whole on them, and an M8 strap of each net every
+12.5 um. The IR feed points are five along each of a pad's three straps,
+written by scripts/bump_sources.py. M8 and M9 carry no signals at the top,
+so routing is unchanged: the rebuilt top routed with 0 violations and read
++19.9 ps setup and +13.5 ps hold on the flow's extraction. Run I12, power
+and IR alone on that rebuild, read 1.29% (VDD, 9.0 mV) and 1.42% (VSS,
+9.9 mV), and cse_top:ir left signoff/pending.
 
 The top's power and IR take each slice's power from the slice's own report,
 which they find only while the slice's files match it byte for byte. Run
@@ -109,6 +125,7 @@ I8     grid of I8; power and IR                         fail, 2.27% and 2.45%
 I9     grid of I8; slack and clocks                     slack passes, 84 of 84; clocks not finished
 I10    grid of I8; DRC, LVS, routing, grid              LVS, routing, grid pass; DRC unfinished
 I11    grid of I8; flat timing of every mode            pass, 8 of 8, setup +5.0 ps, hold +9.6 ps
+I12    grid of I12; power and IR                        pass, 1.29% and 1.42%, 242.0 mW
 =====  ===============================================  ==============================================
 
 Runs I9 and I10 were stopped when this work had to end: the clock check of
