@@ -88,6 +88,5 @@ check was dropped and no bench run was shortened: the top's twelve runs
 take about 15 s of simulation in all, and its mutant check is mostly the
 build of the mutated design. The landing of commit a9875ca ran this script
 in 3,180 s (53 minutes), 15 minutes less than before and still over the aim
-of 30. The rest is the top's function checks and the flow through the ECO
-rounds of both levels, which run side by side and take about the same time,
-followed by equivalence and the own checks.
+of 30. The landing's own step times were not available here, so which of
+the side-by-side parts sets the time is not known.
