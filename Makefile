@@ -391,8 +391,8 @@ include tools/gatesim.mk
 $(SLICE)/final/final.v: $(SLICE)/final/final.def ;
 $(TOP)/final/final.v: $(TOP)/final/final.def ;
 
-.PHONY: scan-chains scan-shift tap-bist gate-checks
-gate-checks: scan-shift tap-bist
+.PHONY: scan-chains scan-shift tap-bist xcheck-gates gate-checks
+gate-checks: scan-shift tap-bist xcheck-gates
 
 scan-chains: $(SLICE_CHAINS) $(TOP_CHAINS)
 $(SLICE_CHAINS): $(SLICE)/final/final.v scripts/scan_chains.py
@@ -412,6 +412,13 @@ tap-bist: $(TOP)/final/final.v $(SLICE)/final/final.v $(GATESIM_CELLS)
 	$(call gate_sim,$(GATESIM)/bist.log,tap_bist_tb,$(TOP_GATE_FILES) tests/tap_bist_tb.sv,,,TAP BIST PASS)
 	$(call gate_sim,$(GATESIM)/bist_write_buffer_fault.log,tap_bist_tb,$(TOP_GATE_FILES) tests/tap_bist_tb.sv,,+mem_fault=u_write_buffer.u_bank2 +expect_fail=040000,TAP BIST PASS)
 	$(call gate_sim,$(GATESIM)/bist_staging_fault.log,tap_bist_tb,$(TOP_GATE_FILES) tests/tap_bist_tb.sv,,+mem_fault=u_slice1.u_staging.u_bank3 +expect_fail=000080,TAP BIST PASS)
+
+# The four-state check on the final netlists, every register unknown at start
+XCHECK_PASS := 1 passed, 0 failed
+XCHECK_PLUSARGS ?=
+xcheck-gates: $(TOP)/final/final.v $(SLICE)/final/final.v $(GATESIM_CELLS)
+	$(call gate_sim,$(GATESIM)/xcheck.log,x_check_tb,$(TOP_GATE_FILES) tests/x_check_tb.sv,GATE_NETLIST,$(XCHECK_PLUSARGS),$(XCHECK_PASS))
+	@grep -h '^x check:' $(GATESIM)/xcheck.log
 
 # Staging read to write-buffer write for every code width, on the RTL,
 # against the 11-cycle bound and signoff/pending
@@ -446,6 +453,19 @@ clock-slew: $(SLICE)/final/final.def $(TOP)/final/final.def
 # and then on the top, the project's own checks and the hand-off views. Each
 # part runs however the others end, and the target fails if any fails.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Insertion delay at the top's registers per corner, for the integration notes
+.PHONY: clock-arrival
+clock-arrival: $(TOP)/final/final.def
+	mkdir -p $(TOP)/routed
+	for corner in slow typical fast; do \
+	  libs="$$(case $$corner in slow) echo '$(SLOW_LIBS)';; typical) echo '$(TYPICAL_LIBS)';; fast) echo '$(FAST_LIBS)';; esac)"; \
+	  env LEVEL=cse_top CORNER=$$corner ODB=$(TOP_LAYOUT)/6_final.odb SPEF=$(TOP_LAYOUT)/6_final.spef \
+	    SDC=constraints/cse_top/func.sdc LIB_FILES="$$libs $(SLICE)/views/cse_slice_$$corner.lib" \
+	    $(PNR_SHELL) -no_init -threads 1 -exit scripts/clock_arrival.tcl > $(TOP)/routed/clock_arrival_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP)/routed/clock_arrival_$$corner.log; exit 1; }; \
+	  grep -h '^clock arrival' $(TOP)/routed/clock_arrival_$$corner.log; \
+	done
+
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff own-signoff-checks

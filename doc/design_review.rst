@@ -171,7 +171,7 @@ of the frozen RTL, and R17 from the slice bench's peak-load run.
        round puts delay buffers in front of each slice's clock gate until
        the two means meet ("Limequat-CSE plan", section "Clocks, resets and modes").
        With the ECO rounds on the flow's own cells the top's sign-off meets
-       setup by 6.0 ps (run F1).
+       setup by 24.2 ps (run F2).
      - Routed check of run T2b, sign-off run T3, flat timing.
    * - R16
      - low

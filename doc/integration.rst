@@ -50,7 +50,7 @@ the workload runs' window in which every slice scans 4-bit codes against its
 in-list vector while its rank sends a beat every cycle. The macros are taken
 at 3.0 mW (256x128) and 2.5 mW (64x256), as the requirements give. Each
 slice draws 50.13 mW there and its own drop is 0.46%. The top's drop at the
-slices is 1.29% (VDD) and 1.42% (VSS) in run I12.
+slices is 1.29% (VDD) and 1.42% (VSS) in run F2.
 
 Clocks
 ------
@@ -64,19 +64,19 @@ Clock          Period            Relation
 =============  ================  =============================================================
 
 The block's clock tree is built and balanced inside it. The table gives the
-insertion delay from the ``clk`` pin to the block's registers per corner,
-without the 5% derates, on the layout of run F1. The slices' own registers
-sit as late as the top's: each slice's ``clk`` pin is reached about 200 ps
-after the block's pin at SS, and its tree adds the rest. The chip's tree
-should deliver ``clk`` to the pin with the mean subtracted from its own
-target.
+insertion delay from the ``clk`` pin to the top's registers per corner,
+without the 5% derates, on the layout of run F2 (``make clock-arrival``).
+The slices' own registers sit as late as the top's: each slice's ``clk``
+pin is reached 213 to 228 ps after the block's pin at SS, and its tree adds
+the rest. The chip's tree should deliver ``clk`` to the pin with the mean
+subtracted from its own target.
 
 ========  =============================  ================================
 Corner    Mean insertion at ``clk``      Range over the top's registers
 ========  =============================  ================================
-SS        493 ps                         473 to 543 ps
-TT        353 ps                         340 to 390 ps
-FF        274 ps                         262 to 303 ps
+SS        506 ps                         487 to 541 ps
+TT        366 ps                         351 to 388 ps
+FF        287 ps                         273 to 303 ps
 ========  =============================  ================================
 
 Port budgets

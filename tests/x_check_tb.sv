@@ -88,10 +88,14 @@ module x_check_tb;
     $asserton(0, dut);
   end
 
-  // Resets, asserted together, each held for its minimum length
+  // Resets, asserted together, each held for its minimum length.
+  // +core_reset_cycles shortens the core reset to show the check failing.
+  int core_reset_cycles = CORE_RESET_CYCLES;
+
   initial begin
+    void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
     #1 rst_n = 1'b0;
-    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    repeat (core_reset_cycles) @(posedge clk);
     @(negedge clk) rst_n = 1'b1;
     core_out = 1'b1;
   end
@@ -149,12 +153,24 @@ module x_check_tb;
     end
   endtask
 
+  // The slices' command handshake. A gate netlist keeps only the slices'
+  // ports, so it is read there; the RTL gives the masked ready.
+`ifdef GATE_NETLIST
+  wire [3:0] slice_cmd_valid = {dut.u_slice3.cmd_valid, dut.u_slice2.cmd_valid,
+                                dut.u_slice1.cmd_valid, dut.u_slice0.cmd_valid};
+  wire [3:0] slice_cmd_ready = {dut.u_slice3.cmd_ready, dut.u_slice2.cmd_ready,
+                                dut.u_slice1.cmd_ready, dut.u_slice0.cmd_ready};
+`else
+  wire [3:0] slice_cmd_valid = dut.slice_cmd_valid;
+  wire [3:0] slice_cmd_ready = dut.cmd_ready_masked;
+`endif
+
   // Control outputs, each from the end of its own reset
   always @(posedge clk) begin
     if (core_out && !done) begin
       expect_known("result_valid", result_valid);
-      expect_known("slice cmd_valid", dut.slice_cmd_valid, 4);
-      expect_known("slice cmd_ready", dut.cmd_ready_masked, 4);
+      expect_known("slice cmd_valid", slice_cmd_valid, 4);
+      expect_known("slice cmd_ready", slice_cmd_ready, 4);
       if (result_valid === 1'b1)
         expect_known("result_last", result_last);
     end
