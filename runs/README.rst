@@ -52,13 +52,16 @@ F1     cse_slice   signoff    +16.8    0           +9.3       n/a       0      6
 F1     cse_top     signoff    +6.0     0           -8.4       n/a       0      5,374       n/a     final_signoff.rst
 I5     cse_top     signoff    +12.3    0           +14.4      n/a       n/a    n/a         n/a     final_signoff.rst
 I12    cse_top     routed     +19.9    0           +13.5      n/a       0      n/a         n/a     final_signoff.rst
+F2     cse_slice   signoff    +16.8    0           +9.3       n/a       0      6,789       n/a     release_1.0.rst
+F2     cse_top     signoff    +24.2    0           +12.1      n/a       0      5,325       n/a     release_1.0.rst
 =====  ==========  =========  =======  ==========  =========  ========  =====  ==========  ======  ===========================
 
 From S2 on, routed figures are those of the routed check (``make
 slice-routed-check``, ``make top-routed-check``), which reads the final
 database with the flow's own extraction (there is no metal fill); S3, T3
-the sign-off row of S9, F1 and I5 are the sign-off command's (F1 whole
-runs from a clean checkout, I5 the slack check alone). From S4 on, hold is
+the sign-off row of S9, F1, F2 and I5 are the sign-off command's (F1 and
+F2 whole runs from a clean checkout, I5 the slack check alone). The release
+runs R1 and R2 on F2's layouts are in release_1.0.rst. From S4 on, hold is
 the routed check's at FF, and area is standard-cell area from the hold
 check where it was read. S4 to S9 and T4 ran on the RTL of the freeze, the
 later runs on the RTL of design review rows R13 and R16. The latency runs

@@ -131,4 +131,5 @@ I12    grid of I12; power and IR                        pass, 1.29% and 1.42%, 2
 Runs I9 and I10 were stopped when this work had to end: the clock check of
 I9 had not finished after 30 minutes, and the DRC deck of I10 had read 98 of
 the top's 245 windows, whose markers fell in the same classes as F1's, which passed. A
-whole sign-off run of the top with these fixes has not been made.
+whole sign-off run of the top with these fixes was then made as run F2, which
+passed at both levels (release_1.0.rst).

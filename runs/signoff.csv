@@ -38,16 +38,16 @@ cse_top,bench_sustained_cycles,2164
 cse_top,bench_sustained_ready_stall_cycles,122
 cse_top,bench_sustained_words,504
 cse_top,bench_w9_codes_per_cycle,14.222
-cse_top,cell_area_um2,5374.25
+cse_top,cell_area_um2,5325.24
 cse_top,core_area_um2,117045
 cse_top,die_area_um2,119678
 cse_top,excepted_endpoints,2008
 cse_top,exceptions,67
-cse_top,hold_slack_ns,-0.008382
+cse_top,hold_slack_ns,0.012066
 cse_top,max_delays_ns,34.714
 cse_top,period_ns,0.714
-cse_top,power_mw,242.346
-cse_top,setup_slack_ns,0.006046
+cse_top,power_mw,242.025
+cse_top,setup_slack_ns,0.024239
 cse_top,synth_cells,28094
 cse_top,timed_endpoints,62240
-cse_top,wire_length_um,591037
+cse_top,wire_length_um,586989

@@ -12,89 +12,101 @@ stream. Test access is full scan and memory BIST through an IEEE 1149.1 TAP.
 
 ![cse_top after routing](runs/cse_top_routed.png)
 
-The routed top of run F1: the four slices along the south edge, the
+The routed top of run F2: the four slices along the south edge, the
 write-buffer banks as two facing pairs in the central column with the
 descriptor table below them, and the north band that carries the crossbar's
-buses, the command bus, the register port and the TAP.
-
-**Status.** The slice is signed off: run F1, one `make signoff` from a clean
-checkout of commit 504bbbd, gave `SIGNOFF PASS cse_slice`. The top is **not
-signed off**. In the same run it passed 27 checks, the levels check on the
-slice's passing run among them, and failed two: static IR drop (3.95% and
-4.09% against 1.8%, now that the analysis carries the slices' current) and
-hold in shift and capture at FF on three scan inputs into slice 0 (-8.4 ps).
-The scan inputs are mended by an ECO round of their own (partial runs I5 and
-I9 pass every slack item, flat timing passes every mode). The grid over the
-slices is stronger, which brought the drop to 2.27% and 2.45% (run I8), still
-over the top's 1.8% after three grids, so it stays open in
-[signoff/pending](signoff/pending). No whole run of the top has been made
-with these fixes, and release 1.0 waits for one that passes.
+buses, the command bus, the register port and the TAP. The green columns
+are the M9 supply straps, three of a net under each bump.
 
 ## Targets and results
 
-Every figure comes from run F1, one `make signoff SIGNOFF_ARGS=--record`
-from a clean checkout of commit 504bbbd, unless another run is named
-([runs](runs/README.rst), [runs/final_signoff.rst](runs/final_signoff.rst)).
+Every figure comes from run F2, one `make signoff SIGNOFF_ARGS=--record`
+from a clean checkout of commit 5508f1a, unless another run is named
+([runs/release_1.0.rst](runs/release_1.0.rst), [runs](runs/README.rst)).
 Figures resting on the fakeram macros' typical-only views (timing, power,
 IR) are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sign-off, cse_slice | SIGNOFF PASS | PASS, 28 checks | F1 |
-| Sign-off, cse_top | SIGNOFF PASS | FAIL on IR drop and scan-input hold (F1); the hold is mended, the drop is open | F1, I8, I9 |
-| Setup and hold, every mode, SS and FF, cse_slice | met | setup +16.8 ps, hold +9.3 ps | F1 |
-| Setup and hold, every mode, SS and FF, cse_top | met | setup +6.0 ps; hold -8.4 ps in shift at FF (F1); every item met after the scan-input round (I5, I9) | F1, I5, I9 |
-| Routed check on the flow's own extraction | met | slice +5.1 ps SS, +9.6 ps hold FF; top +14.9 ps, +14.9 ps | F1 |
-| Flat timing of the top with the slices' netlists | met | func and bist met (+5.0 ps); shift and capture hold -4.2 ps (F1); every mode met (I7, I11) | F1, I11 |
-| Clock-pin slew at TT, registers | at most 60 ps | slice 27.6 ps, top 31.0 ps (sign-off); every clock pin under 60 at TT but three slice gates at 64 ps | F1, `make clock-slew` |
-| Static IR drop | slice 0.6%, top 1.8% | slice 0.463%; top 3.95% and 4.09% (F1), 2.27% and 2.45% (I8, open) | F1, I8 |
-| Power in the peak-load window | estimate | slice 50.13 mW; top 242.3 mW with the four slices | F1 |
-| Scan rate, 8-bit codes | at least 179.2 Gb/s | 179.27 Gb/s | F1, top bench |
-| Codes a cycle | min(LANES, 128/w) | 16 for w = 1 to 8 with the ring near empty; 13.72 at w = 4 under peak load (open) | F1, slice bench |
+| Sign-off, cse_slice | SIGNOFF PASS | PASS, 28 checks | F2 |
+| Sign-off, cse_top | SIGNOFF PASS | PASS, 29 checks | F2 |
+| Release bars, both levels | SIGNOFF PASS with `--release` | PASS at both levels | R1, R2 |
+| Setup and hold, every mode, SS and FF, cse_slice | met | setup +16.8 ps, hold +9.3 ps | F2 |
+| Setup and hold, every mode, SS and FF, cse_top | met | setup +24.2 ps, hold +12.1 ps | F2 |
+| Routed check on the flow's own extraction | met | slice +5.1 ps SS, +9.6 ps hold FF; top +19.9 ps, +13.5 ps | F2 |
+| Flat timing of the top with the slices' netlists | met | every mode at SS and FF, setup +5.0 ps, hold +9.6 ps | F2 |
+| Clock-pin slew at TT, registers | at most 60 ps | slice 27.6 ps, top 30.5 ps; three slice clock gates at 60 to 64 ps (listed below) | F2, `make clock-slew` |
+| Static IR drop | slice 0.6%, top 1.8% | slice 0.463%; top 1.29% (VDD) and 1.42% (VSS) | F2 |
+| Power in the peak-load window | estimate | slice 50.13 mW; top 242.0 mW with the four slices | F2 |
+| Scan rate, 8-bit codes | at least 179.2 Gb/s | 179.27 Gb/s | F2, top bench |
+| Codes a cycle | min(LANES, 128/w) | 16 for w = 1 to 8 with the ring near empty; 13.72 at w = 4 under peak load (open) | F2, slice bench |
 | Beat to staging write | at most 5 cycles | 3 cycles | slice bench |
-| Staging read to write-buffer write | at most 11 cycles | 9 for w of 8 or more, 11 at w = 3; 16 and 12 at w = 1 and 2 (open) | F1, `make latency` |
-| Cells, cse_slice | 70,000 at most (planned 35,000) | 33,313 synthesized | F1 |
-| Cells, cse_top own logic | 81,000 at most (planned 27,500) | 28,084 synthesized | F1 |
-| Die area | slice 19,500 um2, top 121,000 um2 | 19,279 and 119,678 um2 | F1 |
-| SLVT share | at most 35% | slice 8.4%, top 10.0% | F1 |
-| Hold buffers | under 7% of cell area | slice 4.83%, top 5.28% | F1 |
-| Longest chain over shortest | at most 3% | slice 473/472; top 1,892/1,888 through the slices, 848/847 own | F1 |
-| Slice starting utilization | 63% | 62.1% | F1 |
-| Top channels and gaps | at most 12 um | 10.0 to 10.4 um | F1 |
-| Router DRC, DRC deck, LVS | clean | 0, pass, pass at both levels | F1 |
-| Mutants | 85% of all, 70% of control | slice 28 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | F1 |
-| Coverage | 90% of lines and branches | slice 100% and 99.5%; top 99.7% and 99.2% | F1 |
-| Scan shift through every chain, final netlists | passes | 16 slice chains and 24 top chains pass | F1 |
-| BIST through the TAP, final netlist | pass on all 21 macros | pass; a fault in write-buffer bank 2 or staging bank 3 of slice 1 shows its fail bit | F1 |
-| Four-state simulation after reset | no unknown control output | 3,705 samples, none unknown | F1 |
+| Staging read to write-buffer write | at most 11 cycles | 9 for w of 8 or more, 11 at w = 3; 16 and 12 at w = 1 and 2 (open) | F2, `make latency` |
+| Cells, cse_slice | 70,000 at most (planned 35,000) | 33,313 synthesized | F2 |
+| Cells, cse_top own logic | 81,000 at most (planned 27,500) | 28,084 synthesized | F2 |
+| Die area | slice 19,500 um2, top 121,000 um2 | 19,279 and 119,678 um2 | F2 |
+| SLVT share | at most 35% | slice 8.4%, top 11.7% | F2 |
+| Hold buffers | under 7% of cell area | slice 4.83%, top 4.65% | F2 |
+| Longest chain over shortest | at most 3% | slice 473/472; top 1,892/1,888 through the slices, 848/847 own | F2 |
+| Slice starting utilization | 63% | 62.1% | F2 |
+| Top channels and gaps | at most 12 um | 10.0 to 10.4 um | F2 |
+| Router DRC, DRC deck, LVS | clean | 0, pass, pass at both levels | F2 |
+| Mutants | 85% of all, 70% of control | slice 28 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | F2 |
+| Coverage | 90% of lines and branches | slice 100% and 99.5%; top 99.7% and 99.2% | F2 |
+| Scan shift through every chain, final netlists | passes | 16 slice chains and 24 top chains pass | F2 |
+| BIST through the TAP, final netlist | pass on all 21 macros | pass; a fault in write-buffer bank 2 or staging bank 3 of slice 1 shows its fail bit | F2 |
+| Four-state simulation after reset | no unknown control output | 3,705 samples on the RTL and 3,705 on the final netlists, none unknown | F2, `make xcheck-gates` |
 
-## What is closed and open
+## Release 1.0
 
-Closed in this work: the outline frozen at its RTL-freeze figures and taken
-as an input; the unpacker's and packer's unreachable logic taken out (design
-review R16); the split step that brings codes of 3 and 5 bits to their
-latency floor (R13), with a committed latency check of every width; the
-slice's clock-pin slew and its timing on both extractions (the flow's own
-extraction gives nets 14% more capacitance than sign-off's, and the
-constraints now follow the parasitics; runs/slice_closure.rst); the top's
-boundary, with one reference for the port budgets in the block's own and
-flat timing (runs/top_closure.rst); power and IR over the peak-load window
-at both levels; the levels check; better tests for the mutants that ports
-can show (runs/mutant_survivors.rst); CI's function checks side by side; and
-`make handoff` with the integration notes.
+Release 1.0 is the design of commit 5508f1a, and its records are in the
+commit that adds runs/release_1.0.rst. From a clean checkout of 5508f1a,
+`make signoff` built both levels to GDS, signed off both
+(`SIGNOFF PASS cse_slice`, `SIGNOFF PASS cse_top`), passed every own check
+and wrote the hand-off views in 124 minutes (run F2). In the same checkout,
+`signoff run --release`, under whose bars no sign-off item may stand open,
+then gave `SIGNOFF PASS` on both levels (runs R1 and R2, 52 and 80 minutes
+side by side).
 
-Open, with their figures in [signoff/pending](signoff/pending):
+Signed off: cse_slice, the hardened partition, and cse_top with the four
+slices placed, at 1.4 GHz in every mode at SS and FF, with the checks that
+the sign-off command makes (function, coverage, mutants, equivalence,
+crossings, timing, slew, power, IR, routing, DRC and LVS) and the project's
+own checks.
 
-- the top's static IR drop, 2.27% (VDD) and 2.45% (VSS) against 1.8% after
-  three grids, with each slice's 50 mW now in the analysis;
-- a whole sign-off run of the top with the scan-input round and the new
-  grid (partial runs pass slack, power and flat timing);
-- the 11-cycle latency bound for codes of 1 and 2 bits (16 and 12 cycles at
-  their floor), which needs the customer's decision on the counting point;
-- the slice's scan rate at peak load below 8 bits (13.72 codes a cycle at
-  w = 4), which needs a write slot ahead of the staging banks (R17);
-- release 1.0, which waits for a clean rebuild that passes at both levels
-  and `signoff run --release` on each.
+Open, outside the sign-off command's checks and listed in
+[signoff/pending](signoff/pending):
+
+- Codes of 1 and 2 bits take 16 and 12 cycles from staging read to
+  write-buffer write against the 11 of the requirements. At 16 lanes a beat
+  of 128 or 64 codes needs 8 or 4 evaluation steps, so both are at their
+  floor for the plan's counting point; the customer must decide the
+  counting point ([runs/latency.rst](runs/latency.rst)). Codes of 3 bits
+  meet the bound at their floor of 11 cycles.
+- At peak load a slice scans 13.72 codes a cycle at 4 bits, not 16, because
+  a scan read that meets the rank's write in one staging bank waits for it.
+  From 8 bits the rate is met. A fix needs a write slot ahead of the
+  staging banks (design review R17).
+
+The hand-off views are listed under [Hand-off views](#hand-off-views).
+
+## What was closed
+
+The outline was frozen at its RTL-freeze figures and taken as an input; the
+unpacker's and packer's unreachable logic was taken out (design review
+R16); a split step brings codes of 3 and 5 bits to their latency floor
+(R13), with a committed latency check of every width; the slice's
+clock-pin slew and its timing on both extractions were closed (the flow's
+own extraction gives nets 14% more capacitance than sign-off's;
+runs/slice_closure.rst); the top's boundary has one reference for the port
+budgets in the block's own and flat timing (runs/top_closure.rst); power
+and IR are judged over the peak-load window at both levels; the top's grid
+meets its IR share with three M9 straps under each bump and denser M8 (run
+I12, runs/final_signoff.rst); the scan inputs' hold at the top is mended by
+an ECO round of its own; the levels check passes on the slice's passing
+run; the mutants that the ports can show have better tests
+(runs/mutant_survivors.rst); CI's function checks run side by side; and
+`make handoff` writes the integration views.
 
 ## Listed weaknesses
 
@@ -123,7 +135,9 @@ are, each for the reason given.
   top's gate-enable timing (runs S11 and T6).
 - `make clock-slew` reads register, gate and macro clock pins but not the
   inputs of the tree's own buffers. Flat timing reads those too, and finds
-  up to 109 ps at SS on two of the top's buffers near the root (run I11).
+  up to 91.8 ps at SS and 80.9 ps at FF at the top (180 and 16 clock pins
+  over 60 ps, run F2); there is no limit at those corners, and sign-off's
+  limit at TT is met.
 - Four surviving mutants change nothing at the ports (a staging write enable
   and chip enable in the slice, a range bound's clear, the packer's output
   term under contention and the restart settle count), and one in the
@@ -138,7 +152,7 @@ are, each for the reason given.
 
 `make handoff` (which `make signoff` ends with) writes these into
 `build/handoff/`, from the final databases of the build; none is committed.
-Run F1 made them. `<level>` is `cse_slice` or `cse_top`.
+Run F2 made them. `<level>` is `cse_slice` or `cse_top`.
 
 | File | Content |
 |---|---|
@@ -182,8 +196,8 @@ slice and then on the top, then the project's own checks (the routed
 checks, the clock-pin slew of every clock pin at each corner, the own
 targets, the four-state simulation, the latency of every code width, flat
 timing, the chain definitions, the scan shift through every chain and BIST
-through the TAP on the final netlists) and the hand-off views. Run F1 took
-122 minutes on 15 cores; each whole sign-off run needs about 30 GB.
+through the TAP and the four-state simulation on the final netlists) and
+the hand-off views. Run F2 took 124 minutes on 15 cores; each whole sign-off run needs about 30 GB.
 `SIGNOFF_ARGS=--record` renews runs/signoff.csv.
 
 ## Layout of the repository
