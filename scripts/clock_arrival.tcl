@@ -2,14 +2,7 @@
 # derates: mean, earliest and latest. The slices count by their clock pins
 # in the top's budgets, so their instances are left out here.
 
-foreach library $::env(LIB_FILES) {
-  read_liberty $library
-}
-read_db $::env(ODB)
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] read_routed.tcl]
 unset_timing_derate
 
 set arrivals {}

@@ -2,14 +2,7 @@
 # every register, gate, macro and tree-cell clock pin, against a limit.
 # Each corner runs in a session of its own.
 
-foreach library $::env(LIB_FILES) {
-  read_liberty $library
-}
-read_db $::env(ODB)
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] read_routed.tcl]
 
 set limit $::env(LIMIT_PS)
 set pins {}

@@ -2,16 +2,7 @@
 # parasitics, and the nets that have pins but no wire. Each corner runs in a
 # session of its own.
 
-foreach library $::env(LIB_FILES) {
-  read_liberty $library
-}
-read_db $::env(ODB)
-# Parasitics ahead of the constraints, since the port budgets count from the
-# mean clock arrival that the constraints compute when they are read
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] read_routed.tcl]
 
 set reports $::env(REPORTS)
 set corner $::env(CORNER)
