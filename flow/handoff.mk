@@ -32,9 +32,9 @@ define handoff_timing
 endef
 
 # Abstract with supply pins on their layer, and the netlists:
-# $(call handoff_layout,LEVEL,ODB,SUPPLY LAYER)
+# $(call handoff_layout,LEVEL,ODB,SUPPLY LAYER,1 for pins made from the straps)
 define handoff_layout
-	env ODB=$(2) SUPPLY_LAYER=$(3) LEF=$(HANDOFF)/$(1)/$(1).lef \
+	env ODB=$(2) SUPPLY_LAYER=$(3) STRAP_PINS=$(4) LEF=$(HANDOFF)/$(1)/$(1).lef \
 	  NETLIST=$(HANDOFF)/$(1)/$(1).v PHYSICAL_NETLIST=$(HANDOFF)/$(1)/$(1)_physical.v \
 	  $(PNR_SHELL) -no_init -threads $(THREADS) -exit flow/handoff_layout.tcl > $(HANDOFF_WORK)/$(1)/layout.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/$(1)/layout.log; exit 1; }
@@ -81,7 +81,7 @@ $(HANDOFF_WORK)/cse_slice.done: $(SLICE)/final/final.def $(HANDOFF_SCRIPTS) $(wi
 $(HANDOFF_WORK)/cse_top.done: $(TOP)/final/final.def $(HANDOFF_WORK)/cse_slice.done $(HANDOFF_SCRIPTS) \
   $(wildcard constraints/cse_top/*.sdc) scripts/tap_instructions.py doc/interface.rst $(TOP_RTL)
 	$(call handoff_start,cse_top)
-	$(call handoff_layout,cse_top,$(TOP_LAYOUT)/6_final.odb,M9)
+	$(call handoff_layout,cse_top,$(TOP_LAYOUT)/6_final.odb,M9,1)
 	$(call handoff_timing,cse_top,$(TOP_LAYOUT)/6_final.odb,flow/top_rc.tcl,$(HANDOFF)/cse_slice/cse_slice)
 	$(call handoff_sdc,cse_top,$(TOP_LAYOUT)/6_final.odb,$(HANDOFF)/cse_slice/cse_slice)
 	$(PYTHON) scripts/scan_chains.py --netlist $(HANDOFF)/cse_top/cse_top.v --top cse_top \

@@ -5,14 +5,28 @@ set block [ord::get_db_block]
 set supply_layer [[ord::get_db_tech] findLayer $::env(SUPPLY_LAYER)]
 
 # Supply pins
-# A level whose grid was built without supply pins (the top's, fed from
-# bumps) gets them here, on its straps of the supply layer, so that the
-# abstract carries them. The database itself is not written back.
+# A level fed from bumps (the top) gets its pins here, on its straps of the
+# supply layer, so that the abstract carries them where the bumps land. Its
+# grid generator leaves only slivers where the straps meet the die's edge,
+# and those are taken out. The database itself is not written back.
+set strap_pins [expr {[info exists ::env(STRAP_PINS)] && $::env(STRAP_PINS) eq "1"}]
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} || [llength [$net getBTerms]] > 0} {
+  if {[$net getSigType] ni {POWER GROUND}} {
     continue
   }
-  set term [odb::dbBTerm_create $net [$net getName]]
+  if {[llength [$net getBTerms]] > 0} {
+    if {!$strap_pins} {
+      continue
+    }
+    foreach old [$net getBTerms] {
+      foreach pin [$old getBPins] {
+        odb::dbBPin_destroy $pin
+      }
+    }
+    set term [lindex [$net getBTerms] 0]
+  } else {
+    set term [odb::dbBTerm_create $net [$net getName]]
+  }
   $term setSigType [$net getSigType]
   $term setIoType INOUT
   $term setSpecial

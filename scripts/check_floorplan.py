@@ -19,6 +19,7 @@ UTILIZATION = 0.63
 UTILIZATION_TOLERANCE = 0.01
 CHANNEL_MAX = 12.0
 BAND_MIN = 25.0
+BUMP_PITCH = 50.0
 CHAIN_SPREAD = 0.03
 # DEF orientations without a quarter turn
 UPRIGHT = {"N", "S", "FN", "FS"}
@@ -94,9 +95,12 @@ def read_def(path):
         else:
             components[unescape(name)] = (master, None, None, None)
     pins = {}
+    supply_pins = set()
     section = text[text.index("\nPINS"):text.index("END PINS")]
     for found in re.finditer(r"^\s*- (\S+) \+ NET.*?;", section, re.M | re.S):
         block = found.group(0)
+        if re.search(r"\+ USE (POWER|GROUND)", block):
+            supply_pins.add(unescape(found.group(1)))
         layer = re.search(r"\+ LAYER (\S+)", block)
         place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", block)
         pins[unescape(found.group(1))] = (layer.group(1) if layer else None,
@@ -106,7 +110,7 @@ def read_def(path):
     section = text[text.index("\nNETS"):text.index("END NETS")]
     for found in re.finditer(r"^\s*- (\S+)(.*?);", section, re.M | re.S):
         nets[unescape(found.group(1))] = [(unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", found.group(2))]
-    return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets}
+    return {"die": die, "rows": rows, "components": components, "pins": pins, "supply_pins": supply_pins, "nets": nets}
 
 
 def read_settings(path):
@@ -137,8 +141,9 @@ def check_pins(design, rules, max_layer):
         check(bool(names), f"ports {pattern} exist")
         wrong = [name for name in names if pins[name][1] is None or edge_of(design, pins[name]) != edge]
         check(not wrong, f"ports {pattern} on the {edge} edge" + (f" (not: {wrong[:3]})" if wrong else ""))
-    high = [name for name, (layer, _, _) in pins.items() if layer not in LAYERS[:LAYERS.index(max_layer) + 1]]
-    check(not high, f"every pin on {max_layer} or below" + (f" (not: {high[:3]})" if high else ""))
+    high = [name for name, (layer, _, _) in pins.items()
+            if name not in design["supply_pins"] and layer not in LAYERS[:LAYERS.index(max_layer) + 1]]
+    check(not high, f"every signal pin on {max_layer} or below" + (f" (not: {high[:3]})" if high else ""))
 
 
 def box(component, sizes):
@@ -366,8 +371,12 @@ def check_top(build, sizes):
     check(min(north) >= column_left - CHANNEL_MAX and max(north) <= column_right + CHANNEL_MAX, "result, clk and rst_n pins above the column")
     check(settings.get("MAX_ROUTING_LAYER") == "M7", f"signals routed up to M7 ({settings.get('MAX_ROUTING_LAYER')})")
     pdn = Path(settings["PDN_TCL"].replace("$(PROJECT)/", "")).read_text()
-    check(re.search(r"-layer M8 .*-pitch 50", pdn) is not None and re.search(r"-layer M9 .*-pitch 50", pdn) is not None,
-          "M8 and M9 straps on the 50 um bump grid")
+    m9_pitches = re.findall(r"-layer M9 .*?-pitch (\S+)", pdn)
+    m8_pitches = re.findall(r"-layer M8 .*?-pitch (\S+)", pdn)
+    check(bool(m9_pitches) and all(float(pitch) == BUMP_PITCH for pitch in m9_pitches),
+          f"M9 straps on the {BUMP_PITCH:g} um bump grid ({', '.join(m9_pitches)})")
+    check(bool(m8_pitches) and all((BUMP_PITCH / float(pitch)).is_integer() for pitch in m8_pitches),
+          f"M8 straps repeat within the bump grid ({', '.join(m8_pitches)})")
     check_scan(design, settings)
 
 
