@@ -35,10 +35,10 @@ Power
 -----
 
 VDD and VSS come from bumps on a 50 um grid over the whole outline, the VSS
-bumps 25 um from the VDD bumps in both directions. The block's layout has
-no supply pins of its own: the chip's bumps land on the M9 straps, three
-2.0 um straps of a net under each 16 um bump pad, and the hand-off abstract
-marks those straps as VDD and VSS pins. The IR analysis feeds each pad's
+bumps 25 um from the VDD bumps in both directions. The chip's bumps land on
+the M9 straps, three 2.0 um straps of a net under each 16 um bump pad, and
+the hand-off abstract marks those straps as VDD and VSS pins. (The layout
+database itself has only slivers at the die's edge as supply pins.) The IR analysis feeds each pad's
 straps at five points along each, at the positions listed under
 ``[power]`` in signoff/cse_top.toml (written by scripts/bump_sources.py),
 and the chip's bump map must put its bumps there.

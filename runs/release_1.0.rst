@@ -128,10 +128,24 @@ the check is seen to work::
 Hand-off
 --------
 
-``make handoff`` wrote 33 files and MANIFEST.txt into ``build/handoff/``.
-The manifest names commit 5508f1a and says "tree modified", because
-``--record`` had rewritten runs/signoff.csv in the checkout before the views
-were written; no design input was changed.
+F2's ``make handoff`` wrote 33 files and MANIFEST.txt into
+``build/handoff/``. Reading them after the run showed that the top's
+abstract carried as VDD and VSS pins only the slivers, 0.04 um tall, that
+the grid generator leaves where the M9 straps meet the die's edge, not the
+straps under the bumps. The hand-off script now replaces those slivers
+with the straps (28 for VDD and 30 for VSS), and ``make handoff`` ran again
+in F2's checkout at commit 56be3e9, on F2's databases, in under two
+minutes. The new manifest names commit 56be3e9 with a clean tree; of the
+33 files only ``cse_top/cse_top.lef`` differs from F2's first set::
+
+    handoff: supply pin VDD made from 28 straps on M9
+    handoff: supply pin VSS made from 30 straps on M9
+    handoff: abstract pin VDD, 28 shapes on M9
+    handoff: abstract pin VSS, 30 shapes on M9
+    handoff: 33 files in build/handoff
+
+The same slivers made the floorplan check of CI fail on the new grid
+("every pin on M7 or below"), which it now judges on signal pins alone.
 
 What stays open
 ---------------

@@ -143,8 +143,9 @@ are, each for the reason given.
   term under contention and the restart settle count), and one in the
   unpacker's byte shift has no better test yet
   ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
-- The top's layout has no supply pins of its own; the hand-off abstract
-  marks its M9 straps as VDD and VSS pins. `write_timing_model` leaves out
+- The top's layout database and GDS carry as VDD and VSS pins only slivers
+  where its M9 straps meet the die's edge, left by the grid generator; the
+  hand-off abstract replaces them by the straps. `write_timing_model` leaves out
   exceptions with `-through` and `-to`, so the hand-off timing views may be
   tighter than the block.
 
@@ -152,7 +153,9 @@ are, each for the reason given.
 
 `make handoff` (which `make signoff` ends with) writes these into
 `build/handoff/`, from the final databases of the build; none is committed.
-Run F2 made them. `<level>` is `cse_slice` or `cse_top`.
+Run F2 made them, and the top's abstract was written again on F2's
+databases at commit 56be3e9 with its supply pins on the M9 straps
+([runs/release_1.0.rst](runs/release_1.0.rst)). `<level>` is `cse_slice` or `cse_top`.
 
 | File | Content |
 |---|---|
