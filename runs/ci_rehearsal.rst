@@ -88,5 +88,9 @@ check was dropped and no bench run was shortened: the top's twelve runs
 take about 15 s of simulation in all, and its mutant check is mostly the
 build of the mutated design. The landing of commit a9875ca ran this script
 in 3,180 s (53 minutes), 15 minutes less than before and still over the aim
-of 30. The landing's own step times were not available here, so which of
-the side-by-side parts sets the time is not known.
+of 30. A rehearsal of commit 56be3e9 from a clean clone with an empty home
+folder passed in 3,200 s (53 minutes): the flow through routing, the
+slice's function checks and the top's bench and coverage ran side by side,
+the top's mutant check ended after 52 minutes, and equivalence and the own
+checks took about 2 more. The top's mutant check, which builds each mutated
+design, sets the time.
