@@ -39,10 +39,12 @@ slice BIST       ``cse_slice_bist``     March C- (``cse_march``) on the four sta
 ===============  =====================  =========================================================================================
 
 A rank write and a scan read fall in different banks except when their
-address phases slip. In that cycle the write goes first and the read waits
-one cycle. That is rare while the ring is near empty, but with a rank that
-writes every cycle and codes under 8 bits it costs about a seventh of the
-scan rate (see `Open items`_). The in-list vector (1,024 flops, plus as many for the next
+address phases slip. In that cycle the read goes first, and the beat waits
+one cycle in the stream reader's write slot. The next read is then in the
+following bank, so the slot always empties in the next cycle, beside the
+next beat, which is one ring address on and so in a third bank. A deferred
+beat reaches its bank one edge later, and the scan never waits for the
+rank (design review R17). The in-list vector (1,024 flops, plus as many for the next
 job) fans out to every lane, and it may be copied once per group of lanes
 where its fan-out limits timing or routing.
 
@@ -108,7 +110,8 @@ P+1    ring address and data                staging wrapper register
 P+2    bank write                           staging macro (write edge)
 =====  ===================================  ==============================
 
-That is 3 of the 5 cycles allowed. Both latencies run from the start of the
+That is 3 of the 5 cycles allowed, or 4 for a beat that waits in the write
+slot. Both latencies run from the start of the
 first cycle to the macro's write clock edge. In cycle numbers, a word held in
 the write-buffer wrapper's register in cycle B has a latency of B - A + 1, and
 a beat held in the staging wrapper's register in cycle W has a latency of

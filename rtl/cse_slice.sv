@@ -82,6 +82,9 @@ module cse_slice #(
   logic         write_valid;
   logic [9:0]   write_addr;
   logic [127:0] write_data;
+  logic         slot_valid;
+  logic [9:0]   slot_addr;
+  logic [127:0] slot_data;
 
   cse_stream_reader u_reader (
     .clk         (clk),
@@ -97,6 +100,9 @@ module cse_slice #(
     .write_valid (write_valid),
     .write_addr  (write_addr),
     .write_data  (write_data),
+    .slot_valid  (slot_valid),
+    .slot_addr   (slot_addr),
+    .slot_data   (slot_data),
     .stage_free  (stage_free),
     .overflow    (overflow)
   );
@@ -107,6 +113,9 @@ module cse_slice #(
     .write_valid (write_valid),
     .write_addr  (write_addr),
     .write_data  (write_data),
+    .slot_valid  (slot_valid),
+    .slot_addr   (slot_addr),
+    .slot_data   (slot_data),
     .read_valid  (read_issue),
     .read_addr   (read_addr),
     .bist_ce     (bist_ce),
@@ -344,13 +353,21 @@ module cse_slice #(
   );
 
 `ifndef SYNTHESIS
-  // beat valid at the pins: reader register at edge 1, wrapper register at edge 2, macro write at edge 3
+  // Beat valid at the pins: reader register at edge 1, wrapper register at
+  // edge 2, macro write at edge 3, or at edge 4 through the write slot
   property beat_to_macro_write;
     @(posedge clk) disable iff (!reset_n)
-      $past(u_reader.accept, 2) |-> (u_staging.u_bank0.we_q || u_staging.u_bank1.we_q
-                                     || u_staging.u_bank2.we_q || u_staging.u_bank3.we_q);
+      $past(u_reader.accept, 2) && !$past(u_reader.beat_defer) |-> (u_staging.u_bank0.we_q || u_staging.u_bank1.we_q
+                                                                   || u_staging.u_bank2.we_q || u_staging.u_bank3.we_q);
   endproperty
   assert property (beat_to_macro_write);
+
+  property deferred_beat_to_macro_write;
+    @(posedge clk) disable iff (!reset_n)
+      $past(u_reader.beat_defer, 2) && !$past(restart, 2) |-> (u_staging.u_bank0.we_q || u_staging.u_bank1.we_q
+                                                               || u_staging.u_bank2.we_q || u_staging.u_bank3.we_q);
+  endproperty
+  assert property (deferred_beat_to_macro_write);
 
   // Staging read to result edge register. The read address enters the
   // wrapper register at edge 1 and the step that reads the beat is at the

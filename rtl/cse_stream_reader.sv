@@ -3,8 +3,9 @@
 // ring in the next cycle, so a beat reaches the macro's write edge three
 // edges after the cycle in which it is valid at the pins. The reader also
 // keeps the free count, detects overflow and grants the scan's ring reads.
-// A read may take a beat from the cycle after its write request, and it
-// waits a cycle when it falls in the bank being written, the write winning.
+// A read may take a beat from the cycle after its write request. A read
+// wins its bank: a beat whose bank the scan reads in the same cycle waits
+// one cycle in the write slot and reaches the macro one edge later.
 module cse_stream_reader (
   input  logic         clk,
   input  logic         rst_n,
@@ -19,6 +20,9 @@ module cse_stream_reader (
   output logic         write_valid,
   output logic [9:0]   write_addr,
   output logic [127:0] write_data,
+  output logic         slot_valid,
+  output logic [9:0]   slot_addr,
+  output logic [127:0] slot_data,
   output logic [10:0]  stage_free,
   output logic         overflow
 );
@@ -33,6 +37,7 @@ module cse_stream_reader (
   logic [10:0] unread;
   logic        unread_any;
   logic        beat_clock;
+  logic        slot_clock;
 
   // beat acceptance
   logic accept;
@@ -62,18 +67,41 @@ module cse_stream_reader (
       beat_valid <= accept;
   end
 
-  assign write_valid = beat_valid;
-  assign write_addr = write_pointer;
-
-  // read grant
-  logic clash;
+  // read grant, the read winning its bank
+  logic beat_defer;
 
   always_comb begin
-    clash = beat_valid && (write_pointer[1:0] == read_pointer[1:0]);
-    read_issue = read_want && unread_any && !clash;
+    read_issue = read_want && unread_any;
+    beat_defer = beat_valid && read_issue && (write_pointer[1:0] == read_pointer[1:0]);
+    write_valid = beat_valid && !beat_defer;
   end
 
+  assign write_addr = write_pointer;
   assign read_addr = read_pointer;
+
+  // write slot
+  // The slot copies every beat, so it holds the deferred one in the next
+  // cycle. That cycle's read is in the following bank, so the slot always
+  // empties then, and the next beat, one ring address on, is in another
+  // bank again.
+  cse_clock_gate u_slot_gate (
+    .clk     (clk),
+    .enable  (beat_valid),
+    .scan_en (scan_en),
+    .gclk    (slot_clock)
+  );
+
+  always_ff @(posedge slot_clock) begin
+    slot_data <= write_data;
+    slot_addr <= write_pointer;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      slot_valid <= 1'b0;
+    else
+      slot_valid <= beat_defer && !restart;
+  end
 
   // ring pointers and counts
   // The free count is worked out both with and without a beat taken, so the
@@ -98,7 +126,7 @@ module cse_stream_reader (
     end else begin
       free_next = accept ? free_taken : free_kept;
       full_next = accept ? (free_taken == 11'd0) : (free_kept == 11'd0);
-      unread_next = unread + {10'd0, beat_valid} - {10'd0, read_issue};
+      unread_next = unread + {10'd0, write_valid} + {10'd0, slot_valid} - {10'd0, read_issue};
       overflow_next = overflow || overflow_set;
     end
   end
@@ -136,12 +164,20 @@ module cse_stream_reader (
     end
   end
 
-  // a taken beat is requested at the staging wrapper in the next cycle
+  // a taken beat is requested at the staging wrapper in the next cycle, or deferred to the slot
   property beat_to_wrapper;
     @(posedge clk) disable iff (!rst_n || !reset_seen)
-      accept |=> (write_valid && write_data == $past(rank_data));
+      accept |=> ((write_valid || beat_defer) && write_data == $past(rank_data));
   endproperty
   assert property (beat_to_wrapper);
+
+  // the slot empties in the cycle after it fills
+  property slot_empties;
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
+      slot_valid |-> !(read_issue && read_pointer[1:0] == slot_addr[1:0])
+                     && !(beat_valid && write_pointer[1:0] == slot_addr[1:0]);
+  endproperty
+  assert property (slot_empties);
 
   property no_read_past_write;
     @(posedge clk) disable iff (!rst_n || !reset_seen)

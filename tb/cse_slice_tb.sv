@@ -1463,6 +1463,7 @@ module cse_slice_tb;
     int start_words;
     int lowest_free;
     real rate;
+    real expected;
     ready_percent = 95;
     beat_percent = 100;
     beats_gated = 1'b0;
@@ -1492,6 +1493,14 @@ module cse_slice_tb;
     rate = 128.0 * real'(words_taken - start_words) / real'(cycle - start_cycle);
     print_figure("slice_workload_codes_per_cycle", rate);
     print_figure("slice_workload_ring_beats", 1024 - lowest_free);
+
+    // A 4-bit beat holds 32 codes, so the lanes set the rate. The window
+    // spans three job changes of a few cycles each, hence the 1% allowance.
+    expected = 128.0 / 4.0;
+    if (expected > real'(LANES))
+      expected = real'(LANES);
+    if (rate < 0.99 * expected)
+      fail($sformatf("%0.3f codes a cycle under peak load, expected %0.3f", rate, expected));
     if (lowest_free > 1024 - WORKLOAD_JOBS * WORKLOAD_BEATS / 3)
       fail($sformatf("ring held at most %0d beats under peak load", 1024 - lowest_free));
     wait_idle(20000);
