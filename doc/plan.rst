@@ -39,12 +39,16 @@ slice BIST       ``cse_slice_bist``     March C- (``cse_march``) on the four sta
 ===============  =====================  =========================================================================================
 
 A rank write and a scan read fall in different banks except when their
-address phases slip. In that cycle the read goes first, and the beat waits
-one cycle in the stream reader's write slot. The next read is then in the
-following bank, so the slot always empties in the next cycle, beside the
-next beat, which is one ring address on and so in a third bank. A deferred
-beat reaches its bank one edge later, and the scan never waits for the
-rank (design review R17). The in-list vector (1,024 flops, plus as many for the next
+address phases slip. In that cycle the read goes first, and the beat is
+written in the next cycle. The stream reader keeps two beat registers, one
+for even and one for odd ring addresses, so the waiting beat stays in its
+register while the next beat, one address on, fills the other. The next
+read is in the following bank, so the waiting beat is always written in the
+next cycle, beside the next beat, which is in a third bank. A deferred beat
+reaches its bank one edge later, and the scan never waits for the rank
+(design review R17). Banks 0 and 2 (west) take their data from the even
+register and banks 1 and 3 (east) from the odd one, so no data mux sits in
+front of a bank. The in-list vector (1,024 flops, plus as many for the next
 job) fans out to every lane, and it may be copied once per group of lanes
 where its fan-out limits timing or routing.
 
@@ -110,8 +114,8 @@ P+1    ring address and data                staging wrapper register
 P+2    bank write                           staging macro (write edge)
 =====  ===================================  ==============================
 
-That is 3 of the 5 cycles allowed, or 4 for a beat that waits in the write
-slot. Both latencies run from the start of the
+That is 3 of the 5 cycles allowed, or 4 for a beat that waits for its
+bank. Both latencies run from the start of the
 first cycle to the macro's write clock edge. In cycle numbers, a word held in
 the write-buffer wrapper's register in cycle B has a latency of B - A + 1, and
 a beat held in the staging wrapper's register in cycle W has a latency of
@@ -507,16 +511,11 @@ for each 256x128 and 2.5 mW for the 64x256, 62.5 mW in all.
 Open items
 ----------
 
-1. The 11-cycle bound from staging read to write-buffer bank (requirements,
-   item 7) is not met for codes of 1 and 2 bits, which take 16 and 12 cycles
-   at 16 lanes (see `Latency of narrow codes`_), each at its floor. Meeting it
-   at w = 1 would need three steps for a beat of 128 codes, 43 lanes or more,
-   nearly three times the plan. The bound holds for w of 3 or more. Whether
-   it applies to the narrowest codes, or is counted from another point, must
-   be settled with the customer.
+The 11-cycle bound from staging read to write-buffer bank (requirements,
+item 7) is not met for codes of 1 and 2 bits, which take 16 and 12 cycles at
+16 lanes (see `Latency of narrow codes`_), each at its floor. Meeting it at
+w = 1 would need three steps for a beat of 128 codes, 43 lanes or more,
+nearly three times the plan. The bound holds for w of 3 or more. Whether it
+applies to the narrowest codes, or is counted from another point, must be
+settled with the customer.
 
-2. With a rank writing a beat every cycle, a slice scans 13.72 codes a cycle
-   at w = 4 instead of 16 (design review R17), because a scan read that
-   meets the rank's write in one staging bank waits for it. Letting the read
-   win needs a one-beat write slot ahead of the banks and a change to the
-   reader's count of unread beats. From 8 bits on the rate is met.

@@ -306,10 +306,12 @@ module cse_scan_sched #(
     end
   end
 
-  // Credits after the spent words, with and without a returned word, so
-  // that word_pop (from result_ready) only selects at the register
+  // Credits after the spent words, with and without a returned word. A
+  // word's credit comes back in the cycle after it leaves, so that
+  // result_ready, which arrives late in the cycle, ends at a register.
   logic [2:0] credits_kept;
   logic [2:0] credits_popped;
+  logic       word_returned;
 
   always_comb begin
     credits_kept = credits - {1'b0, credits_spent};
@@ -323,9 +325,11 @@ module cse_scan_sched #(
     if (!rst_n) begin
       credits_spent <= 2'd0;
       credits <= RESULT_SLOTS;
+      word_returned <= 1'b0;
     end else begin
       credits_spent <= step_go ? step_words : 2'd0;
-      credits <= word_pop ? credits_popped : credits_kept;
+      credits <= word_returned ? credits_popped : credits_kept;
+      word_returned <= word_pop;
     end
   end
 

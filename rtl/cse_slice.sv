@@ -81,10 +81,9 @@ module cse_slice #(
   logic [9:0]   read_addr;
   logic         write_valid;
   logic [9:0]   write_addr;
-  logic [127:0] write_data;
+  logic [1:0][127:0] write_data;
   logic         slot_valid;
   logic [9:0]   slot_addr;
-  logic [127:0] slot_data;
 
   cse_stream_reader u_reader (
     .clk         (clk),
@@ -102,7 +101,6 @@ module cse_slice #(
     .write_data  (write_data),
     .slot_valid  (slot_valid),
     .slot_addr   (slot_addr),
-    .slot_data   (slot_data),
     .stage_free  (stage_free),
     .overflow    (overflow)
   );
@@ -115,7 +113,6 @@ module cse_slice #(
     .write_data  (write_data),
     .slot_valid  (slot_valid),
     .slot_addr   (slot_addr),
-    .slot_data   (slot_data),
     .read_valid  (read_issue),
     .read_addr   (read_addr),
     .bist_ce     (bist_ce),

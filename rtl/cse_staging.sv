@@ -1,16 +1,17 @@
 // Staging ring of 1,024 beats in four banks, interleaved by the low two
 // beat-address bits. A cycle can carry a scan read, a new beat's write and
-// the write slot's deferred beat, and the stream reader keeps them in three
-// different banks, so each bank sees at most one request a cycle.
+// the write slot's deferred beat. A read wins its bank over the new beat,
+// which the stream reader then writes in the next cycle, and the slot's bank
+// is never the read's or the new beat's. Banks 0 and 2 take their data from
+// the even beat register, banks 1 and 3 from the odd one.
 module cse_staging (
   input  logic               clk,
   input  logic               bist_sel,
   input  logic               write_valid,
   input  logic [9:0]         write_addr,
-  input  logic [127:0]       write_data,
+  input  logic [1:0][127:0]  write_data,
   input  logic               slot_valid,
   input  logic [9:0]         slot_addr,
-  input  logic [127:0]       slot_data,
   input  logic               read_valid,
   input  logic [9:0]         read_addr,
   input  logic [3:0]         bist_ce,
@@ -24,7 +25,6 @@ module cse_staging (
   logic [3:0]       bank_ce;
   logic [3:0]       bank_we;
   logic [3:0][7:0]  bank_addr;
-  logic [3:0][127:0] bank_wdata;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -35,9 +35,8 @@ module cse_staging (
       slot_here = slot_valid && (slot_addr[1:0] == b[1:0]);
       read_here = read_valid && (read_addr[1:0] == b[1:0]);
       bank_ce[b] = write_here || slot_here || read_here;
-      bank_we[b] = write_here || slot_here;
+      bank_we[b] = (write_here || slot_here) && !read_here;
       bank_addr[b] = read_here ? read_addr[9:2] : slot_here ? slot_addr[9:2] : write_addr[9:2];
-      bank_wdata[b] = slot_here ? slot_data : write_data;
     end
   end
 
@@ -47,7 +46,7 @@ module cse_staging (
     .ce         (bank_ce[0]),
     .we         (bank_we[0]),
     .addr       (bank_addr[0]),
-    .wdata      (bank_wdata[0]),
+    .wdata      (write_data[0]),
     .bist_ce    (bist_ce[0]),
     .bist_we    (bist_we[0]),
     .bist_addr  (bist_addr[0]),
@@ -61,7 +60,7 @@ module cse_staging (
     .ce         (bank_ce[1]),
     .we         (bank_we[1]),
     .addr       (bank_addr[1]),
-    .wdata      (bank_wdata[1]),
+    .wdata      (write_data[1]),
     .bist_ce    (bist_ce[1]),
     .bist_we    (bist_we[1]),
     .bist_addr  (bist_addr[1]),
@@ -75,7 +74,7 @@ module cse_staging (
     .ce         (bank_ce[2]),
     .we         (bank_we[2]),
     .addr       (bank_addr[2]),
-    .wdata      (bank_wdata[2]),
+    .wdata      (write_data[0]),
     .bist_ce    (bist_ce[2]),
     .bist_we    (bist_we[2]),
     .bist_addr  (bist_addr[2]),
@@ -89,7 +88,7 @@ module cse_staging (
     .ce         (bank_ce[3]),
     .we         (bank_we[3]),
     .addr       (bank_addr[3]),
-    .wdata      (bank_wdata[3]),
+    .wdata      (write_data[1]),
     .bist_ce    (bist_ce[3]),
     .bist_we    (bist_we[3]),
     .bist_addr  (bist_addr[3]),
@@ -98,11 +97,10 @@ module cse_staging (
   );
 
 `ifndef SYNTHESIS
-  // one request a bank a cycle
+  // the slot's bank is free
   property no_bank_clash;
     @(posedge clk) disable iff (bist_sel !== 1'b0)
-      !(write_valid && read_valid && (write_addr[1:0] == read_addr[1:0]))
-      && !(slot_valid && read_valid && (slot_addr[1:0] == read_addr[1:0]))
+      !(slot_valid && read_valid && (slot_addr[1:0] == read_addr[1:0]))
       && !(slot_valid && write_valid && (slot_addr[1:0] == write_addr[1:0]));
   endproperty
   assert property (no_bank_clash);

@@ -4,27 +4,26 @@
 // edges after the cycle in which it is valid at the pins. The reader also
 // keeps the free count, detects overflow and grants the scan's ring reads.
 // A read may take a beat from the cycle after its write request. A read
-// wins its bank: a beat whose bank the scan reads in the same cycle waits
-// one cycle in the write slot and reaches the macro one edge later.
+// wins its bank, and a beat whose bank the scan reads in the same cycle is
+// written one cycle later from the same beat register.
 module cse_stream_reader (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
-  input  logic         rank_valid,
-  input  logic [127:0] rank_data,
-  input  logic         restart,
-  input  logic         bist_active,
-  input  logic         read_want,
-  output logic         read_issue,
-  output logic [9:0]   read_addr,
-  output logic         write_valid,
-  output logic [9:0]   write_addr,
-  output logic [127:0] write_data,
-  output logic         slot_valid,
-  output logic [9:0]   slot_addr,
-  output logic [127:0] slot_data,
-  output logic [10:0]  stage_free,
-  output logic         overflow
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              rank_valid,
+  input  logic [127:0]      rank_data,
+  input  logic              restart,
+  input  logic              bist_active,
+  input  logic              read_want,
+  output logic              read_issue,
+  output logic [9:0]        read_addr,
+  output logic              write_valid,
+  output logic [9:0]        write_addr,
+  output logic [1:0][127:0] write_data,
+  output logic              slot_valid,
+  output logic [9:0]        slot_addr,
+  output logic [10:0]       stage_free,
+  output logic              overflow
 );
 
   localparam logic [10:0] RING_BEATS = 11'd1024;
@@ -33,11 +32,11 @@ module cse_stream_reader (
   logic        ring_full;
   logic        beat_valid;
   logic [9:0]  write_pointer;
+  logic [9:0]  write_pointer_next;
   logic [9:0]  read_pointer;
   logic [10:0] unread;
   logic        unread_any;
-  logic        beat_clock;
-  logic        slot_clock;
+  logic [1:0]  beat_clock;
 
   // beat acceptance
   logic accept;
@@ -48,16 +47,21 @@ module cse_stream_reader (
     overflow_set = rank_valid && !bist_active && !restart && ring_full && !overflow;
   end
 
-  // beat register
-  cse_clock_gate u_beat_gate (
-    .clk     (clk),
-    .enable  (rank_valid),
-    .scan_en (scan_en),
-    .gclk    (beat_clock)
-  );
+  // Beat registers, one for even and one for odd ring addresses. A beat
+  // that has to wait for its bank stays in its register for a second cycle,
+  // since the next beat goes to the other one. Even addresses are in banks
+  // 0 and 2, odd ones in banks 1 and 3.
+  for (genvar parity = 0; parity < 2; parity++) begin : g_beat
+    cse_clock_gate u_beat_gate (
+      .clk     (clk),
+      .enable  (rank_valid && (write_pointer_next[0] == 1'(parity))),
+      .scan_en (scan_en),
+      .gclk    (beat_clock[parity])
+    );
 
-  always_ff @(posedge beat_clock) begin
-    write_data <= rank_data;
+    always_ff @(posedge beat_clock[parity]) begin
+      write_data[parity] <= rank_data;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -67,46 +71,37 @@ module cse_stream_reader (
       beat_valid <= accept;
   end
 
-  // read grant, the read winning its bank
+  // Read grant. The read wins its bank in the staging wrapper, and a beat
+  // in the same bank is written from the slot in the next cycle.
   logic beat_defer;
+  logic beat_written;
 
   always_comb begin
     read_issue = read_want && unread_any;
     beat_defer = beat_valid && read_issue && (write_pointer[1:0] == read_pointer[1:0]);
-    write_valid = beat_valid && !beat_defer;
+    beat_written = beat_valid && !beat_defer;
   end
 
+  assign write_valid = beat_valid;
   assign write_addr = write_pointer;
   assign read_addr = read_pointer;
 
-  // write slot
-  // The slot copies every beat, so it holds the deferred one in the next
-  // cycle. That cycle's read is in the following bank, so the slot always
-  // empties then, and the next beat, one ring address on, is in another
-  // bank again.
-  cse_clock_gate u_slot_gate (
-    .clk     (clk),
-    .enable  (beat_valid),
-    .scan_en (scan_en),
-    .gclk    (slot_clock)
-  );
-
-  always_ff @(posedge slot_clock) begin
-    slot_data <= write_data;
-    slot_addr <= write_pointer;
-  end
-
+  // Write slot. The next read is in the following bank, so the slot always
+  // empties in the cycle after it fills, and the next beat, one ring
+  // address on, is in another bank again.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       slot_valid <= 1'b0;
-    else
+      slot_addr <= 10'd0;
+    end else begin
       slot_valid <= beat_defer && !restart;
+      slot_addr <= write_pointer;
+    end
   end
 
   // ring pointers and counts
   // The free count is worked out both with and without a beat taken, so the
   // late rank_valid only picks one of them.
-  logic [9:0]  write_pointer_next;
   logic [10:0] free_kept;
   logic [10:0] free_taken;
   logic [10:0] free_next;
@@ -126,7 +121,7 @@ module cse_stream_reader (
     end else begin
       free_next = accept ? free_taken : free_kept;
       full_next = accept ? (free_taken == 11'd0) : (free_kept == 11'd0);
-      unread_next = unread + {10'd0, write_valid} + {10'd0, slot_valid} - {10'd0, read_issue};
+      unread_next = unread + {10'd0, beat_written} + {10'd0, slot_valid} - {10'd0, read_issue};
       overflow_next = overflow || overflow_set;
     end
   end
@@ -164,10 +159,10 @@ module cse_stream_reader (
     end
   end
 
-  // a taken beat is requested at the staging wrapper in the next cycle, or deferred to the slot
+  // a taken beat is requested at the staging wrapper in the next cycle
   property beat_to_wrapper;
     @(posedge clk) disable iff (!rst_n || !reset_seen)
-      accept |=> ((write_valid || beat_defer) && write_data == $past(rank_data));
+      accept |=> (write_valid && write_data[write_addr[0]] == $past(rank_data));
   endproperty
   assert property (beat_to_wrapper);
 
