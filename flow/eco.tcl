@@ -95,14 +95,31 @@ if {!$scan_only} {
   repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
   # Setup in the other fast modes, whose constraints add case analysis to the
-  # functional ones
+  # functional ones. Their repair can slow the logic that the case analysis
+  # leaves untimed: after a BIST-mode repair with the round's margin, the
+  # scheduler's near_end register read +12.5 ps in that mode and -51.7 ps in
+  # the functional one (run S17). So a mode is repaired to zero slack alone,
+  # its case analysis is taken off again, and the functional setup is
+  # repaired once more at the end. With the hold repair last instead, its
+  # buffers left setup at -18.4 ps (run S19).
   set ::clock_tree_built 1
   foreach mode_sdc $::env(MODE_SDCS) {
     source $mode_sdc
     set_propagated_clock [all_clocks]
     report_state "[file rootname [file tail $mode_sdc]] mode"
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+    repair_timing -setup -setup_margin 0 -verbose
+    set mode_file [open $mode_sdc]
+    foreach line [split [read $mode_file] \n] {
+      if {[regexp {^\s*set_case_analysis\s+\S+\s+(.+)$} $line -> objects]} {
+        eval unset_case_analysis $objects
+      }
+    }
+    close $mode_file
   }
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  report_state "functional mode"
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 }
 
 # Hold on the scan inputs (the top's last round, ECO_SCAN_ONLY). The

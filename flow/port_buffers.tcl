@@ -41,7 +41,11 @@ proc port_buffers {block clock_ports} {
     set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
     set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
     set base [regsub -all {[^A-Za-z0-9_]} $name _]
-    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
+    # An input's buffer is never sized again, and may drive a net that
+    # crosses the slice (rank_valid, 180 um to the ring counters, cost 54 ps
+    # through a BUFx4 in run S15), so inputs get the strong buffer
+    set cell [expr {$direction eq "INPUT" ? "BUFx12f_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R"}]
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $cell \
       -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
       -buffer_name port_buffer_$base -net_name port_net_$base]
     set_dont_touch $buffer
