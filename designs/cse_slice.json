@@ -41,7 +41,7 @@
     "plusargs": [
       "+test=workload",
       "+test=widths +seed=1",
-      "+test=shifts +seed=7",
+      "+test=sweep +seed=7",
       "+test=rate",
       "+test=backtoback +seed=3",
       "+test=stall +seed=4",

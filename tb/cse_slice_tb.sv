@@ -916,6 +916,49 @@ module cse_slice_tb;
     expect_equal("stage_free after every job ended", seen_stage_free, 1024);
   endtask
 
+  // Each width through every job length of its step period, twice, with
+  // codes of all ones and all zeros in turn and the phase swapped on the
+  // second pass. The steps repeat every 128 / gcd(w, 128) codes. Where LANES
+  // codes fit in a beat, a job's length decides its last steps and any split
+  // step. Wider steps take the codes that end in one beat, so one job of a
+  // period holds them all. Every window bit that a lane takes through a byte
+  // shift then carries both values, and a wrong bit makes its code match
+  // neither range.
+  task automatic test_sweep();
+    cse_job j;
+    int unsigned period;
+    int unsigned first_length;
+    int unsigned jobs = 0;
+    beat_percent = 100;
+    beats_gated = 1'b1;
+    ready_percent = 95;
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int unsigned w = 1; w <= 32; w++) begin
+        period = 128;
+        for (int unsigned v = w; v % 2 == 0; v = v / 2)
+          period = period / 2;
+        first_length = LANES * w <= 128 ? 1 : period;
+        for (int unsigned length = first_length; length <= period; length++) begin
+          j = new_job(w, KIND_RANGE, length);
+          j.lo_a = width_mask(w);
+          j.hi_a = j.lo_a;
+
+          // At w = 1 a flipped code is the other value, so range B stays empty
+          j.lo_b = w == 1 ? 32'd1 : 32'd0;
+          j.hi_b = 32'd0;
+          j.codes.delete();
+          for (int unsigned i = 0; i < length; i++)
+            j.codes.push_back((i + phase) % 2 == 0 ? j.lo_a : 32'd0);
+          queue_job(j, length == first_length, 1'b1);
+          jobs++;
+        end
+      end
+      wait_idle(40000);
+    end
+    $display("sweep: %0d jobs", jobs);
+    expect_equal("stage_free after every job ended", seen_stage_free, 1024);
+  endtask
+
   // Result rate measured between the first and the last full word
   function automatic real word_rate(job_record record);
     int full_words = record.word_cycles.size() - 1;
@@ -1607,6 +1650,11 @@ module cse_slice_tb;
         test_widths();
       end
       "shifts": test_shifts();
+      "sweep": begin
+        // takes the place of the shifts run in the run list
+        test_shifts();
+        test_sweep();
+      end
       "rate": test_rate();
       "backtoback": test_back_to_back();
       "stall": test_stall();
