@@ -73,6 +73,179 @@ three survivors, S 10 is the one above. The other two:
   so nothing changes at the ports but the power. Not seen at the ports.
 - all 1, unpacker: one term of the byte shift stuck at 0. The mutant's
   description does not say which of the 1,429 terms it hit, and the bench
-  reaches every byte shift that steps use but not every bit of each one.
-  A run that sweeps every width through every job length of its step period
-  would reach them; it is not written yet, and this survivor is open.
+  reached every byte shift that steps use but not every bit of each one.
+  The slice bench's sweep run, below, now reaches every term that a step
+  reads. The sign-off run on the sweep's commit then drew the same mutant,
+  and its mutated netlist shows the term: window bit 92 under byte shift
+  11, which is bit 4 of the shifted word. Steps use shift 11 only at offset
+  94, so no lane reads bits 0 to 5 of it and the mutant changes nothing at
+  the ports. Its proof stops at eight cycles, far short of a job, so it
+  stays a survivor. Not seen at the ports.
+
+The sweep run for the byte shift
+--------------------------------
+
+The byte shift builds one term for each shift ``q`` and each bit ``i`` of
+the shifted word (window bit ``8q + i``) that a step could need, 1,429 at
+16 lanes. A step at window offset ``o`` with ``n`` codes of ``w`` bits reads
+bits ``o mod 8`` to ``o mod 8 + n*w - 1`` of shift ``o / 8``. Over every
+step that scripts/step_reach.py finds reachable, that is 1,413 of the
+terms. The other 16 lie below the lowest bit offset that any step uses at
+their shift: bits 0 to 5 of shifts 5 and 11, which only 3-bit steps at
+offsets 46, 47 and 94 use, and bits 0 to 3 of shift 9, which 5-bit steps
+use at offsets 76 and 77. No lane reads them, so a mutant there changes
+nothing at the ports.
+
+The shifts run sent one job of 384 to 511 codes at each width. The steps
+repeat every 128 / gcd(w, 128) codes, but at 3 and 5 bits some terms are
+read only by the steps that follow a split step at a job's end, and those
+depend on the job's length. The new run ``+test=sweep`` takes every width
+through every job length of its step period, twice, with codes alternating
+between all ones and all zeros and the phase swapped on the second pass.
+Where 16 codes don't fit in a beat, each step takes the codes that end in
+one beat, so one job of a period is enough there. The ranges are {all ones}
+and {0} (range B is empty at w = 1), so a wrong bit makes its code match
+neither. By the step model its 1,424 jobs read all 1,413 terms. The bench
+may hold twelve runs at most, so the sweep run takes the shifts run's place
+in the run list and runs the shifts run's jobs first. It takes 10,030
+cycles, 0.23 s in Verilator.
+
+We checked it with scripts/shift_mutants.py, which builds the bench in
+Verilator twice: on the RTL, and on a copy of the unpacker in its work
+folder that takes one term from plusargs and either holds it at 0 or holds
+its window bit at 1 (the term then follows its shift select). The sample
+covers every shift: its lowest, middle and highest read bit and the bit
+that the fewest jobs of 1 to 128 codes read, each at 0, its highest bit
+with the window bit at 1, and two of the terms that no step reads. Each
+mutant ran every run of the old list and the sweep run. All runs passed on
+the RTL and on the unmutated copy. The table gives the runs that caught
+each mutant before the change, and the sweep run after it. The other runs
+catch as before, and the shifts run's catches now fall inside the sweep
+run.
+
+======  =====  ===  ===============  ==============================================  ==========
+Mutant  Shift  Bit  Change           Caught before by                                After
+======  =====  ===  ===============  ==============================================  ==========
+M1      2      0    at 0             widths, shifts, stall, overflow, bist           sweep
+M2      2      56   at 0             widths, shifts, stall, overflow, bist           sweep
+M3      2      105  at 0             widths, shifts, overflow                        sweep
+M4      2      111  at 0             widths, shifts, overflow                        sweep
+M5      2      111  window bit at 1  widths, stall, overflow, reset                  sweep
+M6      4      0    at 0             widths, shifts, stall, overflow, reset, bist    sweep
+M7      4      56   at 0             widths, shifts, stall, overflow, reset, bist    sweep
+M8      4      105  at 0             widths, shifts, overflow, reset                 sweep
+M9      4      111  at 0             widths, shifts, stall, overflow                 sweep
+M10     4      111  window bit at 1  widths, overflow, reset                         sweep
+M11     5      6    at 0             shifts                                          sweep
+M12     5      30   at 0             shifts                                          sweep
+M13     5      54   at 0             none                                            sweep
+M14     5      54   window bit at 1  none                                            sweep
+M15     6      0    at 0             widths, shifts, stall, overflow, bist           sweep
+M16     6      56   at 0             widths, shifts, stall, overflow, bist           sweep
+M17     6      105  at 0             widths, shifts, stall, overflow                 sweep
+M18     6      111  at 0             widths, shifts, overflow                        sweep
+M19     6      111  window bit at 1  widths, stall, overflow, reset                  sweep
+M20     8      0    at 0             workload, widths, shifts, rate, stall,          sweep
+                                     overflow, bist
+M21     8      56   at 0             workload, widths, shifts, rate, stall,          sweep
+                                     overflow, reset, bist
+M22     8      105  at 0             widths, shifts, overflow                        sweep
+M23     8      111  at 0             widths, shifts, stall, reset                    sweep
+M24     8      111  window bit at 1  widths, overflow, reset                         sweep
+M25     9      4    at 0             none                                            sweep
+M26     9      29   at 0             none                                            sweep
+M27     9      54   at 0             none                                            sweep
+M28     9      54   window bit at 1  none                                            sweep
+M29     10     0    at 0             widths, shifts, stall, overflow, reset          sweep
+M30     10     56   at 0             widths, shifts, stall, overflow, bist           sweep
+M31     10     105  at 0             widths, shifts, stall, overflow                 sweep
+M32     10     111  at 0             widths, shifts, overflow                        sweep
+M33     10     111  window bit at 1  widths, stall, overflow, reset                  sweep
+M34     11     6    at 0             none                                            sweep
+M35     11     22   at 0             none                                            sweep
+M36     11     36   at 0             none                                            sweep
+M37     11     38   at 0             none                                            sweep
+M38     11     38   window bit at 1  none                                            sweep
+M39     12     0    at 0             widths, shifts, stall, overflow, bist           sweep
+M40     12     80   at 0             widths, shifts, stall, overflow                 sweep
+M41     12     159  at 0             widths, shifts, stall                           sweep
+M42     12     159  window bit at 1  widths                                          sweep
+M43     13     0    at 0             widths, shifts, stall                           sweep
+M44     13     76   at 0             widths, shifts, stall, reset                    sweep
+M45     13     151  at 0             widths, shifts, stall                           sweep
+M46     13     151  window bit at 1  widths, shifts, stall                           sweep
+M47     14     0    at 0             widths, shifts, stall, overflow, reset, bist    sweep
+M48     14     72   at 0             widths, shifts, stall, overflow, bist           sweep
+M49     14     143  at 0             widths, shifts, stall, reset, bist              sweep
+M50     14     143  window bit at 1  widths, stall                                   sweep
+M51     15     0    at 0             widths, shifts, rate, stall, overflow, reset    sweep
+M52     15     68   at 0             widths, shifts, rate, stall, overflow, reset,   sweep
+                                     bist
+M53     15     135  at 0             widths, shifts, rate, stall, overflow           sweep
+M54     15     135  window bit at 1  widths, shifts, rate, stall, overflow, reset    sweep
+M55     16     0    at 0             every run but the two fault BIST runs           sweep
+M56     16     64   at 0             widths, shifts, rate, backtoback, stall,        sweep
+                                     bounds, overflow, bist
+M57     16     126  at 0             widths, shifts, rate, backtoback, stall,        sweep
+                                     bounds, overflow, reset
+M58     16     127  at 0             widths, shifts, rate, backtoback, stall,        sweep
+                                     bounds, overflow, reset
+M59     16     127  window bit at 1  widths, shifts, rate, backtoback, stall,        sweep
+                                     bounds, overflow, reset
+M60     5      0    at 0             none                                            none
+M61     11     5    at 0             none                                            none
+======  =====  ===  ===============  ==============================================  ==========
+
+Eleven of the 59 mutants on read terms got past every earlier run, all on
+shifts 5, 9 and 11, which only the steps after a split step at the end
+of a 3- or 5-bit job use. The sweep run caught all 59, on lines such as::
+
+    BENCH FAIL cycle 3677 test sweep: word 0 of job 49 (w 3 kind 0 count 117):
+      000fffffffffffffffffffffffffffff, expected 001fffffffffffffffffffffffffffff
+
+M60 and M61 are on terms that no step reads and no run caught them, as
+expected. A build made while the run was written, in which the sweep run
+held the sweep alone, also caught all 59, so the catches don't rest on the
+shifts run's jobs. With ``--all`` the script then ran the sweep run on all
+1,429 terms at 0 and with the window bit at 1. It caught all 2,826 mutants
+on read terms, and the 32 others, on the 16 terms that no step reads,
+passed.
+
+The script was also run once on a bad input, a copy of the tree in which
+the sweep run held only the shifts run's jobs. It reported M13, M25 and M34
+as misses and ended with ``shift_mutants: FAIL``.
+
+The commands were ``scripts/shift_mutants.py --work WORK --jobs 6 --all``
+on commit 61083e2 (two builds of 6 minutes side by side, then 3,677 runs
+in 87 s) and, for the bad input, ``--only M1 M13 M25 M34 M60``.
+
+The sign-off command's function checks (``--only
+lock,design,bench,coverage,mutants -j 4``) then ran on commit 2ddd245 in
+27 minutes. Every check passed, and the draw and its figures are those of
+run F2. The sweep run catches nothing new there because the draw's one
+byte-shift survivor is the unread term above.
+
+================  ==============================  ==============================
+Check             Run F2                          Commit 2ddd245
+================  ==============================  ==============================
+bench             15 of 15 items                  15 of 15 items
+coverage          100% lines, 99.5% branches      100% lines, 99.5% branches
+mutants, all      28 of 30 caught                 28 of 30 caught
+mutants, control  19 of 20 caught                 19 of 20 caught
+survivors         all 1, all 10, control 109      all 1, all 10, control 109
+================  ==============================  ==============================
+
+::
+
+    PASS  bench        15 of 15 items passed, 653 s
+    PASS  coverage     3 of 3 items passed, 660 s
+    PASS  mutants      2 of 2 items passed, 1640 s
+            note: survivor 1 (all): rtl/cse_unpacker.sv:212: 'shift_coarse_hot[q] & window[8 * q + i]' stuck at 0, in the logic of u_unpacker.coarse
+    SIGNOFF PARTIAL cse_slice (not signed off): 5 passed; not run: gatesim, ...
+
+Not run: other lane counts than 16, and a term stuck at 1 whatever its
+shift select. The equivalence of the 16 unread terms rests on the step
+model's enumeration of every reachable step, which step_reach.py checks
+against the positions that the RTL builds, and on the runs above, not on a
+formal proof. The RTL still builds the 16 unread terms, and it was not
+changed here.
