@@ -183,10 +183,13 @@ of the frozen RTL, and R17 from the slice bench's peak-load run.
      - The unpacker builds its shifts and lane fields from constant functions
        of ``LANES`` that follow the step plan, and the packer builds the
        second-word path only where ``LANES`` does not divide 128. The slice
-       synthesizes to 33,334 cells in place of 34,836.
+       synthesizes to 33,334 cells in place of 34,836. A later probe of a
+       surviving mutant found 16 more byte-shift terms, below the lowest bit
+       offset that steps use at shifts 5, 9 and 11, and those go too.
      - scripts/step_reach.py, which enumerates every reachable step at
-       ``LANES`` of 8 to 16 and checks the built positions; equivalence,
-       both benches, mutants and coverage.
+       ``LANES`` of 8 to 16 and checks the built terms at both ends of each
+       shift; the slice bench's sweep run; equivalence, both benches,
+       mutants and coverage.
    * - R17
      - medium
      - The slice bench's peak-load run (4-bit codes against the in-list

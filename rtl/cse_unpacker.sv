@@ -55,36 +55,41 @@ module cse_unpacker #(
   // multiple of LANES codes, or from the first code of a job's last beat
   // after a split step. Wider steps take the codes that end in one beat.
   // The result is, for each byte shift, the end of the furthest step's
-  // codes in the shifted bits (0 where no step starts), and, for each
+  // codes in the shifted bits (0 where no step starts), or with first set
+  // the lowest bit that a step starts at (8 where none does), and, for each
   // width, the most codes in a step. scripts/step_reach.py enumerates the
-  // steps and checks the positions built.
+  // steps and checks the terms built.
   function automatic logic [COARSE_STEPS-1:0][7:0] reach_step(input logic [COARSE_STEPS-1:0][7:0] reach,
-                                                             input int offset, input int bits);
-    if (offset % 8 + bits > int'(reach[offset / 8]))
+                                                             input bit first, input int offset, input int bits);
+    if (first) begin
+      if (offset % 8 < int'(reach[offset / 8]))
+        reach[offset / 8] = 8'(offset % 8);
+    end else if (offset % 8 + bits > int'(reach[offset / 8])) begin
       reach[offset / 8] = 8'(offset % 8 + bits);
+    end
     return reach;
   endfunction
 
-  function automatic logic [COARSE_STEPS-1:0][7:0] coarse_reach(input int lanes);
+  function automatic logic [COARSE_STEPS-1:0][7:0] coarse_reach(input int lanes, input bit first);
     logic [COARSE_STEPS-1:0][7:0] reach;
     int span;
     int start;
     int codes;
     int left;
     int taken;
-    reach = '0;
+    reach = first ? {COARSE_STEPS{8'd8}} : '0;
     for (int width = 1; width <= 32; width++) begin
       span = lanes * width;
       if (span > 128) begin
         // steps of one beat's codes
         for (int beat = 0; beat < width; beat++) begin
           start = (128 * beat) % width;
-          reach = reach_step(reach, 128 - start, (start + 128) / width * width);
+          reach = reach_step(reach, first, 128 - start, (start + 128) / width * width);
         end
       end else begin
         // steps of LANES codes
         for (int step = 0; step < 128; step++)
-          reach = reach_step(reach, (step * span + 127) % 128 + 1, span);
+          reach = reach_step(reach, first, (step * span + 127) % 128 + 1, span);
 
         // A split is due before beat k when codes are left over (left) and
         // the job ends in the beat with a last step of more than
@@ -94,12 +99,12 @@ module cse_unpacker #(
           codes = (start + 128) / width;
           left = (128 * beat / width) % lanes;
           if (left != 0) begin
-            reach = reach_step(reach, 128 - start, span);
+            reach = reach_step(reach, first, 128 - start, span);
             for (int step = 1; step * lanes + lanes - left < codes; step++) begin
               taken = codes - step * lanes;
               if (taken > lanes)
                 taken = lanes;
-              reach = reach_step(reach, step * span - start, taken * width);
+              reach = reach_step(reach, first, step * span - start, taken * width);
             end
           end
         end
@@ -125,7 +130,8 @@ module cse_unpacker #(
     return most;
   endfunction
 
-  localparam logic [COARSE_STEPS-1:0][7:0] COARSE_REACH = coarse_reach(LANES);
+  localparam logic [COARSE_STEPS-1:0][7:0] COARSE_REACH = coarse_reach(LANES, 1'b0);
+  localparam logic [COARSE_STEPS-1:0][7:0] COARSE_FIRST = coarse_reach(LANES, 1'b1);
   localparam logic [31:0][4:0] STEP_CODES = step_codes(LANES);
 
   // window control, in the macro read cycle
@@ -208,7 +214,7 @@ module cse_unpacker #(
       logic bit_value;
       bit_value = 1'b0;
       for (int q = 0; q < COARSE_STEPS; q++)
-        if (i < int'(COARSE_REACH[q]) && 8 * q + i < 256)
+        if (i >= int'(COARSE_FIRST[q]) && i < int'(COARSE_REACH[q]) && 8 * q + i < 256)
           bit_value = bit_value | (shift_coarse_hot[q] & window[8 * q + i]);
       coarse[i] = bit_value;
     end

@@ -216,17 +216,17 @@ the sweep run held only the shifts run's jobs. It reported M13, M25 and M34
 as misses and ended with ``shift_mutants: FAIL``.
 
 The commands were ``scripts/shift_mutants.py --work WORK --jobs 6 --all``
-on commit 61083e2 (two builds of 6 minutes side by side, then 3,677 runs
+on commit d5ff19a (two builds of 6 minutes side by side, then 3,677 runs
 in 87 s) and, for the bad input, ``--only M1 M13 M25 M34 M60``.
 
 The sign-off command's function checks (``--only
-lock,design,bench,coverage,mutants -j 4``) then ran on commit 2ddd245 in
+lock,design,bench,coverage,mutants -j 4``) then ran on commit f33d248 in
 27 minutes. Every check passed, and the draw and its figures are those of
 run F2. The sweep run catches nothing new there because the draw's one
 byte-shift survivor is the unread term above.
 
 ================  ==============================  ==============================
-Check             Run F2                          Commit 2ddd245
+Check             Run F2                          Commit f33d248
 ================  ==============================  ==============================
 bench             15 of 15 items                  15 of 15 items
 coverage          100% lines, 99.5% branches      100% lines, 99.5% branches
@@ -247,5 +247,18 @@ Not run: other lane counts than 16, and a term stuck at 1 whatever its
 shift select. The equivalence of the 16 unread terms rests on the step
 model's enumeration of every reachable step, which step_reach.py checks
 against the positions that the RTL builds, and on the runs above, not on a
-formal proof. The RTL still builds the 16 unread terms, and it was not
-changed here.
+formal proof.
+
+The 16 unread terms were then taken out of the RTL, since every cell must
+serve the function (design review R16). The unpacker now works out for each
+shift the lowest bit that a step starts at as well as the highest that it
+reaches, and builds the terms between them. scripts/step_reach.py checked
+only the highest bit before. It now checks the lowest too, and on the RTL of
+commit f33d248 it failed as it should::
+
+    coarse terms: expected 1413, built 1429: MISMATCH
+      built, not expected: [(5, 0), (5, 1), (5, 2), (5, 3)]  expected, not built: []
+
+On the trimmed RTL it reads ``coarse terms: expected 1413, built 1413:
+match`` at 16 lanes, and matches at every lane count from 8 to 16. With the
+terms gone, survivor "all 1" has no logic left to mutate.

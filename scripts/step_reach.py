@@ -309,12 +309,16 @@ def rtl_built(rtl, lanes, workdir):
 def needed(rows, lanes):
     """The same, as the enumerated steps need them."""
     extent = {}
+    lowest = {}
     for row in rows:
         for step in row["steps"]:
+            if not step["count"]:
+                continue
             q = step["offset"] >> 3
             extent[q] = max(extent.get(q, 0), (step["offset"] & 7) + step["count"] * row["width"])
+            lowest[q] = min(lowest.get(q, 7), step["offset"] & 7)
     coarse = {q for q, top in extent.items() if top}
-    coarse_terms = {(q, i) for q, top in extent.items() for i in range(min(top, 256 - 8 * q))}
+    coarse_terms = {(q, i) for q, top in extent.items() for i in range(lowest[q], min(top, 256 - 8 * q))}
     lane_terms = {(lane, position, row["width"]) for row in rows
                   for lane in range(min(lanes, row["most"])) for position in range(row["width"])}
     second = any(row["cross"] for row in rows)

@@ -138,15 +138,13 @@ are, each for the reason given.
   up to 91.8 ps at SS and 80.9 ps at FF at the top (180 and 16 clock pins
   over 60 ps, run F2); there is no limit at those corners, and sign-off's
   limit at TT is met.
-- Five surviving mutants change nothing at the ports (a staging write enable
+- Four surviving mutants change nothing at the ports (a staging write enable
   and chip enable in the slice, a range bound's clear, the packer's output
-  term under contention, the restart settle count and a term of the
-  unpacker's byte shift). The slice bench's sweep run now puts a 1 and a 0
-  through every byte-shift term that a step reads, and it caught all 2,826
-  stuck-at mutants of those terms. The surviving term is one of the other 16
-  of the 1,429, which lie below every bit offset that steps use at their
-  shift. No lane reads them, but the RTL still builds them
-  ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
+  term under contention and the restart settle count). The slice bench's
+  sweep run puts a 1 and a 0 through every byte-shift term that a step
+  reads, and it caught all 2,826 stuck-at mutants of those terms. The
+  unpacker's survivor sat on one of 16 terms that no step reads, and those
+  were taken out ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
 - The top's layout database and GDS carry as VDD and VSS pins only slivers
   where its M9 straps meet the die's edge, left by the grid generator; the
   hand-off abstract replaces them by the straps. `write_timing_model` leaves out
