@@ -427,6 +427,15 @@ latency:
 	$(call latency_sim,$(BUILD)/latency/sim.log)
 	$(PYTHON) scripts/check_latency.py --log $(BUILD)/latency/sim.log --pending signoff/pending
 
+# The unpacker's byte-shift terms and lane fields and the packer's second
+# word against the steps that the scheduler can reach, at every lane count
+.PHONY: step-reach
+step-reach:
+	@mkdir -p $(BUILD)
+	$(PYTHON) scripts/step_reach.py --jobs 4 --latency 0 > $(BUILD)/step_reach.log 2>&1 \
+	  || { tail -30 $(BUILD)/step_reach.log; exit 1; }
+	@tail -1 $(BUILD)/step_reach.log
+
 # Clock-pin slew of both routed levels at SS, TT and FF, gates and macros
 # included, where sign-off reads only the registers at TT. A report: it
 # fails only where a session fails.
@@ -469,7 +478,7 @@ clock-arrival: $(TOP)/final/final.def
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff own-signoff-checks
-own-signoff-checks: slice-routed-check top-routed-check clock-slew own-checks xcheck latency flat-timing scan-chains gate-checks
+own-signoff-checks: slice-routed-check top-routed-check clock-slew own-checks xcheck latency step-reach flat-timing scan-chains gate-checks
 
 signoff: check-tools
 	@mkdir -p $(BUILD)
