@@ -36,7 +36,7 @@ module cse_stream_reader (
   logic [9:0]  read_pointer;
   logic [10:0] unread;
   logic        unread_any;
-  logic        beat_clock;
+  logic [1:0]  beat_clock;
 
   // beat acceptance
   logic accept;
@@ -50,21 +50,24 @@ module cse_stream_reader (
   // Beat registers, one for even and one for odd ring addresses. A beat
   // that has to wait for its bank stays in its register for a second cycle,
   // since the next beat goes to the other one. Even addresses are in banks
-  // 0 and 2, odd ones in banks 1 and 3. The clock gate takes rank_valid
-  // alone, because the port leaves too little time for more logic ahead of
-  // its enable (run S21), and the early parity selects the register.
-  cse_clock_gate u_beat_gate (
-    .clk     (clk),
-    .enable  (rank_valid),
-    .scan_en (scan_en),
-    .gclk    (beat_clock)
-  );
+  // 0 and 2, odd ones in banks 1 and 3. Each register has a clock gate of
+  // its own on rank_valid alone, and the early parity selects the register
+  // at its inputs. With more logic ahead of the enable, rank_valid missed
+  // the gating check (run S21), and with one gate for both registers the
+  // tree clocked the gate 48 ps earlier, which cost the top's rank input
+  // as much (run S22).
+  for (genvar parity = 0; parity < 2; parity++) begin : g_beat
+    cse_clock_gate u_beat_gate (
+      .clk     (clk),
+      .enable  (rank_valid),
+      .scan_en (scan_en),
+      .gclk    (beat_clock[parity])
+    );
 
-  always_ff @(posedge beat_clock) begin
-    if (write_pointer_next[0])
-      write_data[1] <= rank_data;
-    else
-      write_data[0] <= rank_data;
+    always_ff @(posedge beat_clock[parity]) begin
+      if (write_pointer_next[0] == 1'(parity))
+        write_data[parity] <= rank_data;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -33,9 +33,8 @@ west side and take the even register, banks 1 and 3 the odd one on the
 east, so each 128-bit data bus now runs to one side only.
 
 A first version copied every beat into a separate slot register with a
-2:1 data mux in front of each bank (runs S14 to S16 below). It gave the same
-rate but 128 more bus wires across the slice and 512 mux bits, and the
-routed slice read 20 to 60 ps worse before its ECO rounds than F2's.
+2:1 data mux in front of each bank (run S14 below). It gave the same rate
+but 128 more bus wires across the slice and 512 mux bits.
 
 The workload run now fails below 99% of 16 codes a cycle. The window spans
 three job changes of a few cycles each, which the allowance covers.
@@ -60,3 +59,44 @@ W2    write slot      15.933            840              ``BENCH PASS``
 The rates at w = 5 to 7 under the same load (14.15, 14.80 and 15.53 in the
 earlier RTL) were not measured again, since the workload run is fixed at
 w = 4, the requirements' peak load.
+
+Layout runs
+-----------
+
+Each run built the slice from synthesis to its views (about 5 minutes on 8
+threads) and read it with the routed check (``make slice-routed-check``,
+the flow's own extraction, SS and FF). F2's slice read +5.1 ps of setup and
++9.6 ps of hold there.
+
+====  ==========================================  ==========  ==========  ====================================
+Run   Change                                      Setup, SS   Hold, FF    Worst path
+====  ==========================================  ==========  ==========  ====================================
+S14   write slot                                  -10.3 ps    +6.9 ps     ``result_ready`` into the credits
+S15   S14, credits returned a cycle late          -23.8 ps    +5.6 ps     ``rank_valid`` into ``stage_free``
+                                                                          through a BUFx4 port buffer (54 ps)
+S16   S15, the read wins inside the staging       -7.4 ps     +9.4 ps     unpacker into the lanes
+      wrapper, input port buffers BUFx12f
+S17   even and odd beat registers, no slot        -51.7 ps    +8.9 ps     scheduler ``carry`` to ``near_end``
+S18   S17, functional setup repaired again        -1.7 ps     +9.0 ps     unpacker into the lanes
+      after the BIST mode in each ECO round
+S19   S17, functional setup and hold last         -18.4 ps    +3.1 ps     ``stage_free`` output
+S20   S17, BIST mode to zero slack, functional    +12.4 ps    +9.4 ps     lane ``word_index`` to ``match``
+      setup last
+S21   S20, unread byte-shift terms out            -1.7 ps     +4.8 ps     ``rank_valid`` into the parity
+                                                                          clock gate's enable (gating check)
+S22   S21, one clock gate, parity at the inputs   +13.1 ps    +9.5 ps     unpacker into the lanes
+====  ==========================================  ==========  ==========  ====================================
+
+S17 showed a fault of the ECO round rather than of the RTL. The round
+repaired the functional setup and hold first and then the BIST mode's setup
+with that mode's case analysis loaded, which leaves some functional logic
+untimed. That repair slowed the scheduler's ``near_end`` path to -51.7 ps,
+while the round's own report, read in the BIST mode, gave +12.5 ps. Each
+mode is now repaired to zero slack only, its case analysis is taken off,
+and the functional setup is repaired once more (S20). Putting the hold
+repair last instead (S19) left its buffers on setup paths.
+
+In S22 the single gate for both beat registers, 256 flops, sat 48 ps
+earlier in the tree than F2's gate for 128, and the top's ``rank2_valid``
+input into the slice read +0.6 ps. Each register now has a gate of its own
+again, with the parity selecting at the register's inputs.
