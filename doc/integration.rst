@@ -164,7 +164,8 @@ undefined.
 Latency
 -------
 
-A beat takes 3 cycles from the south pins to its staging bank. A result word
+A beat takes 3 cycles from the south pins to its staging bank, or 4 when
+the scan reads the beat's bank in the cycle of its write. A result word
 takes 9 cycles from the staging read of the beat that holds its last code to
 its write-buffer bank for codes of 8 bits or more, and one more for each
 further step that a narrower beat needs, within 11 cycles for codes of 3

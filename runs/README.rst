@@ -54,6 +54,19 @@ I5     cse_top     signoff    +12.3    0           +14.4      n/a       n/a    n
 I12    cse_top     routed     +19.9    0           +13.5      n/a       0      n/a         n/a     final_signoff.rst
 F2     cse_slice   signoff    +16.8    0           +9.3       n/a       0      6,789       n/a     release_1.0.rst
 F2     cse_top     signoff    +24.2    0           +12.1      n/a       0      5,325       n/a     release_1.0.rst
+S14    cse_slice   routed     -10.3    -100.7      +6.9       n/a       0      n/a         n/a     scan_rate.rst
+S15    cse_slice   routed     -23.8    -354.5      +5.6       n/a       0      n/a         n/a     scan_rate.rst
+S16    cse_slice   routed     -7.4     -10.5       +9.4       n/a       0      n/a         n/a     scan_rate.rst
+S17    cse_slice   routed     -51.7    -557.6      +8.9       n/a       0      n/a         n/a     scan_rate.rst
+S18    cse_slice   routed     -1.7     -1.7        +9.0       n/a       0      n/a         n/a     scan_rate.rst
+S19    cse_slice   routed     -18.4    -365.5      +3.1       n/a       0      n/a         n/a     scan_rate.rst
+S20    cse_slice   routed     +12.4    0           +9.4       n/a       0      n/a         n/a     scan_rate.rst
+T9     cse_top     routed     +15.4    0           +9.4       n/a       0      n/a         n/a     scan_rate.rst
+S21    cse_slice   routed     -1.7     -1.7        +4.8       n/a       0      n/a         n/a     scan_rate.rst
+S22    cse_slice   routed     +13.1    0           +9.5       n/a       0      n/a         n/a     scan_rate.rst
+T10    cse_top     routed     +0.6     0           +13.2      n/a       0      n/a         n/a     scan_rate.rst
+S23    cse_slice   routed     +6.0     0           +9.3       n/a       0      n/a         n/a     scan_rate.rst
+T11    cse_top     routed     +15.2    0           +15.0      n/a       0      n/a         n/a     scan_rate.rst
 =====  ==========  =========  =======  ==========  =========  ========  =====  ==========  ======  ===========================
 
 From S2 on, routed figures are those of the routed check (``make
@@ -68,6 +81,10 @@ later runs on the RTL of design review rows R13 and R16. The latency runs
 L1 and L2 are in latency.rst, and the surviving mutants of S3 and T3 in
 mutant_survivors.rst. Cells from S2g on exclude taps and fill. Runs S2a to S2f are
 in slice_route.rst.
+
+S14 to S23 and T9 to T11 built the RTL of design review R17 and the ECO
+round that repairs functional setup last (scan_rate.rst), with the bench
+runs W1 and W2 there.
 
 The mutant runs of the benches are in top_mutants.rst and ci_rehearsal.rst.
 runs/signoff.csv is written by ``signoff run --record`` and holds the main

@@ -85,6 +85,7 @@ S20   S17, BIST mode to zero slack, functional    +12.4 ps    +9.4 ps     lane `
 S21   S20, unread byte-shift terms out            -1.7 ps     +4.8 ps     ``rank_valid`` into the parity
                                                                           clock gate's enable (gating check)
 S22   S21, one clock gate, parity at the inputs   +13.1 ps    +9.5 ps     unpacker into the lanes
+S23   S22, a clock gate for each register         +6.0 ps     +9.3 ps     unpacker into the lanes
 ====  ==========================================  ==========  ==========  ====================================
 
 S17 showed a fault of the ECO round rather than of the RTL. The round
@@ -100,3 +101,8 @@ In S22 the single gate for both beat registers, 256 flops, sat 48 ps
 earlier in the tree than F2's gate for 128, and the top's ``rank2_valid``
 input into the slice read +0.6 ps. Each register now has a gate of its own
 again, with the parity selecting at the register's inputs.
+
+The top was built on the slices of S20, S22 and S23 (runs T9, T10 and T11)
+and read +15.4, +0.6 and +15.2 ps of setup at SS and +9.4, +13.2 and +15.0
+ps of hold at FF by its routed check. The whole sign-off of both levels on
+the RTL of S23 is run F3.
