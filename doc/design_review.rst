@@ -197,17 +197,19 @@ of the frozen RTL, and R17 from the slice bench's peak-load run.
        cycle in place of 16. Below 8 bits the ring fills, the scan reads
        every second cycle or so, and a read that falls in the bank the rank
        is writing waits for the write, which happens far more often than
-       the plan's "rare cycle" when the rank writes every cycle.
+       the plan assumed when the rank writes every cycle.
      - The read now wins its bank, and the clashing beat is written in the
        next cycle. The stream reader keeps one beat register for even and
        one for odd ring addresses, so the waiting beat stays in its own
-       while the next beat fills the other. The next read is in the
-       following bank, so the waiting beat is always written in the next
-       cycle beside the next beat, and a bank still sees one request a
-       cycle. A deferred beat reaches its bank at edge 4 of the 5 allowed,
-       and the unread count counts a beat when it is written. The peak-load
-       run scans 15.93 codes a cycle.
+       while the next beat fills the other. The next read and the next beat
+       both fall in the following bank, so the waiting beat's bank is free
+       in the next cycle, and each macro still takes one access a cycle. A
+       deferred beat reaches its bank at edge 4 of the 5 allowed, and the
+       unread count counts a beat when it is written. The peak-load run
+       scans 15.93 codes a cycle (run W3).
      - Slice bench ``+test=workload``, which now fails below 99% of 16 codes
        a cycle (it failed at 13.72 on the earlier RTL); the staging
-       assertions ``no_bank_clash`` and ``slot_empties`` and the slice's
-       ``beat_to_macro_write`` and ``deferred_beat_to_macro_write``.
+       assertion ``no_bank_clash``, the stream reader's ``slot_empties``,
+       the slice's ``beat_to_macro_write`` and
+       ``deferred_beat_to_macro_write``; layout runs S14 to S23 and T9 to
+       T11.

@@ -43,12 +43,13 @@ address phases slip. In that cycle the read goes first, and the beat is
 written in the next cycle. The stream reader keeps two beat registers, one
 for even and one for odd ring addresses, so the waiting beat stays in its
 register while the next beat, one address on, fills the other. The next
-read is in the following bank, so the waiting beat is always written in the
-next cycle, beside the next beat, which is in a third bank. A deferred beat
-reaches its bank one edge later, and the scan never waits for the rank
-(design review R17). Banks 0 and 2 (west) take their data from the even
-register and banks 1 and 3 (east) from the odd one, so no data mux sits in
-front of a bank. The in-list vector (1,024 flops, plus as many for the next
+read and the next beat both fall in the following bank, so the waiting
+beat's bank is always free in the next cycle. If that read comes, the next
+beat waits in turn in the other register. A deferred beat reaches its bank
+one edge later, and the scan never waits for the rank (design review R17).
+Banks 0 and 2 (west) take their data from the even register and banks 1
+and 3 (east) from the odd one, so a bank's functional data come straight
+from one register. The in-list vector (1,024 flops, plus as many for the next
 job) fans out to every lane, and it may be copied once per group of lanes
 where its fan-out limits timing or routing.
 
@@ -114,9 +115,9 @@ P+1    ring address and data                staging wrapper register
 P+2    bank write                           staging macro (write edge)
 =====  ===================================  ==============================
 
-That is 3 of the 5 cycles allowed, or 4 for a beat that waits for its
-bank. Both latencies run from the start of the
-first cycle to the macro's write clock edge. In cycle numbers, a word held in
+That is 3 of the 5 cycles allowed. A beat whose bank the scan reads in P+1
+is written one cycle later, 4 cycles. Both latencies run from the start of
+the first cycle to the macro's write clock edge. In cycle numbers, a word held in
 the write-buffer wrapper's register in cycle B has a latency of B - A + 1, and
 a beat held in the staging wrapper's register in cycle W has a latency of
 W - P + 1. The RTL asserts both bounds on every beat and word.

@@ -6,7 +6,7 @@ One row per layout run that decided something. Timing is at the slow corner
 and ideal clocks until the clock tree is built. Overflow is the global
 placement's overflow until a run reaches global routing. Hold before the
 clock tree is indicative only. Area is standard-cell area without macros. DRC is the router's violation
-count. Runs P1 to P7 ran in the shared work area while the RTL moved; P8 is
+count. Runs P1 to P7 ran in a working tree while the RTL moved; P8 is
 the CI rehearsal from a clean checkout.
 The record of each run is in the file named in the last column. Cell counts
 at synthesis and the choice of ``LANES`` are in cell_count.rst.
@@ -76,15 +76,16 @@ the sign-off row of S9, F1, F2 and I5 are the sign-off command's (F1 and
 F2 whole runs from a clean checkout, I5 the slack check alone). The release
 runs R1 and R2 on F2's layouts are in release_1.0.rst. From S4 on, hold is
 the routed check's at FF, and area is standard-cell area from the hold
-check where it was read. S4 to S9 and T4 ran on the RTL of the freeze, the
-later runs on the RTL of design review rows R13 and R16. The latency runs
+check where it was read. S4 to S9 and T4 ran on the RTL of the freeze,
+S10 to S13, T5 to T8, F1 and F2 on the RTL of design review rows R13 and
+R16, and the later runs on that of R17. The latency runs
 L1 and L2 are in latency.rst, and the surviving mutants of S3 and T3 in
 mutant_survivors.rst. Cells from S2g on exclude taps and fill. Runs S2a to S2f are
 in slice_route.rst.
 
-S14 to S23 and T9 to T11 built the RTL of design review R17 and the ECO
-round that repairs functional setup last (scan_rate.rst), with the bench
-runs W1 and W2 there.
+S14 to S23 and T9 to T11 are the layout runs of the staging change of
+design review R17 and of the ECO round's new order of repairs, and W1 to W3
+its bench runs (scan_rate.rst).
 
 The mutant runs of the benches are in top_mutants.rst and ci_rehearsal.rst.
 runs/signoff.csv is written by ``signoff run --record`` and holds the main

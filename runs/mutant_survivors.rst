@@ -75,19 +75,20 @@ three survivors, S 10 is the one above. The other two:
   description does not say which of the 1,429 terms it hit, and the bench
   reached every byte shift that steps use but not every bit of each one.
   The slice bench's sweep run, below, now reaches every term that a step
-  reads. The sign-off run on the sweep's commit then drew the same mutant,
-  and its mutated netlist shows the term: window bit 92 under byte shift
-  11, which is bit 4 of the shifted word. Steps use shift 11 only at offset
-  94, so no lane reads bits 0 to 5 of it and the mutant changes nothing at
-  the ports. Its proof stops at eight cycles, far short of a job, so it
-  stays a survivor. Not seen at the ports.
+  reads. The sign-off run on commit f33d248 (below) then drew the same
+  mutant, and its mutated netlist shows the term: window bit 92 under byte
+  shift 11, which is bit 4 of the shifted word. Steps use shift 11 only at
+  offset 94, so no lane reads bits 0 to 5 of it and the mutant changes
+  nothing at the ports. The sign-off command's proof of the mutant stops at
+  eight cycles, far short of a job, so it survived there. The term was then
+  taken out with the other 15 (below).
 
 The sweep run for the byte shift
 --------------------------------
 
 The byte shift builds one term for each shift ``q`` and each bit ``i`` of
 the shifted word (window bit ``8q + i``) that a step could need, 1,429 at
-16 lanes. A step at window offset ``o`` with ``n`` codes of ``w`` bits reads
+16 lanes before the trim below. A step at window offset ``o`` with ``n`` codes of ``w`` bits reads
 bits ``o mod 8`` to ``o mod 8 + n*w - 1`` of shift ``o / 8``. Over every
 step that scripts/step_reach.py finds reachable, that is 1,413 of the
 terms. The other 16 lie below the lowest bit offset that any step uses at
@@ -110,8 +111,8 @@ may hold twelve runs at most, so the sweep run takes the shifts run's place
 in the run list and runs the shifts run's jobs first. It takes 10,030
 cycles, 0.23 s in Verilator.
 
-We checked it with scripts/shift_mutants.py, which builds the bench in
-Verilator twice: on the RTL, and on a copy of the unpacker in its work
+We checked it once with a script that was not kept, since mutant checks
+are the sign-off command's. It built the bench in Verilator twice: on the RTL, and on a copy of the unpacker in its work
 folder that takes one term from plusargs and either holds it at 0 or holds
 its window bit at 1 (the term then follows its shift select). The sample
 covers every shift: its lowest, middle and highest read bit and the bit
@@ -204,20 +205,15 @@ of a 3- or 5-bit job use. The sweep run caught all 59, on lines such as::
       000fffffffffffffffffffffffffffff, expected 001fffffffffffffffffffffffffffff
 
 M60 and M61 are on terms that no step reads and no run caught them, as
-expected. A build made while the run was written, in which the sweep run
-held the sweep alone, also caught all 59, so the catches don't rest on the
-shifts run's jobs. With ``--all`` the script then ran the sweep run on all
+expected. The script then ran the sweep run on all
 1,429 terms at 0 and with the window bit at 1. It caught all 2,826 mutants
 on read terms, and the 32 others, on the 16 terms that no step reads,
 passed.
 
 The script was also run once on a bad input, a copy of the tree in which
 the sweep run held only the shifts run's jobs. It reported M13, M25 and M34
-as misses and ended with ``shift_mutants: FAIL``.
-
-The commands were ``scripts/shift_mutants.py --work WORK --jobs 6 --all``
-on commit d5ff19a (two builds of 6 minutes side by side, then 3,677 runs
-in 87 s) and, for the bad input, ``--only M1 M13 M25 M34 M60``.
+as misses and ended with a failure. It ran on the RTL and bench of commit
+d5ff19a (two builds of 6 minutes side by side, then 3,677 runs in 87 s).
 
 The sign-off command's function checks (``--only
 lock,design,bench,coverage,mutants -j 4``) then ran on commit f33d248 in

@@ -1,5 +1,5 @@
-Scan rate under peak load (runs W1 and W2)
-==========================================
+Scan rate under peak load (runs W1 to W3, S14 to S23, T9 to T11)
+================================================================
 
 The slice bench's workload run sends 4-bit codes against the in-list vector
 while the rank writes a beat every cycle, four jobs of 420 beats in all. At
@@ -24,8 +24,9 @@ The read now wins its bank, and a beat whose bank the scan reads in the
 same cycle is written in the next one. The stream reader keeps two beat
 registers, one for even and one for odd ring addresses, so the waiting beat
 stays in its register while the next beat, one address on, fills the other.
-That cycle's read is in the following bank, so the waiting beat is always
-written at once, beside the next beat, which goes to a third bank. The
+That cycle's read and the next beat both fall in the following bank, so
+the waiting beat is always written at once. If the read comes, the next
+beat waits in turn. The
 unread count takes a beat when it is written, so a read never passes a
 waiting beat. A deferred beat reaches its bank's write edge at edge 4
 instead of 3, within the 5 of the requirements. Banks 0 and 2 stand on the
@@ -33,8 +34,8 @@ west side and take the even register, banks 1 and 3 the odd one on the
 east, so each 128-bit data bus now runs to one side only.
 
 A first version copied every beat into a separate slot register with a
-2:1 data mux in front of each bank (run S14 below). It gave the same rate
-but 128 more bus wires across the slice and 512 mux bits.
+2:1 data mux in front of each bank (runs W2 and S14 to S16). It gave the
+same rate but needed 128 more bus wires across the slice and 512 mux bits.
 
 The workload run now fails below 99% of 16 codes a cycle. The window spans
 three job changes of a few cycles each, which the allowance covers.
@@ -42,19 +43,23 @@ three job changes of a few cycles each, which the allowance covers.
 Runs
 ----
 
-Both runs built the slice bench of the fix's commit in Verilator and ran
-``+test=workload``. W1 used the RTL of F2, W2 the RTL with the write slot.
-W2 also ran every other run of the slice bench, all of which pass with the
-new assertions (``slot_empties``, the three-way ``no_bank_clash`` and the
-slice's two beat-to-write checks).
+W1 and W2 built the slice bench of commit e7a3375 in Verilator and ran
+``+test=workload``, W1 on the RTL of F2 and W2 on that commit's RTL with
+the separate slot register. W3 built the bench and RTL of commit 0224df4,
+with the even and odd beat registers, and ran each of the bench's twelve
+runs. All of W2's and W3's runs pass with the new assertions
+(``slot_empties``, the three-way ``no_bank_clash`` and the slice's two
+beat-to-write checks).
 
-====  ==============  ================  ===============  =====================================
-Run   RTL             Codes a cycle     Ring, most beats  Verdict
-====  ==============  ================  ===============  =====================================
-W1    F2 (5508f1a)    13.717            960              ``BENCH FAIL``: 13.717 codes a cycle
-                                                         under peak load, expected 16.000
-W2    write slot      15.933            840              ``BENCH PASS``
-====  ==============  ================  ===============  =====================================
+====  ====================  ================  ================  =====================================
+Run   RTL                   Codes a cycle     Ring, most beats  Verdict
+====  ====================  ================  ================  =====================================
+W1    F2 (5508f1a)          13.717            960               ``BENCH FAIL``: 13.717 codes a cycle
+                                                                under peak load, expected 16.000
+W2    slot (e7a3375)        15.933            840               ``BENCH PASS``
+W3    even and odd beat     15.933            840               ``BENCH PASS``
+      registers (0224df4)
+====  ====================  ================  ================  =====================================
 
 The rates at w = 5 to 7 under the same load (14.15, 14.80 and 15.53 in the
 earlier RTL) were not measured again, since the workload run is fixed at
@@ -63,7 +68,7 @@ w = 4, the requirements' peak load.
 Layout runs
 -----------
 
-Each run built the slice from synthesis to its views (about 5 minutes on 8
+Each run built the slice from synthesis to its views (4 to 6 minutes on 8
 threads) and read it with the routed check (``make slice-routed-check``,
 the flow's own extraction, SS and FF). F2's slice read +5.1 ps of setup and
 +9.6 ps of hold there.
@@ -98,11 +103,15 @@ and the functional setup is repaired once more (S20). Putting the hold
 repair last instead (S19) left its buffers on setup paths.
 
 In S22 the single gate for both beat registers, 256 flops, sat 48 ps
-earlier in the tree than F2's gate for 128, and the top's ``rank2_valid``
-input into the slice read +0.6 ps. Each register now has a gate of its own
+earlier in the tree than F2's gate for 128, and on that slice the top's
+``rank2_valid`` input into the slice read +0.6 ps (run T10). Each register now has a gate of its own
 again, with the parity selecting at the register's inputs.
 
 The top was built on the slices of S20, S22 and S23 (runs T9, T10 and T11)
 and read +15.4, +0.6 and +15.2 ps of setup at SS and +9.4, +13.2 and +15.0
-ps of hold at FF by its routed check. The whole sign-off of both levels on
-the RTL of S23 is run F3.
+ps of hold at FF by its routed check. S14 built commit e7a3375, S17
+1636eb8 with the input port buffers that f7a0354 took in later, S20
+f7a0354, S21 20a2789, S22 21d3879 and S23 0224df4. S15, S16, S18 and S19
+built working trees between them that were not committed. The
+whole sign-off of both levels on the RTL of S23 is run F3
+(release_1.1.rst).
