@@ -350,17 +350,26 @@ module cse_slice #(
   );
 
 `ifndef SYNTHESIS
+  // Checks start once a reset has been seen, since simulation may begin
+  // from a random state with the reset already released
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      reset_seen <= 1'b1;
+  end
+
   // Beat valid at the pins: reader register at edge 1, wrapper register at
   // edge 2, macro write at edge 3, or at edge 4 through the write slot
   property beat_to_macro_write;
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (!reset_n || !reset_seen)
       $past(u_reader.accept, 2) && !$past(u_reader.beat_defer) |-> (u_staging.u_bank0.we_q || u_staging.u_bank1.we_q
                                                                    || u_staging.u_bank2.we_q || u_staging.u_bank3.we_q);
   endproperty
   assert property (beat_to_macro_write);
 
   property deferred_beat_to_macro_write;
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (!reset_n || !reset_seen)
       $past(u_reader.beat_defer, 2) && !$past(restart, 2) |-> (u_staging.u_bank0.we_q || u_staging.u_bank1.we_q
                                                                || u_staging.u_bank2.we_q || u_staging.u_bank3.we_q);
   endproperty
@@ -374,13 +383,13 @@ module cse_slice #(
   // Narrower codes can leave some of a beat's codes to the next steps, and
   // such a word takes one cycle more for each step after the read.
   property read_to_pack_stage;
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (!reset_n || !reset_seen)
       $past(read_issue, 6) |-> pack_valid;
   endproperty
   assert property (read_to_pack_stage);
 
   property read_reaches_wrapper;
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (!reset_n || !reset_seen)
       read_issue |=> (u_staging.u_bank0.ce_q || u_staging.u_bank1.ce_q
                       || u_staging.u_bank2.ce_q || u_staging.u_bank3.ce_q);
   endproperty

@@ -97,13 +97,9 @@ module cse_staging (
   );
 
 `ifndef SYNTHESIS
-  // the slot's bank is free
-  property no_bank_clash;
-    @(posedge clk) disable iff (bist_sel !== 1'b0)
-      !(slot_valid && read_valid && (slot_addr[1:0] == read_addr[1:0]))
-      && !(slot_valid && write_valid && (slot_addr[1:0] == write_addr[1:0]));
-  endproperty
-  assert property (no_bank_clash);
+  // The slot's bank is checked in the stream reader (slot_empties), which
+  // waits for a reset. This wrapper has none, and from a random start state
+  // the slot and a read can meet before the first reset.
 
   // a write request reaches the macro pins at the next edge and is written at the one after
   property write_reaches_bank0;
