@@ -171,7 +171,8 @@ of the frozen RTL, and R17 from the slice bench's peak-load run.
        round puts delay buffers in front of each slice's clock gate until
        the two means meet ("Limequat-CSE plan", section "Clocks, resets and modes").
        With the ECO rounds on the flow's own cells the top's sign-off meets
-       setup by 24.2 ps (run F2).
+       setup by 24.2 ps (run F2), and by 18.9 ps on the design after R17
+       (run F4).
      - Routed check of run T2b, sign-off run T3, flat timing.
    * - R16
      - low
@@ -208,8 +209,7 @@ of the frozen RTL, and R17 from the slice bench's peak-load run.
        unread count counts a beat when it is written. The peak-load run
        scans 15.93 codes a cycle (run W3).
      - Slice bench ``+test=workload``, which now fails below 99% of 16 codes
-       a cycle (it failed at 13.72 on the earlier RTL); the staging
-       assertion ``no_bank_clash``, the stream reader's ``slot_empties``,
-       the slice's ``beat_to_macro_write`` and
+       a cycle (it failed at 13.72 on the earlier RTL); the stream
+       reader's ``slot_empties``, the slice's ``beat_to_macro_write`` and
        ``deferred_beat_to_macro_write``; layout runs S14 to S23 and T9 to
-       T11.
+       T11, and sign-off run F4.

@@ -49,8 +49,8 @@ The static drop limit of 3% per rail at 1.25 times the peak-load power is
 the workload runs' window in which every slice scans 4-bit codes against its
 in-list vector while its rank sends a beat every cycle. The macros are taken
 at 3.0 mW (256x128) and 2.5 mW (64x256), as the requirements give. Each
-slice draws 50.13 mW there and its own drop is 0.46%. The top's drop at the
-slices is 1.29% (VDD) and 1.42% (VSS) in run F2.
+slice draws 51.1 mW there and its own drop is 0.50% (VDD) and 0.49% (VSS).
+The top's drop at the slices is 1.36% (VDD) and 0.57% (VSS) in run F4.
 
 Clocks
 ------
@@ -65,18 +65,18 @@ Clock          Period            Relation
 
 The block's clock tree is built and balanced inside it. The table gives the
 insertion delay from the ``clk`` pin to the top's registers per corner,
-without the 5% derates, on the layout of run F2 (``make clock-arrival``).
-The slices' own registers sit as late as the top's: each slice's ``clk``
-pin is reached 213 to 228 ps after the block's pin at SS, and its tree adds
-the rest. The chip's tree should deliver ``clk`` to the pin with the mean
+without the 5% derates, on the layout of run F4 (``make clock-arrival``).
+The slices' own registers sit as late as the top's: in run F2 each slice's
+``clk`` pin was reached 213 to 228 ps after the block's pin at SS, and its
+tree adds the rest. The chip's tree should deliver ``clk`` to the pin with the mean
 subtracted from its own target.
 
 ========  =============================  ================================
 Corner    Mean insertion at ``clk``      Range over the top's registers
 ========  =============================  ================================
-SS        506 ps                         487 to 541 ps
-TT        366 ps                         351 to 388 ps
-FF        287 ps                         273 to 303 ps
+SS        474 ps                         457 to 527 ps
+TT        337 ps                         325 to 386 ps
+FF        259 ps                         250 to 306 ps
 ========  =============================  ================================
 
 Port budgets

@@ -67,6 +67,9 @@ S22    cse_slice   routed     +13.1    0           +9.5       n/a       0      n
 T10    cse_top     routed     +0.6     0           +13.2      n/a       0      n/a         n/a     scan_rate.rst
 S23    cse_slice   routed     +6.0     0           +9.3       n/a       0      n/a         n/a     scan_rate.rst
 T11    cse_top     routed     +15.2    0           +15.0      n/a       0      n/a         n/a     scan_rate.rst
+F3     cse_slice   signoff    +22.0    0           +4.8       n/a       0      6,837       n/a     f4_signoff.rst
+F4     cse_slice   signoff    +22.0    0           +4.8       n/a       0      6,837       n/a     f4_signoff.rst
+F4     cse_top     signoff    +18.9    0           +14.5      n/a       0      5,498       n/a     f4_signoff.rst
 =====  ==========  =========  =======  ==========  =========  ========  =====  ==========  ======  ===========================
 
 From S2 on, routed figures are those of the routed check (``make
@@ -83,7 +86,10 @@ L1 and L2 are in latency.rst, and the surviving mutants of S3 and T3 in
 mutant_survivors.rst. Cells from S2g on exclude taps and fill. Runs S2a to S2f are
 in slice_route.rst.
 
-S14 to S23 and T9 to T11 are the layout runs of the staging change of
+F3 is a ``make signoff`` from a clean checkout of commit 0224df4 whose top
+run stopped on its gate-level runs, and F4 the sign-off of both levels at
+commit 102954e on F3's layouts, with F5 the top's again after the slice's
+pass (f4_signoff.rst). S14 to S23 and T9 to T11 are the layout runs of the staging change of
 design review R17 and of the ECO round's new order of repairs, and W1 to W3
 its bench runs (scan_rate.rst).
 

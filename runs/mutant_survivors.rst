@@ -258,3 +258,36 @@ commit f33d248 it failed as it should::
 On the trimmed RTL it reads ``coarse terms: expected 1413, built 1413:
 match`` at 16 lanes, and matches at every lane count from 8 to 16. With the
 terms gone, survivor "all 1" has no logic left to mutate.
+
+Survivors of run F4
+-------------------
+
+The RTL of design review R17 and the trimmed byte shift drew new mutants.
+The slice bench caught 28 of 30 over all modules and 20 of 20 in control
+logic, the top bench 28 of 30 and 18 of 20. The sign-off command named
+them::
+
+    survivor 9 (all): rtl/cse_staging.sv:37: 'write_valid && (write_addr[1:0] == b[1:0])' stuck at 1 in 'write_here || slot_here', in the logic of u_staging.bank_ce
+    survivor 10 (all): rtl/cse_sram_256x128.sv:26: u_staging.u_bank0.we stuck at 1 in 'bist_sel ? bist_we : we', in the logic of u_staging.u_bank0.we_q
+    survivor 0 (all): rtl/cse_slice_ctrl.sv:251: '!rst_n || clear_bank[b]' stuck at 0, in the logic of u_slice0.u_ctrl.g_bound_bank[1].u_range_b_gate.enable
+    survivor 29 (all): rtl/cse_unpacker.sv:218: u_slice0.u_unpacker.window[96] stuck at 1 in 'shift_coarse_hot[q] & window[8 * q + i]', in the logic of u_slice0.u_unpacker.coarse
+    survivor 92 (control): rtl/cse_packer.sv:185: u_slice3.u_packer.result_valid stuck at 1 in '!result_valid', in the logic of u_slice3.u_packer.out_free
+    survivor 96 (control): rtl/cse_desc_unit.sv:490: bit 0 of a constant inverted in 'restart_settle[k] <= 2'd3;', in the logic of u_desc.restart_settle (Yosys's $mux, pin B, bit 0 of 2)
+
+The first two are in the slice. Slice survivor 9 enables every bank on
+every cycle with a new beat, with the write enables unchanged, so a bank
+that is neither read nor written makes an extra read whose data nothing
+takes. That is control 109 of F1 in a new place, and it changes nothing at
+the ports but the power. Slice survivor 10 is S 10 of S3: bank 0 writes on
+every functional access. A read of bank 0 then also writes the even beat
+register into the word just read. The read still returns the old word, and
+that ring location is written again by the next lap before it is read, so
+nothing at the ports changes. Top survivors 0, 92 and 96 are T 0, T 92 and
+T 96 above.
+
+Top survivor 29 is new. It holds window bit 96 at 1 in one of the byte
+shift's terms in slice 0, a term that steps read. The slice bench's sweep
+run catches every such mutant on a read term (2,826 of 2,826, above), but
+the top bench sends each width in a few job lengths only and did not reach
+this one. It has no better test in the top bench yet and is listed in the
+README.

@@ -49,7 +49,8 @@ the separate slot register. W3 built the bench and RTL of commit 0224df4,
 with the even and odd beat registers, and ran each of the bench's twelve
 runs. All of W2's and W3's runs pass with the new assertions
 (``slot_empties``, the three-way ``no_bank_clash`` and the slice's two
-beat-to-write checks).
+beat-to-write checks). The wrapper's ``no_bank_clash`` later gave way to
+``slot_empties`` alone, which waits for a reset (f4_signoff.rst).
 
 ====  ====================  ================  ================  =====================================
 Run   RTL                   Codes a cycle     Ring, most beats  Verdict
@@ -112,6 +113,6 @@ and read +15.4, +0.6 and +15.2 ps of setup at SS and +9.4, +13.2 and +15.0
 ps of hold at FF by its routed check. S14 built commit e7a3375, S17
 1636eb8 with the input port buffers that f7a0354 took in later, S20
 f7a0354, S21 20a2789, S22 21d3879 and S23 0224df4. S15, S16, S18 and S19
-built working trees between them that were not committed. The
-whole sign-off of both levels on the RTL of S23 is run F3
-(release_1.1.rst).
+built working trees between them that were not committed. The whole
+sign-off runs on the layouts of S23 and T11 are F3 and F4
+(f4_signoff.rst).
