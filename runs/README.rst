@@ -88,7 +88,7 @@ in slice_route.rst.
 
 F3 is a ``make signoff`` from a clean checkout of commit 0224df4 whose top
 run stopped on its gate-level runs, and F4 the sign-off of both levels at
-commit 102954e on F3's layouts, with F5 the top's again after the slice's
+commit 102954e on F3's layouts, and F5 the top's run again after the slice's
 pass (f4_signoff.rst). S14 to S23 and T9 to T11 are the layout runs of the staging change of
 design review R17 and of the ECO round's new order of repairs, and W1 to W3
 its bench runs (scan_rate.rst).

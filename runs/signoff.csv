@@ -1,7 +1,7 @@
 name,figure,value
-cse_slice,bench_cycles,3659
+cse_slice,bench_cycles,3420
 cse_slice,bench_power_end_ns,1227
-cse_slice,bench_power_start_ns,41.1
+cse_slice,bench_power_start_ns,39.6
 cse_slice,bench_slice_beat_to_free_cycles,1
 cse_slice,bench_slice_beat_to_free_cycles_inlist,1
 cse_slice,bench_slice_beat_to_result_cycles,9
@@ -14,23 +14,23 @@ cse_slice,bench_slice_w4_codes_per_cycle,16
 cse_slice,bench_slice_w8_codes_per_cycle,16.171
 cse_slice,bench_slice_w8_lost_scan_cycles,0
 cse_slice,bench_slice_w9_codes_per_cycle,14.222
-cse_slice,bench_slice_workload_codes_per_cycle,13.717
-cse_slice,bench_slice_workload_ring_beats,960
-cse_slice,cell_area_um2,6788.91
+cse_slice,bench_slice_workload_codes_per_cycle,15.933
+cse_slice,bench_slice_workload_ring_beats,840
+cse_slice,cell_area_um2,6837.04
 cse_slice,core_area_um2,18438.5
 cse_slice,die_area_um2,19279.2
 cse_slice,excepted_endpoints,32
 cse_slice,exceptions,11
-cse_slice,hold_slack_ns,0.009287
+cse_slice,hold_slack_ns,0.004785
 cse_slice,period_ns,0.714
-cse_slice,power_mw,50.1311
-cse_slice,setup_slack_ns,0.016791
-cse_slice,synth_cells,33330
-cse_slice,timed_endpoints,62909
-cse_slice,wire_length_um,501329
+cse_slice,power_mw,51.0965
+cse_slice,setup_slack_ns,0.022001
+cse_slice,synth_cells,33912
+cse_slice,timed_endpoints,64032
+cse_slice,wire_length_um,515881
 cse_top,bench_back_to_back_gbps,179.27
 cse_top,bench_power_end_ns,2727.2
-cse_top,bench_power_start_ns,2198.8
+cse_top,bench_power_start_ns,2198.1
 cse_top,bench_scan_gbps,179.27
 cse_top,bench_sustained_backlog_beats_first_half,65
 cse_top,bench_sustained_backlog_beats_second_half,65
@@ -38,16 +38,16 @@ cse_top,bench_sustained_cycles,2164
 cse_top,bench_sustained_ready_stall_cycles,122
 cse_top,bench_sustained_words,504
 cse_top,bench_w9_codes_per_cycle,14.222
-cse_top,cell_area_um2,5325.24
+cse_top,cell_area_um2,5498.02
 cse_top,core_area_um2,117045
 cse_top,die_area_um2,119678
-cse_top,excepted_endpoints,2008
+cse_top,excepted_endpoints,2022
 cse_top,exceptions,67
-cse_top,hold_slack_ns,0.012066
+cse_top,hold_slack_ns,0.014534
 cse_top,max_delays_ns,34.714
 cse_top,period_ns,0.714
-cse_top,power_mw,242.025
-cse_top,setup_slack_ns,0.024239
+cse_top,power_mw,45.4153
+cse_top,setup_slack_ns,0.018859
 cse_top,synth_cells,28094
-cse_top,timed_endpoints,62240
-cse_top,wire_length_um,586989
+cse_top,timed_endpoints,62244
+cse_top,wire_length_um,592274
