@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Reachable unpacker steps of the scan scheduler, checked against the RTL."""
+"""Reachable unpacker steps of the scan scheduler, checked against the RTL; and the top
+bench's cover jobs, checked to read every byte-shift term that the RTL builds."""
 
 import argparse
 import json
 import multiprocessing
 import os
+import re
 import subprocess
 import sys
 import tempfile
@@ -14,6 +16,10 @@ LANE_RANGE = range(8, 17)
 WIDTHS = range(1, 33)
 COARSE_STEPS = 17
 SHIFTED_WIDTH = 160
+
+# The top builds its slices at this lane count, and its bench sends jobs that
+# between them must read every term of the byte shift there
+BENCH_LANES = 16
 
 # Above this many codes left, no comparison in the step plan depends on the
 # count (the furthest looks 128 + 2 * 129 codes ahead), so such states are
@@ -325,6 +331,31 @@ def needed(rows, lanes):
     return dict(coarse=coarse, coarse_terms=coarse_terms, lane_terms=lane_terms, second=second)
 
 
+def bench_cover(bench):
+    """The top bench's byte-shift cover jobs, as (width, count), from its source."""
+    text = open(bench).read()
+    lists = {}
+    for name in ("COVER_WIDTH", "COVER_COUNT"):
+        match = re.search(rf"{name}\s*\[COVER_JOBS\]\s*=\s*'\{{([^}}]*)\}}", text)
+        if not match:
+            raise RuntimeError(f"{bench}: no {name} list")
+        lists[name] = [int(value) for value in match.group(1).split(",")]
+    if len(lists["COVER_WIDTH"]) != len(lists["COVER_COUNT"]) or not lists["COVER_WIDTH"]:
+        raise RuntimeError(f"{bench}: the cover lists differ in length or are empty")
+    return list(zip(lists["COVER_WIDTH"], lists["COVER_COUNT"]))
+
+
+def cover_terms(lanes, jobs, split):
+    """The byte-shift terms that the steps of the given jobs read."""
+    terms = set()
+    for width, count in jobs:
+        steps, _ = run_job(lanes, width, count, split)
+        for step in steps:
+            first = step["offset"] & 7
+            terms.update((step["offset"] >> 3, i) for i in range(first, first + step["count"] * width))
+    return terms
+
+
 def parse_expect(items):
     expect = {}
     for item in items:
@@ -340,7 +371,7 @@ def first_spill(lanes, width, split, limit=1024):
     return None
 
 
-def lane_report(lanes, split, latency_limit, expect, rtl, workdir):
+def lane_report(lanes, split, latency_limit, expect, rtl, workdir, bench=None):
     rows = summarize(lanes, split)
     lines = [f"LANES {lanes}",
              " w  states  coarse q 0..16     fine      most  reach  split  cross  spill at"
@@ -379,6 +410,16 @@ def lane_report(lanes, split, latency_limit, expect, rtl, workdir):
         if item in ("coarse_terms", "lane_terms") and verdict != "match":
             lines.append(f"  built, not expected: {sorted(built[item] - want[item])[:4]}"
                          f"  expected, not built: {sorted(want[item] - built[item])[:4]}")
+    if bench and lanes == BENCH_LANES:
+        jobs = bench_cover(bench)
+        read = cover_terms(lanes, jobs, split)
+        verdict = "match" if read == built["coarse_terms"] else "MISMATCH"
+        failed = failed or verdict != "match"
+        lines.append(f"bench cover: {len(jobs)} jobs read {len(read & built['coarse_terms'])} "
+                     f"of {len(built['coarse_terms'])} built terms: {verdict}")
+        if verdict != "match":
+            lines.append(f"  built, not read: {sorted(built['coarse_terms'] - read)[:4]}"
+                         f"  read, not built: {sorted(read - built['coarse_terms'])[:4]}")
     return "\n".join(lines) + "\n", failed
 
 
@@ -394,11 +435,15 @@ def main():
                         help="run every job of 1 to COUNT codes, check each step's codes against the stream "
                              "and give the worst word latency (0 leaves this out)")
     parser.add_argument("--jobs", type=int, default=1, help="lane counts enumerated at once")
+    parser.add_argument("--bench", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tb",
+                                                        "cse_top_tb.sv"),
+                        help=f"top bench whose cover jobs must read every byte-shift term at {BENCH_LANES} lanes")
     args = parser.parse_args()
     expect = parse_expect(args.expect)
 
     with tempfile.TemporaryDirectory() as workdir:
-        work = [(lanes, not args.no_split, args.latency, expect, args.rtl, workdir) for lanes in args.lanes]
+        work = [(lanes, not args.no_split, args.latency, expect, args.rtl, workdir, args.bench)
+                for lanes in args.lanes]
         if args.jobs > 1:
             with multiprocessing.Pool(args.jobs) as pool:
                 results = pool.starmap(lane_report, work)
@@ -408,9 +453,10 @@ def main():
         print(text)
 
     if any(failed for _, failed in results):
-        print("step_reach: the RTL builds other positions or terms than the steps reach")
+        print("step_reach: the RTL builds other positions or terms than the steps reach, "
+              "or the bench's cover jobs miss a term")
         return 1
-    print("step_reach: the RTL matches the steps at every lane count")
+    print("step_reach: the RTL matches the steps at every lane count, and the bench's cover jobs read every term")
     return 0
 
 

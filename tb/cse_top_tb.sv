@@ -894,7 +894,12 @@ module cse_top_tb;
 
   logic [127:0] staged_beats [4][$];
 
-  task automatic submit_job(input int rank, input int tag, input int entries, input int send);
+  // Codes of a submitted job: random, or all ones and zeros in turn with
+  // the first code all ones (pattern 0) or zero (pattern 1)
+  localparam int RANDOM_CODES = -1;
+
+  task automatic submit_job(input int rank, input int tag, input int entries, input int send,
+                            input int pattern = RANDOM_CODES);
     cse_job job;
     int code;
     bit [1023:0] vector;
@@ -917,6 +922,9 @@ module cse_top_tb;
     vector = job.inlist;
     random_codes(job, $urandom);
     job.inlist = vector;
+    if (pattern != RANDOM_CODES)
+      for (int unsigned i = 0; i < job.count; i++)
+        job.codes[i] = (i + pattern) % 2 == 0 ? width_mask(job.width) : 32'd0;
     expect_job_words(job, rank);
     reg_write_raw(queue_address(rank), tag);
     if (send == HOLD)
@@ -1113,7 +1121,8 @@ module cse_top_tb;
   endtask
 
   // Widths 1 to 32 with both predicates, random destinations, beat rates
-  // and back-pressure, and one illegal descriptor among them.
+  // and back-pressure, and one illegal descriptor among them; then every
+  // width on every rank, and the byte shift's cover jobs.
   task automatic test_mix();
     int widths [$];
     int order [$];
@@ -1177,6 +1186,51 @@ module cse_top_tb;
         submit_job(rank, w - 1, 1, SEND);
       end
     wait_jobs(40000);
+    check_done_and_error();
+    check_rings_empty();
+    test_byte_shift_cover();
+  endtask
+
+  // Jobs that between them read every term of the unpacker's byte shift at
+  // 16 lanes, {width, count}, from the scheduler's step model, which
+  // scripts/step_reach.py runs; it checks this list against the terms that
+  // the RTL builds. Some terms are read only by the steps that follow a
+  // split step at the end of a job of a few lengths (3-bit jobs of 81 to 85
+  // codes, for example), which random counts seldom meet.
+  localparam int COVER_JOBS = 10;
+  localparam int COVER_WIDTH [COVER_JOBS] = '{3, 3, 5, 5, 7, 12, 14, 30, 31, 32};
+  localparam int COVER_COUNT [COVER_JOBS] = '{85, 117, 51, 97, 128, 32, 64, 64, 128, 4};
+
+  // Each cover job on every rank, twice, with codes of all ones and zero in
+  // turn and the phase swapped on the second pass. Range A holds all ones
+  // and range B zero (empty at w = 1), so every window bit that a lane takes
+  // through the byte shift carries both values, and a wrong bit makes its
+  // code match neither range.
+  task automatic test_byte_shift_cover();
+    cse_job job;
+    int tag;
+    ready_percent = 95;
+    for (int k = 0; k < 4; k++)
+      beat_percent[k] = 100;
+    for (int n = 0; n < COVER_JOBS; n++)
+      for (int k = 0; k < 4; k++) begin
+        job = new_job(4 * n + k, k, COVER_WIDTH[n], KIND_RANGE, COVER_COUNT[n]);
+        job.lo_a = width_mask(COVER_WIDTH[n]);
+        job.hi_a = job.lo_a;
+        job.lo_b = COVER_WIDTH[n] == 1 ? 32'd1 : 32'd0;
+        job.hi_b = 32'd0;
+        write_descriptor(job);
+      end
+    for (int pattern = 0; pattern < 2; pattern++)
+      for (int n = 0; n < COVER_JOBS; n++)
+        for (int k = 0; k < 4; k++) begin
+          tag = 4 * n + k;
+          wait_job_end(tag, 20000);
+          wait_queue_room(k, 1);
+          submit_job(k, tag, 1, SEND, pattern);
+        end
+    wait_jobs(40000);
+    $display("byte-shift cover: %0d jobs", 2 * 4 * COVER_JOBS);
     check_done_and_error();
     check_rings_empty();
   endtask
