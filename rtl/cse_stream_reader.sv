@@ -55,7 +55,7 @@ module cse_stream_reader (
   // at its inputs. With more logic ahead of the enable, rank_valid missed
   // the gating check (run S21), and with one gate for both registers the
   // tree clocked the gate 48 ps earlier, which cost the top's rank input
-  // as much (run S22).
+  // as much (slice run S22, top run T10).
   for (genvar parity = 0; parity < 2; parity++) begin : g_beat
     cse_clock_gate u_beat_gate (
       .clk     (clk),
