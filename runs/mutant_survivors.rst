@@ -289,5 +289,46 @@ Top survivor 29 is new. It holds window bit 96 at 1 in one of the byte
 shift's terms in slice 0, a term that steps read. The slice bench's sweep
 run catches every such mutant on a read term (2,826 of 2,826, above), but
 the top bench sends each width in a few job lengths only and did not reach
-this one. It has no better test in the top bench yet and is listed in the
-README.
+this one. The top bench had no better test for it then; the next section
+gives one.
+
+A better test for top survivor 29
+---------------------------------
+
+The mutated netlist of the top's draw (the same draw in runs F4 and F5)
+shows the term: the mutant ORs bit 96 of slice 0's window into the AND
+with a shift select whose terms start at window bit 94, that is shift 11,
+bit 8 of the shifted word. By the scheduler's step model in
+scripts/step_reach.py, steps use shift 11 only at window offset 94, and
+only in 3-bit jobs whose count is 81 to 85 modulo 128: there the hold step
+after a split step takes codes 74 onwards, and bit 8 is bit 2 of code 74.
+The mutant changes that code only when the code's bit 2 is 0. The mix
+run's random counts did not meet those lengths.
+
+The step model then picked, greedily, ten jobs of one width and count
+that between them read all 1,413 terms at 16 lanes: widths 3, 3, 5, 5, 7,
+12, 14, 30, 31 and 32 with 85, 117, 51, 97, 128, 32, 64, 64, 128 and 4
+codes. The top bench's mix run now ends with these ten jobs on each of
+the four ranks, twice, with codes of all ones and zero in turn and the
+phase swapped on the second pass; range A holds all ones and range B
+zero, as in the slice's sweep run. The run grows from 21,597 to 34,230
+cycles (2.1 s to 3.1 s in Verilator). The bench stays at twelve runs.
+scripts/step_reach.py reads the list from the bench and fails when the
+jobs miss a term that the RTL builds at 16 lanes. With 84 codes in place
+of 85 it failed as it should::
+
+    bench cover: 10 jobs read 1410 of 1413 built terms: MISMATCH
+      built, not read: [(11, 36), (11, 37), (11, 38)]  read, not built: []
+
+The bench was built in Verilator four times at commit 55776f3, as the
+sign-off command builds it: the RTL with the old and the new bench, and a
+copy of the RTL with the term's window bit held at 1 in every slice, with
+the old and the new bench. On the RTL every one of the twelve runs passed
+with the new bench. On the mutated copy the old mix run passed (444 words,
+21,597 cycles), and the new one failed on the first cover job of every
+rank::
+
+    BENCH FAIL at 23230.011 ns: tag 0 word 0: data 00000000001ffbffffffffffffffffff, expected 00000000001fffffffffffffffffffff
+
+The sign-off command's own mutant check of the new bench is in the first
+whole run after this change (run F6).
