@@ -196,7 +196,7 @@ The test command, which CI runs (`.ci/run`), runs the flow through detailed
 routing (`make ci-flow`) on 8 threads beside the bench, coverage and mutant
 checks of both levels (`signoff run signoff/cse_slice.toml --only
 lock,design,bench,coverage,mutants` on 3 threads and the same for the top on
-5) and the check of the unpacker's terms against the reachable steps
+7) and the check of the unpacker's terms against the reachable steps
 (`make step-reach`), then `make equiv own-checks xcheck latency`. `make ci-flow` synthesizes
 both levels, builds the floorplans inside the frozen outlines, swaps in scan
 flops, stitches the chains, places both levels, runs `signoff run --early`
