@@ -46,7 +46,7 @@ cse_top,exceptions,67
 cse_top,hold_slack_ns,0.014534
 cse_top,max_delays_ns,34.714
 cse_top,period_ns,0.714
-cse_top,power_mw,45.4153
+cse_top,power_mw,249.801
 cse_top,setup_slack_ns,0.018859
 cse_top,synth_cells,28094
 cse_top,timed_endpoints,62244
