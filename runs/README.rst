@@ -70,6 +70,8 @@ T11    cse_top     routed     +15.2    0           +15.0      n/a       0      n
 F3     cse_slice   signoff    +22.0    0           +4.8       n/a       0      6,837       n/a     f4_signoff.rst
 F4     cse_slice   signoff    +22.0    0           +4.8       n/a       0      6,837       n/a     f4_signoff.rst
 F4     cse_top     signoff    +18.9    0           +14.5      n/a       0      5,498       n/a     f4_signoff.rst
+F6     cse_slice   signoff    +22.0    0           +4.8       n/a       0      6,837       n/a     f6_signoff.rst
+F6     cse_top     signoff    +18.9    0           +14.5      n/a       0      5,498       n/a     f6_signoff.rst
 =====  ==========  =========  =======  ==========  =========  ========  =====  ==========  ======  ===========================
 
 From S2 on, routed figures are those of the routed check (``make
@@ -89,7 +91,8 @@ in slice_route.rst.
 F3 is a ``make signoff`` from a clean checkout of commit 0224df4 whose top
 run stopped on its gate-level runs, and F4 the sign-off of both levels at
 commit 102954e on F3's layouts, and F5 the top's run again after the slice's
-pass (f4_signoff.rst). S14 to S23 and T9 to T11 are the layout runs of the staging change of
+pass (f4_signoff.rst). F6 is a ``make signoff`` from a clean checkout of
+commit da012b4 that signed off both levels (f6_signoff.rst). S14 to S23 and T9 to T11 are the layout runs of the staging change of
 design review R17 and of the ECO round's new order of repairs, and W1 to W3
 its bench runs (scan_rate.rst).
 

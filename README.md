@@ -12,7 +12,7 @@ stream. Test access is full scan and memory BIST through an IEEE 1149.1 TAP.
 
 ![cse_top after routing](runs/cse_top_routed.png)
 
-The routed top of run F3: the four slices along the south edge, the
+The routed top of run F6, whose layouts are byte for byte those of run F3: the four slices along the south edge, the
 write-buffer banks as two facing pairs in the central column with the
 descriptor table below them, and the north band that carries the crossbar's
 buses, the command bus, the register port and the TAP. The green columns
@@ -20,43 +20,43 @@ are the M9 supply straps, three of a net under each bump.
 
 ## Targets and results
 
-Every figure comes from run F4, the sign-off of both levels at commit
-102954e with `--record` and the project's own checks, on the layouts that
-run F3 built from a clean checkout, unless another run is named
-([runs/f4_signoff.rst](runs/f4_signoff.rst), [runs](runs/README.rst)).
+Every figure comes from run F6, one `make signoff SIGNOFF_ARGS=--record`
+from a clean checkout of commit da012b4 (both levels built to GDS, signed
+off, the project's own checks and the hand-off views), unless another run
+is named ([runs/f6_signoff.rst](runs/f6_signoff.rst), [runs](runs/README.rst)).
 Figures resting on the fakeram macros' typical-only views (timing, power,
 IR) are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sign-off, cse_slice | SIGNOFF PASS | PASS, 28 checks | F4 |
-| Sign-off, cse_top | SIGNOFF PASS | not signed off by one run: 28 of 29 checks pass, and `levels` failed only because the slice's run went beside it | F4 |
+| Sign-off, cse_slice | SIGNOFF PASS | PASS, 28 checks | F6 |
+| Sign-off, cse_top | SIGNOFF PASS | PASS, 29 checks, `levels` on the slice's run of the same make | F6 |
 | Release bars, both levels | SIGNOFF PASS with `--release` | not run on this design (PASS at both levels on release 1.0) | R1, R2 |
-| Setup and hold, every mode, SS and FF, cse_slice | met | setup +22.0 ps, hold +4.8 ps | F4 |
-| Setup and hold, every mode, SS and FF, cse_top | met | setup +18.9 ps, hold +14.5 ps | F4 |
-| Routed check on the flow's own extraction | met | slice +6.0 ps SS, +9.3 ps hold FF; top +15.2 ps, +15.0 ps | F4 |
-| Flat timing of the top with the slices' netlists | met | every mode at SS and FF, setup +6.0 ps, hold +9.3 ps | F4 |
-| Clock-pin slew at TT, registers | at most 60 ps | slice 29.2 ps, top 28.2 ps; every clock pin, gates included, at most 53.9 ps | F4, `make clock-slew` |
-| Static IR drop | slice 0.6%, top 1.8% | slice 0.498% (VDD) and 0.486% (VSS); top 1.355% and 0.573% | F4 |
-| Power in the peak-load window | estimate | slice 51.1 mW; top 45.4 mW for its own cells and macros, with each slice counted at 51.1 mW for IR | F4 |
-| Scan rate, 8-bit codes | at least 179.2 Gb/s | 179.27 Gb/s | F4, top bench |
-| Codes a cycle | min(LANES, 128/w) | 16 for w = 1 to 8 with the ring near empty; 15.93 at w = 4 under peak load | F4, slice bench |
+| Setup and hold, every mode, SS and FF, cse_slice | met | setup +22.0 ps, hold +4.8 ps | F6 |
+| Setup and hold, every mode, SS and FF, cse_top | met | setup +18.9 ps, hold +14.5 ps | F6 |
+| Routed check on the flow's own extraction | met | slice +6.0 ps SS, +9.3 ps hold FF; top +15.2 ps, +15.0 ps | F6 |
+| Flat timing of the top with the slices' netlists | met | every mode at SS and FF, setup +6.0 ps, hold +9.3 ps | F6 |
+| Clock-pin slew at TT, registers | at most 60 ps | slice 29.2 ps, top 28.2 ps; every clock pin, gates included, at most 53.9 ps | F6, `make clock-slew` |
+| Static IR drop | slice 0.6%, top 1.8% | slice 0.498% (VDD) and 0.486% (VSS); top 1.358% and 1.447% | F6 |
+| Power in the peak-load window | estimate | slice 51.1 mW; top 249.8 mW, its own cells and macros with the four slices at 51.1 mW each | F6 |
+| Scan rate, 8-bit codes | at least 179.2 Gb/s | 179.27 Gb/s | F6, top bench |
+| Codes a cycle | min(LANES, 128/w) | 16 for w = 1 to 8 with the ring near empty; 15.93 at w = 4 under peak load | F6, slice bench |
 | Beat to staging write | at most 5 cycles | 3 cycles, 4 when the scan reads the beat's bank in that cycle | slice bench assertions |
-| Staging read to write-buffer write | at most 11 cycles | 9 for w of 8 or more, 11 at w = 3; 16 and 12 at w = 1 and 2 (open) | F4, `make latency` |
-| Cells, cse_slice | 70,000 at most (planned 35,000) | 33,912 synthesized | F4 |
-| Cells, cse_top own logic | 81,000 at most (planned 27,500) | 28,094 synthesized | F4 |
-| Die area | slice 19,500 um2, top 121,000 um2 | 19,279 and 119,678 um2 | F4 |
-| SLVT share | at most 35% | slice 7.6%, top 10.4% | F4 |
-| Hold buffers | under 7% of cell area | slice 4.50%, top 6.88% | F4 |
-| Longest chain over shortest | at most 3% | slice 482/481; top 1,928/1,924 through the slices, 848/847 own | F4 |
-| Slice starting utilization | 63% | 62.5% | F4 |
-| Top channels and gaps | at most 12 um | 10.0 to 10.4 um | F4 |
-| Router DRC, DRC deck, LVS | clean | 0, pass, pass at both levels | F4 |
-| Mutants | 85% of all, 70% of control | slice 28 of 30 and 20 of 20; top 28 of 30 and 18 of 20 | F4 |
-| Coverage | 90% of lines and branches | slice 100% and 99.5%; top 99.7% and 99.2% | F4 |
-| Scan shift through every chain, final netlists | passes | 16 slice chains and 24 top chains pass | F4 |
-| BIST through the TAP, final netlist | pass on all 21 macros | pass; a fault in write-buffer bank 2 or staging bank 3 of slice 1 shows its fail bit | F4 |
-| Four-state simulation after reset | no unknown control output | 3,705 samples on the RTL and 3,705 on the final netlists, none unknown | F4, `make xcheck-gates` |
+| Staging read to write-buffer write | at most 11 cycles | 9 for w of 8 or more, 11 at w = 3; 16 and 12 at w = 1 and 2 (open) | F6, `make latency` |
+| Cells, cse_slice | 70,000 at most (planned 35,000) | 33,912 synthesized | F6 |
+| Cells, cse_top own logic | 81,000 at most (planned 27,500) | 28,094 synthesized | F6 |
+| Die area | slice 19,500 um2, top 121,000 um2 | 19,279 and 119,678 um2 | F6 |
+| SLVT share | at most 35% | slice 7.6%, top 10.4% | F6 |
+| Hold buffers | under 7% of cell area | slice 4.50%, top 6.88% | F6 |
+| Longest chain over shortest | at most 3% | slice 482/481; top 1,928/1,924 through the slices, 848/847 own | F6 |
+| Slice starting utilization | 63% | 62.5% | F6 |
+| Top channels and gaps | at most 12 um | 10.0 to 10.4 um | F6 |
+| Router DRC, DRC deck, LVS | clean | 0, pass, pass at both levels | F6 |
+| Mutants | 85% of all, 70% of control | slice 28 of 30 and 20 of 20; top 29 of 30 and 18 of 20 | F6 |
+| Coverage | 90% of lines and branches | slice 100% and 99.5%; top 99.75% and 99.2% | F6 |
+| Scan shift through every chain, final netlists | passes | 16 slice chains and 24 top chains pass | F6 |
+| BIST through the TAP, final netlist | pass on all 21 macros | pass; a fault in write-buffer bank 2 or staging bank 3 of slice 1 shows its fail bit | F6 |
+| Four-state simulation after reset | no unknown control output | 3,705 samples on the RTL and 3,705 on the final netlists, none unknown | F6, `make xcheck-gates` |
 
 ## Release 1.0 and the design after it
 
@@ -73,20 +73,25 @@ that no step reads are gone (R16). Run F3, a `make signoff` from a clean
 checkout of commit 0224df4, built both levels and signed off the slice, but
 the top's gate-level runs tripped a staging assertion before the first
 reset. Commit 102954e moves that check to the stream reader, which waits
-for a reset, and leaves both netlists as they were. Run F4 then signed off
-the slice again at 102954e on F3's layouts (`SIGNOFF PASS cse_slice`),
-passed every own check and wrote the hand-off views. The top's run of F4
-passed every check but `levels`, which it reads when it starts, while the
-slice's run was still going beside it. A run of the top alone (F5) had not
-finished when this was written, so the top is not signed off on this
-design, and the release bars (`--release`) were not run on it
-([runs/f4_signoff.rst](runs/f4_signoff.rst)).
+for a reset, and leaves both netlists as they were. Runs F4 and F5 signed
+off the slice and passed every check of the top on F3's layouts, but not
+in one run ([runs/f4_signoff.rst](runs/f4_signoff.rst)). The top bench's
+mix run then gained the byte shift's cover jobs, which catch the top's one
+mutant survivor on a term that steps read
+([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
 
-Signed off on this design: cse_slice, the hardened partition; cse_top with
-the four slices placed passed every check but `levels`. Both at 1.4 GHz in every mode at SS and FF, with the checks that
-the sign-off command makes (function, coverage, mutants, equivalence,
-crossings, timing, slew, power, IR, routing, DRC and LVS) and the project's
-own checks.
+Run F6, one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+commit da012b4, built both levels to GDS (the same layouts as F3), gave
+`SIGNOFF PASS` on cse_slice and then on cse_top, passed every own check
+and wrote the hand-off views in 118 minutes
+([runs/f6_signoff.rst](runs/f6_signoff.rst)). The release bars
+(`signoff run --release`) were not run on this design.
+
+Signed off on this design (run F6): cse_slice, the hardened partition, and
+cse_top with the four slices placed, both at 1.4 GHz in every mode at SS
+and FF, with the checks that the sign-off command makes (function,
+coverage, mutants, equivalence, crossings, timing, slew, power, IR,
+routing, DRC, LVS and levels) and the project's own checks.
 
 Open, outside the sign-off command's checks and listed in
 [signoff/pending](signoff/pending): codes of 1 and 2 bits take 16 and 12
@@ -122,8 +127,12 @@ to 15.93 codes a cycle (R17, runs/scan_rate.rst); the ECO round repairs
 functional setup last, since a repair in the BIST mode had slowed
 functional paths that the mode leaves untimed; the byte-shift terms that
 no step reads are gone and scripts/step_reach.py checks both ends of each
-shift (R16); and the slice's staging checks wait for a reset, after the
-top's gate-level runs from random states tripped one in run F3.
+shift (R16); the slice's staging checks wait for a reset, after the
+top's gate-level runs from random states tripped one in run F3; and the
+top bench sends ten cover jobs that read every byte-shift term on every
+rank, which catch the top's survivor on a read term, with
+scripts/step_reach.py checking the jobs against the terms that the RTL
+builds.
 
 ## Listed weaknesses
 
@@ -139,21 +148,24 @@ are, each for the reason given.
   after the read; no bench checks that against an X.
 - At SS one clock pin of the top reads over 60 ps by the flow's extraction,
   the clock gate of write-buffer bank 1 at 61.6 ps (`make clock-slew`, run
-  F4). The limit is judged at TT, where every clock pin, gates included, is
+  F6). The limit is judged at TT, where every clock pin, gates included, is
   at most 53.9 ps, and sign-off reads register clock pins, at most 29.2 ps.
 - `make clock-slew` reads register, gate and macro clock pins but not the
   inputs of the tree's own buffers. Flat timing reads those too, and finds
   up to 119.0 ps at SS and 105.6 ps at FF at the top (253 and 42 clock pins
-  over 60 ps, run F4, against 91.8 and 80.9 ps in F2); there is no limit at
+  over 60 ps, run F6, against 91.8 and 80.9 ps in F2); there is no limit at
   those corners, and sign-off's limit at TT is met.
-- Of run F4's surviving mutants, five change nothing at the ports by the
+- Run F6's five surviving mutants change nothing at the ports by the
   reasoning in [runs/mutant_survivors.rst](runs/mutant_survivors.rst) (in
   the slice a staging chip enable and bank 0's write enable, at the top a
   range bound's clear, the packer's output term under contention and the
-  restart settle count). The sixth, at the top, holds window bit 96 at 1 in
-  one of the unpacker's byte-shift terms. The slice bench's sweep run
-  catches that kind of mutant on every term a step reads (2,826 of 2,826),
-  but the top bench runs no such sweep and has no better test for it yet.
+  restart settle count); that reasoning is not a proof, and the sign-off
+  command's bounded proof did not settle them.
+- The top bench's cover jobs come from the step model in
+  scripts/step_reach.py, not from the RTL's own behaviour; a scheduler that
+  left the model would make the list miss terms without the script seeing
+  it. The slice bench's sweep run, which sends every job length of each
+  width's step period, does not rest on the model.
 - The top's layout database and GDS carry as VDD and VSS pins only slivers
   where its M9 straps meet the die's edge, left by the grid generator; the
   hand-off abstract replaces them by the straps. `write_timing_model` leaves out
@@ -164,8 +176,8 @@ are, each for the reason given.
 
 `make handoff` (which `make signoff` ends with) writes these into
 `build/handoff/`, from the final databases of the build; none is committed.
-Run F4 made them at commit 102954e, 33 files and MANIFEST.txt, on the
-layouts of F3 ([runs/f4_signoff.rst](runs/f4_signoff.rst)). `<level>` is `cse_slice` or `cse_top`.
+Run F6 made them at commit da012b4, 33 files and MANIFEST.txt
+([runs/f6_signoff.rst](runs/f6_signoff.rst)). `<level>` is `cse_slice` or `cse_top`.
 
 | File | Content |
 |---|---|
@@ -211,7 +223,7 @@ checks, the clock-pin slew of every clock pin at each corner, the own
 targets, the four-state simulation, the latency of every code width, the
 unpacker's terms against the reachable steps, flat timing, the chain definitions, the scan shift through every chain and BIST
 through the TAP and the four-state simulation on the final netlists) and
-the hand-off views. Run F2 took 124 minutes on 15 cores; each whole sign-off run needs about 30 GB,
+the hand-off views. Run F6 took 118 minutes on 15 cores; each whole sign-off run needs about 30 GB,
 so the two levels' runs go one after the other: the top's `levels` check
 reads the slice's passing run when it starts.
 `SIGNOFF_ARGS=--record` renews runs/signoff.csv.
