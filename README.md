@@ -208,7 +208,7 @@ The test command, which CI runs (`.ci/run`), runs the flow through detailed
 routing (`make ci-flow`) on 8 threads beside the bench, coverage and mutant
 checks of both levels (`signoff run signoff/cse_slice.toml --only
 lock,design,bench,coverage,mutants` on 3 threads and the same for the top on
-7) and the check of the unpacker's terms against the reachable steps
+5) and the check of the unpacker's terms against the reachable steps
 (`make step-reach`), then `make equiv own-checks xcheck latency`. `make ci-flow` synthesizes
 both levels, builds the floorplans inside the frozen outlines, swaps in scan
 flops, stitches the chains, places both levels, runs `signoff run --early`
@@ -216,6 +216,16 @@ on each placed DEF, checks the floorplan and scan targets, and goes on
 through the clock trees, detailed routing, the two ECO rounds and GDS of
 both levels. The routed checks then fail on a router DRC violation, an
 unrouted net or negative slack that signoff/pending doesn't list.
+
+CI took 3305 s at commit a7734e0, and 49.6 minutes in a rehearsal from a
+clean clone of commit a5c7e07 with an empty home folder, with the top's
+function checks on 7 threads. Its longest branch is the top's mutant check:
+in the rehearsal, building the mutated netlist's simulator took 29 minutes
+in one process and compiling it 9, and the mutant runs 6. That branch took
+48 minutes there, against 51 on five threads in a rehearsal of the older
+commit 56be3e9, so CI keeps five: 16 threads on the 15 cores while the flow
+runs, against 18 with seven. The aim of 30 minutes is not met; only
+leaving out checks would meet it.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff` whole on the
 slice and then on the top, then the project's own checks (the routed
