@@ -94,3 +94,16 @@ slice's function checks and the top's bench and coverage ran side by side,
 the top's mutant check ended after 52 minutes, and equivalence and the own
 checks took about 2 more. The top's mutant check, which builds each mutated
 design, sets the time.
+
+A rehearsal of commit a5c7e07, from a clean clone with an empty home
+folder and the top's function checks on 7 threads instead of 5, passed in
+2,977 s (49.6 minutes). The flow through routing ended after 14 minutes,
+the slice's function checks after 23 and the top's after 48; equivalence,
+the own checks and the step check took 2 more. In the top's mutant check,
+building the mutated netlist's simulator ran from minute 3 to minute 33
+in one process, compiling it took 9 minutes and the mutant runs 6. Two
+more threads therefore shortened the branch by about 3 minutes against
+the rehearsal of 56be3e9, whose bench was a little shorter, and CI keeps
+the top on 5 threads, so that it loads 16 threads on the 15 cores while the
+flow runs instead of 18. The top's mix run is now 34,230 cycles, about a
+second longer in simulation, with the byte shift's cover jobs.
