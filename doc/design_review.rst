@@ -189,8 +189,9 @@ of the frozen RTL, and R17 from the slice bench's peak-load run.
        offset that steps use at shifts 5, 9 and 11, and those go too.
      - scripts/step_reach.py, which enumerates every reachable step at
        ``LANES`` of 8 to 16 and checks the built terms at both ends of each
-       shift; the slice bench's sweep run; equivalence, both benches,
-       mutants and coverage.
+       shift; the slice bench's sweep run, and the top bench's cover jobs
+       in ``+test=mix``, which step_reach.py checks to read every built
+       term; equivalence, both benches, mutants and coverage.
    * - R17
      - medium
      - The slice bench's peak-load run (4-bit codes against the in-list
