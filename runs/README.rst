@@ -79,7 +79,8 @@ slice-routed-check``, ``make top-routed-check``), which reads the final
 database with the flow's own extraction (there is no metal fill); S3, T3
 the sign-off row of S9, F1, F2 and I5 are the sign-off command's (F1 and
 F2 whole runs from a clean checkout, I5 the slack check alone). The release
-runs R1 and R2 on F2's layouts are in release_1.0.rst. From S4 on, hold is
+runs R1 and R2 on F2's layouts are in release_1.0.rst, and R3 and R4 on
+F6's in release_1.1.rst. From S4 on, hold is
 the routed check's at FF, and area is standard-cell area from the hold
 check where it was read. S4 to S9 and T4 ran on the RTL of the freeze,
 S10 to S13, T5 to T8, F1 and F2 on the RTL of design review rows R13 and

@@ -31,7 +31,7 @@ IR) are estimates.
 |---|---|---|---|
 | Sign-off, cse_slice | SIGNOFF PASS | PASS, 28 checks | F6 |
 | Sign-off, cse_top | SIGNOFF PASS | PASS, 29 checks, `levels` on the slice's run of the same make | F6 |
-| Release bars, both levels | SIGNOFF PASS with `--release` | not run on this design (PASS at both levels on release 1.0) | R1, R2 |
+| Release bars, both levels | SIGNOFF PASS with `--release` | PASS at both levels, figures within the record of F6 | R3, R4 |
 | Setup and hold, every mode, SS and FF, cse_slice | met | setup +22.0 ps, hold +4.8 ps | F6 |
 | Setup and hold, every mode, SS and FF, cse_top | met | setup +18.9 ps, hold +14.5 ps | F6 |
 | Routed check on the flow's own extraction | met | slice +6.0 ps SS, +9.3 ps hold FF; top +15.2 ps, +15.0 ps | F6 |
@@ -58,7 +58,7 @@ IR) are estimates.
 | BIST through the TAP, final netlist | pass on all 21 macros | pass; a fault in write-buffer bank 2 or staging bank 3 of slice 1 shows its fail bit | F6 |
 | Four-state simulation after reset | no unknown control output | 3,705 samples on the RTL and 3,705 on the final netlists, none unknown | F6, `make xcheck-gates` |
 
-## Release 1.0 and the design after it
+## Releases 1.0 and 1.1
 
 Release 1.0 is the design of commit 5508f1a, and its records are in
 [runs/release_1.0.rst](runs/release_1.0.rst). From a clean checkout of
@@ -84,8 +84,10 @@ Run F6, one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
 commit da012b4, built both levels to GDS (the same layouts as F3), gave
 `SIGNOFF PASS` on cse_slice and then on cse_top, passed every own check
 and wrote the hand-off views in 118 minutes
-([runs/f6_signoff.rst](runs/f6_signoff.rst)). The release bars
-(`signoff run --release`) were not run on this design.
+([runs/f6_signoff.rst](runs/f6_signoff.rst)). `signoff run --release`
+then gave `SIGNOFF PASS` on both levels in the same checkout (runs R3 and
+R4). The design of commit da012b4 is release 1.1
+([runs/release_1.1.rst](runs/release_1.1.rst)).
 
 Signed off on this design (run F6): cse_slice, the hardened partition, and
 cse_top with the four slices placed, both at 1.4 GHz in every mode at SS
