@@ -330,5 +330,7 @@ rank::
 
     BENCH FAIL at 23230.011 ns: tag 0 word 0: data 00000000001ffbffffffffffffffffff, expected 00000000001fffffffffffffffffffff
 
-The sign-off command's own mutant check of the new bench is in the first
-whole run after this change (run F6).
+The sign-off command's own mutant check of the new bench ran in run F6
+(f6_signoff.rst) on the same draw: the top's bench caught 29 of 30 over all
+modules, survivor 29 among them, and 18 of 20 in control logic. Survivors
+0, 92 and 96 stay, for the reasons above.
