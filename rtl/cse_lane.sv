@@ -4,8 +4,14 @@
 // each 32-bit word of the in-list vector. The second joins the halves and
 // the ranges, or picks word code[9:5] of those 32 bits. Splitting each
 // 32-bit compare over both stages keeps synthesis from building it as one
-// long ripple chain.
-module cse_lane (
+// long ripple chain. On a truth-table step the lane's code register holds
+// FIELD bits of the beat instead, and the first stage looks the codes up in
+// place of the in-list pick. Each pair of bits selects from two four-entry
+// tables, which give the results of two 1-bit codes or, in the even bit, of
+// one 2-bit code.
+module cse_lane #(
+  parameter int FIELD = 8
+) (
   input  logic          clk,
   input  logic          scan_en,
   input  logic          step_valid,
@@ -17,7 +23,11 @@ module cse_lane (
   input  logic [31:0]   low_b,
   input  logic [31:0]   high_b,
   input  logic [1023:0] inlist,
-  output logic          match
+  input  logic          table_step,
+  input  logic [3:0]    table_even,
+  input  logic [3:0]    table_odd,
+  output logic          match,
+  output logic [FIELD-1:0] table_match
 );
 
   // byte compares
@@ -40,6 +50,16 @@ module cse_lane (
       equal_low_b[m] = (code[8 * m +: 8] == low_b[8 * m +: 8]);
       below_high_b[m] = (code[8 * m +: 8] < high_b[8 * m +: 8]);
       equal_high_b[m] = (code[8 * m +: 8] == high_b[8 * m +: 8]);
+    end
+  end
+
+  // table lookups
+  logic [FIELD-1:0] table_value;
+
+  always_comb begin
+    for (int p = 0; p < FIELD / 2; p++) begin
+      table_value[2 * p] = table_even[code[2 * p +: 2]];
+      table_value[2 * p + 1] = table_odd[code[2 * p +: 2]];
     end
   end
 
@@ -82,8 +102,12 @@ module cse_lane (
     upper_below_b <= below_high_b[3] || (equal_high_b[3] && below_high_b[2]);
     upper_equal_high_b <= equal_high_b[3] && equal_high_b[2];
     lower_at_most_b <= below_high_b[1] || (equal_high_b[1] && (below_high_b[0] || equal_high_b[0]));
-    for (int k = 0; k < 32; k++)
-      candidates[k] <= inlist[32 * k + int'(code[4:0])];
+    for (int k = 0; k < 32; k++) begin
+      if (k < FIELD && table_step)
+        candidates[k] <= table_value[k];
+      else
+        candidates[k] <= inlist[32 * k + int'(code[4:0])];
+    end
     word_index <= code[9:5];
     kind_second <= kind;
     valid_second <= code_valid;
@@ -104,5 +128,7 @@ module cse_lane (
   always_ff @(posedge clk) begin
     match <= valid_second && (kind_second ? list_match : range_match);
   end
+
+  assign table_match = candidates[FIELD-1:0];
 
 endmodule

@@ -7,20 +7,27 @@
 // the last zero-filled. Completed words go straight into the edge register
 // when the queue is empty, else into a four-entry queue behind it, which
 // the scheduler's credits keep from overflowing, so result_ready stops only
-// the queue.
+// the queue. A truth-table step brings the table results of a whole beat
+// from the lanes' first stage instead. The select stage masks the codes past
+// the step's count and places them as a whole word at w = 1 or a half word
+// at w = 2, in the register that holds the fill position for lane steps.
 module cse_packer #(
-  parameter int LANES = 16
+  parameter int LANES = 16,
+  parameter int FIELD = 8
 ) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             step_valid,
-  input  logic [4:0]       step_count,
+  input  logic [7:0]       step_count,
+  input  logic             step_table,
+  input  logic             step_wide,
   input  logic             step_job_last,
   input  logic             step_abort,
   input  logic [5:0]       step_tag,
   input  logic [1:0]       step_dest,
   input  logic [LANES-1:0] match,
+  input  logic [LANES-1:0][FIELD-1:0] table_match,
   input  logic             result_ready,
   output logic             result_valid,
   output logic [127:0]     result_data,
@@ -44,10 +51,13 @@ module cse_packer #(
   // bits placed beyond the word's end are left out. scripts/step_reach.py
   // checks this against the scheduler's steps.
   localparam bit TWO_WORDS = (128 % LANES) != 0;
+  localparam bit TABLE_PATH = (128 % LANES) == 0;
 
   // first lane stage
   logic       compare_valid;
-  logic [4:0] compare_count;
+  logic [7:0] compare_count;
+  logic       compare_table;
+  logic       compare_wide;
   logic       compare_job_last;
   logic       compare_abort;
   logic [5:0] compare_tag;
@@ -62,6 +72,8 @@ module cse_packer #(
 
   always_ff @(posedge clk) begin
     compare_count <= step_count;
+    compare_table <= step_table;
+    compare_wide <= step_wide;
     compare_job_last <= step_job_last;
     compare_abort <= step_abort;
     compare_tag <= step_tag;
@@ -73,6 +85,7 @@ module cse_packer #(
   logic [7:0]   fill_sum;
   logic         select_valid;
   logic [127:0] select_fill_hot;
+  logic         select_table;
   logic         select_wrap;
   logic         select_spill;
   logic         select_job_last;
@@ -81,7 +94,46 @@ module cse_packer #(
   logic [1:0]   select_dest;
 
   always_comb begin
-    fill_sum = {1'b0, fill} + {3'd0, compare_count};
+    fill_sum = {1'b0, fill} + compare_count;
+  end
+
+  // table results of the step, masked and placed
+  logic [127:0] table_word;
+
+  if (TABLE_PATH) begin : g_table
+    localparam int HALF = FIELD / 2;
+
+    logic [16:0]  group_above;
+    logic [16:0]  group_at;
+    logic [7:0]   low_above;
+    logic [127:0] code_mask;
+    logic [127:0] narrow_bits;
+    logic [63:0]  wide_bits;
+
+    // Codes below the count, by groups of eight. A 2-bit code's result sits
+    // in the even bit of its pair.
+    always_comb begin
+      for (int g = 0; g < 17; g++) begin
+        group_above[g] = (compare_count[7:3] > 5'(g));
+        group_at[g] = (compare_count[7:3] == 5'(g));
+      end
+      for (int b = 0; b < 8; b++)
+        low_above[b] = (compare_count[2:0] > 3'(b));
+      for (int m = 0; m < 128; m++) begin
+        code_mask[m] = group_above[m / 8] || (group_at[m / 8] && low_above[m % 8]);
+        narrow_bits[m] = table_match[m / FIELD][m % FIELD] && code_mask[m];
+      end
+      for (int m = 0; m < 64; m++)
+        wide_bits[m] = table_match[m / HALF][2 * (m % HALF)] && code_mask[m];
+      if (!compare_wide)
+        table_word = narrow_bits;
+      else if (fill[6])
+        table_word = {wide_bits, 64'd0};
+      else
+        table_word = {64'd0, wide_bits};
+    end
+  end else begin : g_no_table
+    assign table_word = '0;
   end
 
   always_ff @(posedge clk) begin
@@ -96,8 +148,10 @@ module cse_packer #(
   end
 
   always_ff @(posedge clk) begin
+    // a table step's result bits take the place of the fill position
     for (int k = 0; k < 128; k++)
-      select_fill_hot[k] <= (fill == k[6:0]);
+      select_fill_hot[k] <= compare_table ? table_word[k] : (fill == k[6:0]);
+    select_table <= compare_table;
     select_wrap <= fill_sum[7];
     select_job_last <= compare_job_last;
     select_abort <= compare_abort;
@@ -136,7 +190,7 @@ module cse_packer #(
       placed_low[k] = low_bit;
       placed_high[k] = high_bit;
     end
-    word_first = open_word | placed_low;
+    word_first = open_word | placed_low | ({128{select_table}} & select_fill_hot);
     emit_first = select_valid && (select_wrap || select_job_last);
     emit_second = select_valid && select_spill;
     first_last = select_job_last && !select_spill;

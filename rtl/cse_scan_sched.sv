@@ -9,7 +9,9 @@
 // job's last beat, a split step first takes the codes left in the window
 // where that saves the beat a step. The pending job is taken in the cycle
 // of the active job's final step. A step runs only while two result words
-// are free, since one step completes two at most.
+// are free, since one step completes two at most. Jobs of 1- and 2-bit
+// codes go by the truth-table path instead: each of their steps reads one
+// whole beat and takes every code in it.
 module cse_scan_sched #(
   parameter int LANES = 16
 ) (
@@ -40,11 +42,13 @@ module cse_scan_sched #(
   output logic        step_read,
   output logic [1:0]  step_bank,
   output logic [7:0]  step_offset,
-  output logic [4:0]  step_count,
+  output logic [7:0]  step_count,
   output logic        step_job_first,
   output logic        step_job_last,
   output logic        step_abort,
   output logic [4:0]  step_width_m1,
+  output logic        step_table,
+  output logic        step_wide,
   output logic        step_kind,
   output logic        step_context,
   output logic [5:0]  step_tag,
@@ -54,6 +58,10 @@ module cse_scan_sched #(
   localparam logic [4:0] LANE_COUNT = 5'(LANES);
   localparam logic [5:0] NEAR_LIMIT = 6'(2 * LANES);
   localparam logic [2:0] RESULT_SLOTS = 3'd5;
+
+  // The table path needs the lanes' eight-bit fields to cover a beat
+  localparam bit TABLE_PATH = (128 % LANES) == 0;
+  localparam logic [4:0] TABLE_FIELD_M1 = 5'(128 / LANES - 1);
 
   // active job
   logic [5:0]  tag;
@@ -67,6 +75,8 @@ module cse_scan_sched #(
   logic [9:0]  lane_span;
   logic [4:0]  tail;
   logic        first;
+  logic        table_job;
+  logic        table_last;
 
   // stream position
   logic [23:0] remain;
@@ -193,7 +203,7 @@ module cse_scan_sched #(
   logic split_step;
   logic step_go;
   logic job_end;
-  logic [4:0] count;
+  logic [7:0] count;
 
   always_comb begin
     credit_ok = (credits >= {1'b0, credits_spent} + 3'd2);
@@ -203,21 +213,28 @@ module cse_scan_sched #(
     abort_step = active && need_read && scan_stop && !scan_hold && credit_ok;
     split_step = active && need_read && split_due && !scan_stop && !scan_hold && credit_ok;
     step_go = read_step || hold_step || abort_step || split_step;
-    job_end = (hold_step && last) || (read_step && last && !read_short) || abort_step;
-    job_take = job_valid && !scan_stop && (!active || job_end);
-    if (read_step)
-      count = read_count;
-    else if (need_read)
-      count = avail[4:0];
+    if (table_job)
+      job_end = (read_step && table_last) || abort_step;
     else
-      count = want;
+      job_end = (hold_step && last) || (read_step && last && !read_short) || abort_step;
+    job_take = job_valid && !scan_stop && (!active || job_end);
+    if (read_step && table_job)
+      count = table_last ? remain[7:0] : per_beat;
+    else if (read_step)
+      count = {3'd0, read_count};
+    else if (need_read)
+      count = {3'd0, avail[4:0]};
+    else
+      count = {3'd0, want};
   end
 
   // codes left after the step
   logic [23:0] remain_next;
 
+  // A table step takes avail (0) and beat_codes (per_beat), so the short
+  // read step's count serves it.
   always_comb begin
-    if (read_step && read_short)
+    if (read_step && (read_short || table_job))
       remain_next = remain_less_sum;
     else if (!read_step && need_read)
       remain_next = remain_less_avail;
@@ -230,7 +247,7 @@ module cse_scan_sched #(
   logic [1:0] step_words;
 
   always_comb begin
-    fill_sum = {1'b0, fill} + {3'd0, count};
+    fill_sum = {1'b0, fill} + count;
     step_words = {1'b0, fill_sum[7]} + {1'b0, job_end && ((fill_sum[6:0] != 7'd0) || !fill_sum[7])};
   end
 
@@ -257,6 +274,7 @@ module cse_scan_sched #(
       beat_rest <= job_beat_rest;
       lane_span <= job_lane_span;
       tail <= 5'((job_count - 24'd1) % 24'(LANES)) + 5'd1;
+      table_job <= TABLE_PATH && (job_width_m1[4:1] == 4'd0);
     end
   end
 
@@ -274,12 +292,18 @@ module cse_scan_sched #(
       carry <= 1'b0;
       split_due <= 1'b0;
       fill <= 7'd0;
+      table_last <= (job_count <= {16'd0, job_per_beat});
     end else if (step_go) begin
       first <= 1'b0;
       remain <= remain_next;
       near_end <= (remain_next <= {18'd0, NEAR_LIMIT});
       fill <= fill_sum[6:0];
-      if (read_step) begin
+      table_last <= read_end_beat;
+      if (read_step && table_job) begin
+        need_read <= 1'b1;
+        offset <= 8'd128;
+        split_due <= 1'b0;
+      end else if (read_step) begin
         want <= read_want_next;
         last <= read_last_next;
         avail <= read_avail;
@@ -349,7 +373,10 @@ module cse_scan_sched #(
     step_job_first <= first;
     step_job_last <= job_end;
     step_abort <= abort_step;
-    step_width_m1 <= width_m1;
+    step_table <= table_job && read_step;
+    step_wide <= width_m1[0];
+    // a table step takes the beat in the lanes' fields of 128 / LANES bits
+    step_width_m1 <= (table_job && read_step) ? TABLE_FIELD_M1 : width_m1;
     step_kind <= kind;
     step_context <= context_bank;
     step_tag <= tag;
@@ -385,9 +412,16 @@ module cse_scan_sched #(
   endproperty
   assert property (step_in_window);
 
+  // a table job's every step but an abort reads one beat
+  property table_step_reads;
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
+      (step_go && table_job) |-> (read_step || abort_step);
+  endproperty
+  assert property (table_step_reads);
+
   property count_within_want;
     @(posedge clk) disable iff (!rst_n || !reset_seen)
-      step_go |-> ((count <= want) && (32'(count) <= 32'(remain)) && (!job_end || abort_step || 24'(count) == remain));
+      step_go |-> ((table_job || count <= {3'd0, want}) && (32'(count) <= 32'(remain)) && (!job_end || abort_step || 24'(count) == remain));
   endproperty
   assert property (count_within_want);
 `endif

@@ -147,6 +147,7 @@ module cse_slice #(
   logic [31:0]   lookup_high_a;
   logic [31:0]   lookup_low_b;
   logic [31:0]   lookup_high_b;
+  logic [3:0]    lookup_range_table;
   logic          last_done;
   logic [5:0]    last_done_tag;
   logic          last_done_error;
@@ -186,6 +187,7 @@ module cse_slice #(
     .lookup_high_a   (lookup_high_a),
     .lookup_low_b    (lookup_low_b),
     .lookup_high_b   (lookup_high_b),
+    .lookup_range_table (lookup_range_table),
     .last_done       (last_done),
     .last_done_tag   (last_done_tag),
     .last_done_error (last_done_error),
@@ -202,11 +204,13 @@ module cse_slice #(
   logic       step_read;
   logic [1:0] step_bank;
   logic [7:0] step_offset;
-  logic [4:0] step_count;
+  logic [7:0] step_count;
   logic       step_job_first;
   logic       step_job_last;
   logic       step_abort;
   logic [4:0] step_width_m1;
+  logic       step_table;
+  logic       step_wide;
   logic       step_kind;
   logic       step_context;
   logic [5:0] step_tag;
@@ -247,6 +251,8 @@ module cse_slice #(
     .step_job_last   (step_job_last),
     .step_abort      (step_abort),
     .step_width_m1   (step_width_m1),
+    .step_table      (step_table),
+    .step_wide       (step_wide),
     .step_kind       (step_kind),
     .step_context    (step_context),
     .step_tag        (step_tag),
@@ -257,7 +263,9 @@ module cse_slice #(
   logic                   lane_step_valid;
   logic [LANES-1:0]       lane_valid;
   logic [LANES-1:0][31:0] lane_code;
-  logic [4:0]             lane_count;
+  logic [7:0]             lane_count;
+  logic                   lane_table;
+  logic                   lane_wide;
   logic                   lane_job_last;
   logic                   lane_abort;
   logic                   lane_kind;
@@ -279,6 +287,8 @@ module cse_slice #(
     .step_job_last   (step_job_last),
     .step_abort      (step_abort),
     .step_width_m1   (step_width_m1),
+    .step_table      (step_table),
+    .step_wide       (step_wide),
     .step_kind       (step_kind),
     .step_context    (step_context),
     .step_tag        (step_tag),
@@ -292,6 +302,8 @@ module cse_slice #(
     .lane_valid      (lane_valid),
     .lane_code       (lane_code),
     .lane_count      (lane_count),
+    .lane_table      (lane_table),
+    .lane_wide       (lane_wide),
     .lane_job_last   (lane_job_last),
     .lane_abort      (lane_abort),
     .lane_kind       (lane_kind),
@@ -300,10 +312,24 @@ module cse_slice #(
   );
 
   // predicate lanes
-  logic [LANES-1:0] match;
+  // The table path builds only where the lanes' fields tile a beat
+  localparam int FIELD = ((128 % LANES) == 0) ? 128 / LANES : 8;
+
+  logic [LANES-1:0]            match;
+  logic [LANES-1:0][FIELD-1:0] table_match;
+  logic [3:0]                  table_bits;
+  logic [3:0]                  table_even;
+  logic [3:0]                  table_odd;
+
+  // job table, and its entries for a pair of 1-bit codes
+  assign table_bits = lane_kind ? lookup_inlist[3:0] : lookup_range_table;
+  assign table_even = lane_wide ? table_bits : {2{table_bits[1:0]}};
+  assign table_odd = {{2{table_bits[1]}}, {2{table_bits[0]}}};
 
   for (genvar j = 0; j < LANES; j++) begin : g_lane
-    cse_lane u_lane (
+    cse_lane #(
+      .FIELD (FIELD)
+    ) u_lane (
       .clk        (clk),
       .scan_en    (scan_en),
       .step_valid (lane_step_valid),
@@ -315,7 +341,11 @@ module cse_slice #(
       .low_b      (lookup_low_b),
       .high_b     (lookup_high_b),
       .inlist     (lookup_inlist),
-      .match      (match[j])
+      .table_step (lane_table),
+      .table_even (table_even),
+      .table_odd  (table_odd),
+      .match      (match[j]),
+      .table_match (table_match[j])
     );
   end
 
@@ -323,18 +353,22 @@ module cse_slice #(
   logic pack_valid;
 
   cse_packer #(
-    .LANES (LANES)
+    .LANES (LANES),
+    .FIELD (FIELD)
   ) u_packer (
     .clk             (clk),
     .rst_n           (reset_n),
     .scan_en         (scan_en),
     .step_valid      (lane_step_valid),
     .step_count      (lane_count),
+    .step_table      (lane_table),
+    .step_wide       (lane_wide),
     .step_job_last   (lane_job_last),
     .step_abort      (lane_abort),
     .step_tag        (lane_tag),
     .step_dest       (lane_dest),
     .match           (match),
+    .table_match     (table_match),
     .result_ready    (result_ready),
     .result_valid    (result_valid),
     .result_data     (result_data),
@@ -379,9 +413,10 @@ module cse_slice #(
   // wrapper register at edge 1 and the step that reads the beat is at the
   // pack stage in cycle 6, so a word that this step completes is in the edge
   // register at edge 7. That is every word whose last code is evaluated in
-  // the cycle its beat is read, as all are for w of 8 or more at 16 lanes.
-  // Narrower codes can leave some of a beat's codes to the next steps, and
-  // such a word takes one cycle more for each step after the read.
+  // the cycle its beat is read, as all are for w of 8 or more at 16 lanes and
+  // for the table steps of w = 1 and 2. Codes of 3 to 7 bits can leave some
+  // of a beat's codes to the next steps, and such a word takes one cycle
+  // more for each step after the read.
   property read_to_pack_stage;
     @(posedge clk) disable iff (!reset_n || !reset_seen)
       $past(read_issue, 6) |-> pack_valid;

@@ -42,6 +42,7 @@ module cse_slice_ctrl #(
   output logic [31:0]   lookup_high_a,
   output logic [31:0]   lookup_low_b,
   output logic [31:0]   lookup_high_b,
+  output logic [3:0]    lookup_range_table,
   input  logic          last_done,
   input  logic [5:0]    last_done_tag,
   input  logic          last_done_error,
@@ -315,11 +316,30 @@ module cse_slice_ctrl #(
     .gclk    (bounds_clock)
   );
 
+  // Range table for codes of 1 and 2 bits: entry v is set when v lies in
+  // either range, which needs only the bounds' low two bits once their upper
+  // bits are known to be zero
+  logic [63:0] arrive_range_a;
+  logic [63:0] arrive_range_b;
+  logic [3:0]  range_table;
+
+  always_comb begin
+    arrive_range_a = arrive_select[16] ? range_a_bank[1] : range_a_bank[0];
+    arrive_range_b = arrive_select[18] ? range_b_bank[1] : range_b_bank[0];
+    for (int v = 0; v < 4; v++) begin
+      range_table[v] = ((arrive_range_a[31:2] == 30'd0) && (arrive_range_a[1:0] <= 2'(v))
+                        && ((arrive_range_a[63:34] != 30'd0) || (arrive_range_a[33:32] >= 2'(v))))
+                    || ((arrive_range_b[31:2] == 30'd0) && (arrive_range_b[1:0] <= 2'(v))
+                        && ((arrive_range_b[63:34] != 30'd0) || (arrive_range_b[33:32] >= 2'(v))));
+    end
+  end
+
   always_ff @(posedge bounds_clock) begin
     lookup_low_a <= arrive_select[16] ? range_a_bank[1][31:0] : range_a_bank[0][31:0];
     lookup_high_a <= arrive_select[17] ? range_a_bank[1][63:32] : range_a_bank[0][63:32];
     lookup_low_b <= arrive_select[18] ? range_b_bank[1][31:0] : range_b_bank[0][31:0];
     lookup_high_b <= arrive_select[19] ? range_b_bank[1][63:32] : range_b_bank[0][63:32];
+    lookup_range_table <= range_table;
   end
 
   // ends without a result word

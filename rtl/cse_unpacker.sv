@@ -7,6 +7,9 @@
 // offset bits, and lane j takes bits j*w to j*w+w-1 of the result,
 // zero-extended. Only the shifts and lane fields that the scheduler's steps
 // can use are built. Every step carries its job parameters down with it.
+// A truth-table step of 1- or 2-bit codes takes its whole beat as fields of
+// 128 / LANES bits, which a lane width of that size already builds, and its
+// lanes stay idle.
 module cse_unpacker #(
   parameter int LANES = 16
 ) (
@@ -17,11 +20,13 @@ module cse_unpacker #(
   input  logic                   step_read,
   input  logic [1:0]             step_bank,
   input  logic [7:0]             step_offset,
-  input  logic [4:0]             step_count,
+  input  logic [7:0]             step_count,
   input  logic                   step_job_first,
   input  logic                   step_job_last,
   input  logic                   step_abort,
   input  logic [4:0]             step_width_m1,
+  input  logic                   step_table,
+  input  logic                   step_wide,
   input  logic                   step_kind,
   input  logic                   step_context,
   input  logic [5:0]             step_tag,
@@ -34,7 +39,9 @@ module cse_unpacker #(
   output logic                   lane_step_valid,
   output logic [LANES-1:0]       lane_valid,
   output logic [LANES-1:0][31:0] lane_code,
-  output logic [4:0]             lane_count,
+  output logic [7:0]             lane_count,
+  output logic                   lane_table,
+  output logic                   lane_wide,
   output logic                   lane_job_last,
   output logic                   lane_abort,
   output logic                   lane_kind,
@@ -49,6 +56,9 @@ module cse_unpacker #(
   localparam int LANE_GROUP = 4;
   localparam int LANE_GROUPS = (LANES + LANE_GROUP - 1) / LANE_GROUP;
 
+  // widths below this one go by the truth-table path
+  localparam int LANE_WIDTH_MIN = ((128 % LANES) == 0) ? 3 : 1;
+
   // Step reach
   // These follow the scheduler's step plan over every width and job length.
   // Where LANES codes fit in 128 bits, a step takes LANES codes from a
@@ -58,7 +68,8 @@ module cse_unpacker #(
   // codes in the shifted bits (0 where no step starts), or with first set
   // the lowest bit that a step starts at (8 where none does), and, for each
   // width, the most codes in a step. scripts/step_reach.py enumerates the
-  // steps and checks the terms built.
+  // steps and checks the terms built. Table steps read the shift and fields
+  // of a lane width of 128 / LANES bits, so they add no terms.
   function automatic logic [COARSE_STEPS-1:0][7:0] reach_step(input logic [COARSE_STEPS-1:0][7:0] reach,
                                                              input bit first, input int offset, input int bits);
     if (first) begin
@@ -78,7 +89,7 @@ module cse_unpacker #(
     int left;
     int taken;
     reach = first ? {COARSE_STEPS{8'd8}} : '0;
-    for (int width = 1; width <= 32; width++) begin
+    for (int width = LANE_WIDTH_MIN; width <= 32; width++) begin
       span = lanes * width;
       if (span > 128) begin
         // steps of one beat's codes
@@ -116,7 +127,8 @@ module cse_unpacker #(
   function automatic logic [31:0][4:0] step_codes(input int lanes);
     logic [31:0][4:0] most;
     int codes;
-    for (int width = 1; width <= 32; width++) begin
+    most = '0;
+    for (int width = LANE_WIDTH_MIN; width <= 32; width++) begin
       most[width - 1] = 5'(lanes);
       if (lanes * width > 128) begin
         most[width - 1] = 5'd0;
@@ -140,7 +152,9 @@ module cse_unpacker #(
   logic [3:0]                shift_bank_hot;
   logic [COARSE_STEPS-1:0]   shift_coarse_hot;
   logic [2:0]                shift_fine;
-  logic [4:0]                shift_count;
+  logic [7:0]                shift_count;
+  logic                      shift_table;
+  logic                      shift_wide;
   logic                      shift_job_first;
   logic                      shift_job_last;
   logic                      shift_abort;
@@ -163,6 +177,8 @@ module cse_unpacker #(
       shift_bank_hot[b] <= step_valid && step_read && (step_bank == b[1:0]);
     shift_fine <= step_offset[2:0];
     shift_count <= step_count;
+    shift_table <= step_table;
+    shift_wide <= step_wide;
     shift_job_first <= step_job_first;
     shift_job_last <= step_job_last;
     shift_abort <= step_abort;
@@ -228,7 +244,9 @@ module cse_unpacker #(
   logic [FINE_GROUPS-1:0][2:0]        field_fine;
   logic [LANE_GROUPS-1:0][31:0]       field_width_hot;
   logic [LANES-1:0]         field_lane_valid;
-  logic [4:0]               field_count;
+  logic [7:0]               field_count;
+  logic                     field_table;
+  logic                     field_wide;
   logic                     field_job_first;
   logic                     field_job_last;
   logic                     field_abort;
@@ -259,8 +277,10 @@ module cse_unpacker #(
       for (int w = 0; w < 32; w++)
         field_width_hot[g][w] <= (shift_width_m1 == w[4:0]);
     for (int j = 0; j < LANES; j++)
-      field_lane_valid[j] <= (5'(j) < shift_count);
+      field_lane_valid[j] <= (8'(j) < shift_count) && !shift_table;
     field_count <= shift_count;
+    field_table <= shift_table;
+    field_wide <= shift_wide;
     field_job_first <= shift_job_first;
     field_job_last <= shift_job_last;
     field_abort <= shift_abort;
@@ -316,6 +336,8 @@ module cse_unpacker #(
     lane_code <= field_code;
     lane_valid <= field_lane_valid;
     lane_count <= field_count;
+    lane_table <= field_table;
+    lane_wide <= field_wide;
     lane_job_last <= field_job_last;
     lane_abort <= field_abort;
     lane_kind <= field_kind;
