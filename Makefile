@@ -329,9 +329,9 @@ $(TOP_LAYOUT)/5_3_fillcell.odb: $(TOP_LAYOUT)/5_1_grt.odb
 top-eco: $(TOP_LAYOUT)/5_route.odb
 TOP_ECO_HOLD_MARGIN := 8
 $(TOP)/eco/inputs.key: FORCE
-	$(call stamp,flow/eco.tcl flow/slice_clock.tcl flow/port_buffers.tcl constraints/cse_top/bist.sdc constraints/cse_top/shift.sdc $(SLICE)/views/cse_slice_slow_clock.txt,hold_margin=$(TOP_ECO_HOLD_MARGIN) scan_hold_margin=$(TOP_SCAN_HOLD_MARGIN) setup_margin=$(ECO_SETUP_MARGIN))
+	$(call stamp,flow/eco.tcl flow/slice_clock.tcl flow/port_buffers.tcl constraints/cse_top/bist.sdc constraints/cse_top/shift.sdc $(SLICE)/views/cse_slice_slow_clock.txt,hold_margin=$(TOP_ECO_HOLD_MARGIN) scan_hold_margin=$(TOP_SCAN_HOLD_MARGIN) setup_margin=$(ECO_SETUP_MARGIN) rounds=3)
 $(TOP_LAYOUT)/5_route.odb: export SLICE_CLOCK_MEAN = $(SLICE)/views/cse_slice_slow_clock.txt
-# Two rounds as at the slice, then one that mends the scan inputs' hold with
+# Three rounds, then one that mends the scan inputs' hold with
 # the fast corner alone loaded, in the shift mode's constraints.
 # The scan inputs' margin covers the 13 ps by which this round read hold
 # above sign-off on the scan input into u_slice0 (run F1)
@@ -341,7 +341,8 @@ TOP_ECO_FAST = $(FAST_LIBS) $(SLICE)/views/cse_slice_fast.lib
 $(TOP_LAYOUT)/5_route.odb: $(TOP_LAYOUT)/5_3_fillcell.odb $(TOP)/eco/inputs.key
 	$(call eco_session,cse_top,$(TOP_LAYOUT)/5_3_fillcell.odb,$(TOP_LAYOUT)/5_eco1.odb,$(TOP)/eco/round1,$(TOP_ECO_SLOW),$(TOP_ECO_FAST),flow/top_rc.tcl,$(TOP_ECO_HOLD_MARGIN))
 	$(call eco_session,cse_top,$(TOP_LAYOUT)/5_eco1.odb,$(TOP_LAYOUT)/5_eco2.odb,$(TOP)/eco/round2,$(TOP_ECO_SLOW),$(TOP_ECO_FAST),flow/top_rc.tcl,$(TOP_ECO_HOLD_MARGIN))
-	$(call eco_session,cse_top,$(TOP_LAYOUT)/5_eco2.odb,$(TOP_LAYOUT)/5_route.odb,$(TOP)/eco,$(TOP_ECO_SLOW),$(TOP_ECO_FAST),flow/top_rc.tcl,$(TOP_ECO_HOLD_MARGIN),ECO_SCAN_ONLY=1 SDC=constraints/cse_top/shift.sdc SCAN_HOLD_MARGIN=$(TOP_SCAN_HOLD_MARGIN))
+	$(call eco_session,cse_top,$(TOP_LAYOUT)/5_eco2.odb,$(TOP_LAYOUT)/5_eco3.odb,$(TOP)/eco/round3,$(TOP_ECO_SLOW),$(TOP_ECO_FAST),flow/top_rc.tcl,$(TOP_ECO_HOLD_MARGIN))
+	$(call eco_session,cse_top,$(TOP_LAYOUT)/5_eco3.odb,$(TOP_LAYOUT)/5_route.odb,$(TOP)/eco,$(TOP_ECO_SLOW),$(TOP_ECO_FAST),flow/top_rc.tcl,$(TOP_ECO_HOLD_MARGIN),ECO_SCAN_ONLY=1 SDC=constraints/cse_top/shift.sdc SCAN_HOLD_MARGIN=$(TOP_SCAN_HOLD_MARGIN))
 
 top-final: $(TOP)/final/final.def
 $(TOP)/final/inputs.key: $(TOP_LAYOUT)/5_route.odb $(SLICE)/final/final.def FORCE
@@ -353,7 +354,7 @@ $(TOP)/final/final.def: $(TOP)/final/inputs.key
 top-routed-check: $(TOP)/final/final.def
 	$(call routed_report,cse_top,$(TOP_LAYOUT)/6_final.odb,constraints/cse_top/func.sdc,$(TOP_LAYOUT)/6_final.spef,$(SLOW_LIBS) $(SLICE)/views/cse_slice_slow.lib,$(FAST_LIBS) $(SLICE)/views/cse_slice_fast.lib)
 	$(PYTHON) scripts/check_flow.py --level cse_top --log $(TOP)/routed/slow.log $(TOP)/routed/fast.log \
-	  --drc $(TOP)/layout/reports/asap7/cse_top/base/5_route_drc.rpt $(TOP)/eco/round1/eco_drc.rpt $(TOP)/eco/round2/eco_drc.rpt $(TOP)/eco/eco_drc.rpt --pending signoff/pending
+	  --drc $(TOP)/layout/reports/asap7/cse_top/base/5_route_drc.rpt $(TOP)/eco/round1/eco_drc.rpt $(TOP)/eco/round2/eco_drc.rpt $(TOP)/eco/round3/eco_drc.rpt $(TOP)/eco/eco_drc.rpt --pending signoff/pending
 
 signoff-top: $(TOP)/final/final.def
 	signoff run signoff/cse_top.toml -j $(THREADS)
