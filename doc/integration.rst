@@ -168,17 +168,20 @@ A beat takes 3 cycles from the south pins to its staging bank, or 4 when
 the scan reads the beat's bank in the cycle of its write. A result word
 takes 9 cycles from the staging read of the beat that holds its last code to
 its write-buffer bank for codes of 8 bits or more, and one more for each
-further step that a narrower beat needs, within 11 cycles for codes of 3
-bits or more:
+further lane step that a narrower beat needs. Codes of 1 and 2 bits go by
+the truth-table path, one beat a step, and take 9 cycles too. Every width
+is within the 11 cycles of the requirements (``make latency``, run L3):
 
 ========  ==  ==  ==  ==  ==  ==  ==  =======
 w (bits)  1   2   3   4   5   6   7   8 to 32
 ========  ==  ==  ==  ==  ==  ==  ==  =======
-cycles    16  12  11  10  10  10  10  9
+cycles    9   9   11  10  10  10  10  9
 ========  ==  ==  ==  ==  ==  ==  ==  =======
 
-Codes of 1 and 2 bits exceed the requirements' 11 cycles at their floor for
-16 lanes. Whether the bound applies to them is open with the customer.
+At 1 and 2 bits the result credits, not the staging reads, set a slice's
+rate, and the one result stream is shared by all four slices. The host
+keeps such segments within ``stage_free`` ("Limequat-CSE interface",
+section "Scan rate").
 
 What the figures rest on
 ------------------------

@@ -31,15 +31,24 @@ class PlanError(Exception):
     pass
 
 
-def job_state(lanes, count):
-    return dict(remain=count, near_end=count <= 2 * lanes, want=count & 31 if count < lanes else lanes,
-                last=count <= lanes, avail=0, need_read=True, offset=128, rest=0, carry=False, fill=0,
-                tail=((count - 1) & MASK24) % lanes + 1, split_due=False)
+def table_job(lanes, width):
+    """Jobs of 1- and 2-bit codes go by the truth-table path where the lanes' fields tile a beat."""
+    return 128 % lanes == 0 and width <= 2
+
+
+def job_state(lanes, width, count):
+    state = dict(remain=count, near_end=count <= 2 * lanes, want=count & 31 if count < lanes else lanes,
+                 last=count <= lanes, avail=0, need_read=True, offset=128, rest=0, carry=False, fill=0,
+                 tail=((count - 1) & MASK24) % lanes + 1, split_due=False)
+    if table_job(lanes, width):
+        state["table_last"] = count <= 128 // width
+    return state
 
 
 def plan(state, lanes, width, split, abort=False):
     """One step of cse_scan_sched from a state, bit for bit: returns the step and the next state."""
     s = state
+    table = "table_last" in s
     per_beat = 128 // width
     beat_rest = 128 % width
     lane_span = lanes * width
@@ -88,14 +97,19 @@ def plan(state, lanes, width, split, abort=False):
     abort_step = s["need_read"] and abort
     split_step = s["need_read"] and not abort and s["split_due"]
     read_step = s["need_read"] and not abort and not s["split_due"]
-    job_end = (hold_step and s["last"]) or (read_step and s["last"] and not read_short) or abort_step
-    if read_step:
+    if table:
+        job_end = (read_step and s["table_last"]) or abort_step
+    else:
+        job_end = (hold_step and s["last"]) or (read_step and s["last"] and not read_short) or abort_step
+    if read_step and table:
+        count = s["remain"] & 255 if s["table_last"] else per_beat
+    elif read_step:
         count = read_count
     elif s["need_read"]:
         count = s["avail"] & 31
     else:
         count = s["want"]
-    if read_step and read_short:
+    if read_step and (read_short or table):
         remain_next = less_sum
     elif not read_step and s["need_read"]:
         remain_next = less_avail
@@ -108,18 +122,34 @@ def plan(state, lanes, width, split, abort=False):
     if not (s["offset"] + count * width <= (256 if read_step else 128)
             and (s["offset"] & 7) + count * width <= SHIFTED_WIDTH):
         raise PlanError(f"step outside the window: offset {s['offset']}, {count} codes")
-    if not (count <= s["want"] and count <= s["remain"] and (not job_end or abort_step or count == s["remain"])):
+    if not ((table or count <= s["want"]) and count <= s["remain"]
+            and (not job_end or abort_step or count == s["remain"])):
         raise PlanError(f"step of {count} codes with want {s['want']} and {s['remain']} left")
 
+    # The packer places a table step's bits as a whole word at w = 1 and as
+    # the half word that fill selects at w = 2
+    table_step = table and read_step
+    if table_step and s["fill"] % per_beat:
+        raise PlanError(f"table step at word position {s['fill']}")
+
+    # A table step takes its beat through byte shift 16 as the fields of
+    # every lane at 128 / LANES bits, however many of its codes count
     kind = "read" if read_step else "abort" if abort_step else "split" if split_step else "hold"
     cross = fill_sum >> 7 == 1 and (fill_sum & 127) != 0
     step = dict(kind=kind, offset=s["offset"], count=count, job_end=job_end, fill=s["fill"], words=words,
-                cross=cross, spill=job_end and cross)
+                cross=cross, spill=job_end and cross, table=table_step,
+                bits=128 if table_step else count * width,
+                field=128 // lanes if table_step else width,
+                fields=lanes if table_step else count)
     if job_end:
         return step, None
 
     n = dict(s, remain=remain_next, near_end=remain_next <= 2 * lanes, fill=fill_sum & 127)
-    if read_step:
+    if table:
+        n["table_last"] = read_end_beat
+    if table_step:
+        n.update(need_read=True, offset=128, split_due=False)
+    elif read_step:
         n.update(want=read_want_next, last=read_last_next, avail=read_avail, need_read=read_need_next,
                  offset=read_offset, rest=rest_next, carry=carry_next, split_due=read_split_due)
     elif s["need_read"]:
@@ -132,8 +162,10 @@ def plan(state, lanes, width, split, abort=False):
 
 
 def run_job(lanes, width, count, split):
-    """A whole job with no stop: its steps, checked against the code positions, and each word's latency."""
-    state = job_state(lanes, count)
+    """A whole job with no stop: its steps, checked against the code positions, and each word's latency,
+    9 cycles from the read of the beat that holds its last code plus one for each step after that read
+    up to the step that takes the code."""
+    state = job_state(lanes, width, count)
     steps = []
     taken = 0
     beats = 0
@@ -165,7 +197,7 @@ def run_job(lanes, width, count, split):
     for word_end in range(128, count + 128, 128):
         code = min(word_end, count) - 1
         beat = ((code + 1) * width - 1) // 128
-        latency.append(9 + step_of_code[code] - read_step_of_beat[beat] + 1)
+        latency.append(9 + step_of_code[code] - read_step_of_beat[beat])
     return steps, latency
 
 
@@ -176,9 +208,9 @@ def key(state):
 def reach(lanes, width, split):
     """Every step of every job of 0 to 2**24 - 1 codes, with or without a stop, found to a fixed point."""
     big = lanes << 16
-    start = [job_state(lanes, count) for count in range(EXACT_LIMIT + 1)]
+    start = [job_state(lanes, width, count) for count in range(EXACT_LIMIT + 1)]
     for residue in range(lanes):
-        state = job_state(lanes, big + residue)
+        state = job_state(lanes, width, big + residue)
         state["tail"] = (residue - 1) % lanes + 1
         start.append(state)
     seen = set()
@@ -219,10 +251,11 @@ def summarize(lanes, split):
         offsets = sorted({s["offset"] for s in steps})
         rows.append(dict(
             width=width, states=states, steps=steps, offsets=offsets,
+            path="table" if any(s["table"] for s in steps) else "lanes",
             coarse=sorted({o >> 3 for o in offsets}),
             fine=sorted({o & 7 for o in offsets}),
             most=max(s["count"] for s in steps),
-            reach=max((s["offset"] & 7) + s["count"] * width for s in steps),
+            reach=max((s["offset"] & 7) + s["bits"] for s in steps),
             cross=any(s["cross"] for s in steps),
             spill_end=any(s["spill"] and s["kind"] != "abort" for s in steps),
             spill_abort=any(s["spill"] and s["kind"] == "abort" for s in steps),
@@ -316,17 +349,19 @@ def needed(rows, lanes):
     """The same, as the enumerated steps need them."""
     extent = {}
     lowest = {}
+    fields = {}
     for row in rows:
         for step in row["steps"]:
             if not step["count"]:
                 continue
             q = step["offset"] >> 3
-            extent[q] = max(extent.get(q, 0), (step["offset"] & 7) + step["count"] * row["width"])
+            extent[q] = max(extent.get(q, 0), (step["offset"] & 7) + step["bits"])
             lowest[q] = min(lowest.get(q, 7), step["offset"] & 7)
+            fields[step["field"]] = max(fields.get(step["field"], 0), step["fields"])
     coarse = {q for q, top in extent.items() if top}
     coarse_terms = {(q, i) for q, top in extent.items() for i in range(lowest[q], min(top, 256 - 8 * q))}
-    lane_terms = {(lane, position, row["width"]) for row in rows
-                  for lane in range(min(lanes, row["most"])) for position in range(row["width"])}
+    lane_terms = {(lane, position, field) for field, used in fields.items()
+                  for lane in range(min(lanes, used)) for position in range(field)}
     second = any(row["cross"] for row in rows)
     return dict(coarse=coarse, coarse_terms=coarse_terms, lane_terms=lane_terms, second=second)
 
@@ -352,7 +387,7 @@ def cover_terms(lanes, jobs, split):
         steps, _ = run_job(lanes, width, count, split)
         for step in steps:
             first = step["offset"] & 7
-            terms.update((step["offset"] >> 3, i) for i in range(first, first + step["count"] * width))
+            terms.update((step["offset"] >> 3, i) for i in range(first, first + step["bits"]))
     return terms
 
 
@@ -374,7 +409,7 @@ def first_spill(lanes, width, split, limit=1024):
 def lane_report(lanes, split, latency_limit, expect, rtl, workdir, bench=None):
     rows = summarize(lanes, split)
     lines = [f"LANES {lanes}",
-             " w  states  coarse q 0..16     fine      most  reach  split  cross  spill at"
+             " w  path   states  coarse q 0..16     fine      most  reach  split  cross  spill at"
              + ("  latency" if latency_limit else "")]
     for row in rows:
         spill = "-"
@@ -382,7 +417,7 @@ def lane_report(lanes, split, latency_limit, expect, rtl, workdir, bench=None):
             spill = str(first_spill(lanes, row["width"], split) or "over 1024")
         if row["spill_abort"]:
             spill += ", stop"
-        line = (f"{row['width']:2}  {row['states']:6}  {mask_text(row['coarse'])}  "
+        line = (f"{row['width']:2}  {row['path']:5}  {row['states']:6}  {mask_text(row['coarse'])}  "
                 f"{''.join(str(f) for f in row['fine']):8}  {row['most']:4}  {row['reach']:5}  "
                 f"{'yes' if row['splits'] else 'no':5}  {'yes' if row['cross'] else 'no':5}  {spill:8}")
         if latency_limit:
