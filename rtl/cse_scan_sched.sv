@@ -195,6 +195,14 @@ module cse_scan_sched #(
     hold_split_due = split_due && (avail >= {2'd0, want_tail});
   end
 
+  // An overflow stops the active job until its abort step. A restart can
+  // clear overflow while that step still waits for its credits, and the job
+  // must not then read the beats of the next segment.
+  logic stopping;
+  logic stop;
+
+  assign stop = scan_stop || stopping;
+
   // step choice
   logic credit_ok;
   logic hold_step;
@@ -207,11 +215,11 @@ module cse_scan_sched #(
 
   always_comb begin
     credit_ok = (credits >= {1'b0, credits_spent} + 3'd2);
-    read_want = active && need_read && !split_due && !scan_stop && !scan_hold && credit_ok;
+    read_want = active && need_read && !split_due && !stop && !scan_hold && credit_ok;
     read_step = read_issue;
     hold_step = active && !need_read && !scan_hold && credit_ok;
-    abort_step = active && need_read && scan_stop && !scan_hold && credit_ok;
-    split_step = active && need_read && split_due && !scan_stop && !scan_hold && credit_ok;
+    abort_step = active && need_read && stop && !scan_hold && credit_ok;
+    split_step = active && need_read && split_due && !stop && !scan_hold && credit_ok;
     step_go = read_step || hold_step || abort_step || split_step;
     if (table_job)
       job_end = (read_step && table_last) || abort_step;
@@ -249,6 +257,13 @@ module cse_scan_sched #(
   always_comb begin
     fill_sum = {1'b0, fill} + count;
     step_words = {1'b0, fill_sum[7]} + {1'b0, job_end && ((fill_sum[6:0] != 7'd0) || !fill_sum[7])};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      stopping <= 1'b0;
+    else
+      stopping <= active && stop && !job_end;
   end
 
   // job state
