@@ -161,6 +161,17 @@ module cse_top_tb;
   bit           core_quiet;
   int           ready_percent;
   int           ready_period;
+  int           ready_high_cycles;
+  int           ready_low_cycles;
+  int unsigned  ready_cycles;
+  int unsigned  last_take_cycle;
+  int unsigned  last_word_cycle [64];
+  int unsigned  first_word_order [64];
+  int unsigned  last_word_order [64];
+
+  // a job whose words may set even bits only, or -1
+  localparam logic [127:0] EVEN_BITS = {32{4'h5}};
+  int           even_tag = -1;
 
   // rank job lists in queue order, for queue room
   int rank_job_tags [4][$];
@@ -277,12 +288,19 @@ module cse_top_tb;
       expect_words[tag] = expect_alt_words[tag];
     expected = expect_words[tag].pop_front();
     remaining = expect_words[tag].size();
+    if (tag == even_tag && (result_data & ~EVEN_BITS) != '0)
+      fail($sformatf("tag %0d word %0d of the aborted job carries codes of the next segment: %h", tag,
+                     words_seen[tag], result_data));
     if (turn_check)
       check_turn(4 * int'(result_rank) + expect_rank[tag]);
-    if (words_seen[tag] == 0)
+    if (words_seen[tag] == 0) begin
       first_word_ns[tag] = $realtime;
+      first_word_order[tag] = words_total;
+    end
     words_seen[tag]++;
     last_word_ns[tag] = $realtime;
+    last_word_cycle[tag] = cycle;
+    last_word_order[tag] = words_total;
     if (expect_abort[tag] && result_last && (remaining > 0 || result_data != expected)) begin
       if (!zero_filled_prefix(result_data, expected))
         fail($sformatf("tag %0d aborted last word %0d: %h is not a zero-filled prefix of %h", tag,
@@ -312,8 +330,10 @@ module cse_top_tb;
                  result_last != held_last)
           fail("result word changed before it transferred");
       end
-      if (result_valid && result_ready)
+      if (result_valid && result_ready) begin
+        last_take_cycle = cycle;
         take_word();
+      end
       if (result_valid && !result_ready)
         stall_cycles++;
     end
@@ -339,12 +359,18 @@ module cse_top_tb;
     end
   end
 
-  // receiver, at random or one cycle in every ready_period
-  always @(posedge clk)
-    if (ready_period > 0)
+  // receiver: high then low in a fixed pattern, one cycle in every
+  // ready_period, or at random
+  always @(posedge clk) begin
+    if (ready_low_cycles > 0)
+      result_ready <= cycle % (ready_high_cycles + ready_low_cycles) < ready_high_cycles;
+    else if (ready_period > 0)
       result_ready <= cycle % ready_period == 0;
     else
       result_ready <= $urandom_range(0, 99) < ready_percent;
+    if (result_ready)
+      ready_cycles++;
+  end
 
   // rank beat drivers
   always @(posedge clk) begin
@@ -898,8 +924,18 @@ module cse_top_tb;
   // the first code all ones (pattern 0) or zero (pattern 1)
   localparam int RANDOM_CODES = -1;
 
+  // ones past the last code of the last beat, which the words must not show
+  function automatic void pad_with_ones(cse_job job, ref logic [127:0] beats[$]);
+    int used;
+    int last;
+    used = int'((longint'(job.count) * longint'(job.width)) % 128);
+    last = beats.size() - 1;
+    if (used != 0)
+      beats[last] = beats[last] | ~((128'd1 << used) - 128'd1);
+  endfunction
+
   task automatic submit_job(input int rank, input int tag, input int entries, input int send,
-                            input int pattern = RANDOM_CODES);
+                            input int pattern = RANDOM_CODES, input bit ones_padding = 1'b0);
     cse_job job;
     int code;
     bit [1023:0] vector;
@@ -930,6 +966,8 @@ module cse_top_tb;
     if (send == HOLD)
       return;
     pack_beats(job, beats);
+    if (ones_padding)
+      pad_with_ones(job, beats);
     foreach (beats[i])
       if (send == SEND)
         beat_queue[rank].push_back(beats[i]);
@@ -938,14 +976,14 @@ module cse_top_tb;
   endtask
 
   // descriptor, vector and queue write of one job
-  task automatic run_job(input int rank, input cse_job job, input int send = SEND);
+  task automatic run_job(input int rank, input cse_job job, input int send = SEND, input bit ones_padding = 1'b0);
     int entries;
     entries = job.kind == KIND_INLIST ? vector_entries(job.inlist) : 0;
     wait_queue_room(rank, entries + 1);
     write_descriptor(job);
     if (job.kind == KIND_INLIST)
       write_vector(rank, job.inlist);
-    submit_job(rank, job.tag, entries + 1, send);
+    submit_job(rank, job.tag, entries + 1, send, RANDOM_CODES, ones_padding);
   endtask
 
   // all ranks start their staged beats in one cycle
@@ -1304,10 +1342,121 @@ module cse_top_tb;
     wait_jobs(20000);
     check_done_and_error();
     check_rings_empty();
+    test_table_boundaries();
+  endtask
+
+  // Table jobs (w of 1 and 2) among lane jobs on every slice while the
+  // ranks stream, in rounds of four jobs a slice whose beats start in one
+  // cycle. A round's second job is pending when its first ends, and so is
+  // its third where the second runs long enough for the dispatch: w = 1
+  // right after w = 17, an in-list job at w = 2 right after a range job at
+  // w = 1, w = 5 right after w = 2, w = 1 right after w = 5, and w = 17
+  // right after w = 1. The 2-bit jobs take every count in EDGE_COUNTS as
+  // range and in-list jobs. Each table job matches the code that fills its
+  // last beat's padding, zeros or ones.
+  localparam int EDGE_COUNTS [8] = '{1, 63, 64, 65, 127, 128, 129, 255};
+
+  function automatic void table_predicate(cse_job job, bit ones_padding);
+    bit [3:0] entries;
+    bit [3:0] codes;
+    if (job.kind == KIND_INLIST) begin
+      codes = job.width == 1 ? 4'b0011 : 4'b1111;
+      entries = 4'($urandom) & codes;
+      entries[ones_padding ? width_mask(job.width) : 0] = 1'b1;
+      if (entries == codes)
+        entries[ones_padding ? 0 : 1] = 1'b0;
+      job.inlist = '0;
+      job.inlist[3:0] = entries;
+      return;
+    end
+
+    // Bounds past 3 test the upper bits: [4, 0xFFFF_FFFF] holds no code,
+    // [v, 0xFFFF_0000] holds v and above.
+    if (ones_padding) begin
+      job.lo_a = width_mask(job.width) - (job.width == 2 ? $urandom_range(0, 1) : 0);
+      job.hi_a = $urandom_range(0, 1) == 0 ? width_mask(job.width) : 32'hFFFF_0000;
+      job.lo_b = 32'd4;
+      job.hi_b = 32'hFFFF_FFFF;
+    end else begin
+      job.lo_a = 32'd0;
+      job.hi_a = job.width == 2 ? $urandom_range(0, 1) : 32'd0;
+      case ($urandom_range(0, 2))
+        0: begin
+          job.lo_b = 32'd4;
+          job.hi_b = 32'hFFFF_FFFF;
+        end
+        1: begin
+          job.lo_b = 32'hFFFF_FFFF;
+          job.hi_b = 32'd0;
+        end
+        default: begin
+          job.lo_b = width_mask(job.width);
+          job.hi_b = job.width == 2 ? 32'd3 : 32'd0;
+        end
+      endcase
+    end
+  endfunction
+
+  localparam int ROUNDS = 3;
+  localparam int ROUND_JOBS = 4;
+
+  task automatic test_table_boundaries();
+    int widths [ROUND_JOBS];
+    bit in_list [ROUND_JOBS];
+    int counts [ROUND_JOBS];
+    cse_job job;
+    bit ones_padding;
+    int entries;
+    int jobs;
+    clear_done_and_error();
+    ready_percent = 90;
+    for (int k = 0; k < 4; k++)
+      beat_percent[k] = 100;
+    jobs = 0;
+    for (int round = 0; round < ROUNDS; round++) begin
+      for (int k = 0; k < 4; k++) begin
+        case (round)
+          0: begin
+            widths = '{17, 1, 2, 2};
+            in_list = '{0, 0, 1, 0};
+            counts = '{128 * 4 + 37, 128 * 24 + 101, EDGE_COUNTS[2 * k], EDGE_COUNTS[2 * k + 1]};
+          end
+          1: begin
+            widths = '{2, 5, 1, 2};
+            in_list = '{0, k % 2, 1, 1};
+            counts = '{128 * 8, 1200, 128 * 6 + 77, EDGE_COUNTS[(2 * k + 5) % 8]};
+          end
+          default: begin
+            widths = '{1, 17, 2, 2};
+            in_list = '{1, 0, 0, 0};
+            counts = '{128 * 16 + 5, 300, EDGE_COUNTS[(2 * k + 4) % 8], 128 * 5 + 64};
+          end
+        endcase
+        for (int j = 0; j < ROUND_JOBS; j++) begin
+          job = new_job(16 * round + 4 * k + j, $urandom_range(0, 3), widths[j],
+                        in_list[j] ? KIND_INLIST : KIND_RANGE, counts[j]);
+          ones_padding = (round + k + j) % 2 == 1;
+          if (widths[j] <= 2)
+            table_predicate(job, ones_padding);
+          entries = (job.kind == KIND_INLIST ? vector_entries(job.inlist) : 0) + 1;
+          if (queue_occupancy(k) + entries > QUEUE_DEPTH)
+            fail($sformatf("bench error: round %0d does not fit rank %0d's queue", round, k));
+          run_job(k, job, STAGE, ones_padding);
+          jobs++;
+        end
+      end
+      release_staged();
+      wait_jobs(20000);
+    end
+    $display("table boundaries: %0d jobs in %0d rounds", jobs, ROUNDS);
+    check_done_and_error();
+    check_read(ADDR_OVERFLOW);
+    check_rings_empty();
   endtask
 
   // Several slices to one destination under back-pressure, then four
-  // slices to one destination with 1,040-code jobs for a long stretch.
+  // slices to one destination with 1,040-code jobs for a long stretch, and
+  // last four slices at w = 1 sharing the stream.
   localparam int SUSTAINED_JOBS = 14;
 
   task automatic test_one_destination();
@@ -1471,7 +1620,208 @@ module cse_top_tb;
     wait_jobs(5000);
     check_done_and_error();
     check_rings_empty();
+    test_table_stream();
   endtask
+
+  // Four slices scanning 1-bit codes share the result stream, first all to
+  // destination 1 and then each to its own destination, while the receiver
+  // goes through a schedule of patterns, a long stall and random cycles.
+  // Each slice's jobs of a phase fit its ring (820 beats), and every beat is
+  // staged before the phase starts, so the ranks send a beat a cycle while
+  // the slices are held by the stream.
+  localparam int TABLE_JOBS = 3;
+  localparam int TABLE_BEATS [TABLE_JOBS] = '{280, 240, 300};
+  localparam int TABLE_STALL_CYCLES = 300;
+  localparam int TABLE_STUCK_CYCLES = 2000;
+
+  localparam int READY_SETTLE_CYCLES = 50;
+
+  bit ready_schedule_on;
+  int unsigned open_ready_words;
+  int unsigned open_ready_cycles;
+
+  // Words taken while result_ready stays at 1 are counted from
+  // READY_SETTLE_CYCLES into the segment, after the stream has refilled.
+  task automatic ready_segment(input int high, input int low, input int percent, input int cycles);
+    int unsigned words_from;
+    int i;
+    ready_high_cycles = high;
+    ready_low_cycles = low;
+    ready_percent = percent;
+    words_from = words_total;
+    for (i = 0; i < cycles && ready_schedule_on; i++) begin
+      if (i == READY_SETTLE_CYCLES)
+        words_from = words_total;
+      @(posedge clk);
+    end
+    if (low == 0 && percent == 100 && i == cycles && cycles > READY_SETTLE_CYCLES) begin
+      open_ready_words += words_total - words_from;
+      open_ready_cycles += cycles - READY_SETTLE_CYCLES;
+    end
+  endtask
+
+  // The hold is long enough to fill a destination's queue and back the
+  // slices up to their rings.
+  task automatic ready_schedule();
+    while (ready_schedule_on) begin
+      ready_segment(0, 0, 100, 500);
+      ready_segment(11, 5, 0, 600);
+      ready_segment(0, 0, 0, TABLE_STALL_CYCLES);
+      ready_segment(3, 2, 0, 300);
+      ready_segment(0, 0, 70, 400);
+      ready_segment(40, 24, 0, 640);
+      ready_segment(1, 1, 0, 200);
+    end
+    ready_high_cycles = 0;
+    ready_low_cycles = 0;
+    ready_percent = 100;
+  endtask
+
+  // Waits for every open job. The receiver never holds result_ready low
+  // for TABLE_STUCK_CYCLES, so a stream without a word that long while a
+  // job is open is a deadlock, and the wait ends there.
+  task automatic wait_jobs_moving(input int limit_cycles, output bit stuck);
+    int waited;
+    stuck = 1'b0;
+    waited = 0;
+    last_take_cycle = cycle;
+    while (jobs_open > 0) begin
+      @(posedge clk);
+      waited++;
+      if (cycle - last_take_cycle > TABLE_STUCK_CYCLES || waited > limit_cycles) begin
+        if (waited > limit_cycles)
+          fail($sformatf("%0d jobs open after %0d cycles", jobs_open, waited));
+        else
+          fail($sformatf("deadlock: no result word for %0d cycles, %0d jobs open", cycle - last_take_cycle,
+                         jobs_open));
+        for (int t = 0; t < tag_count; t++)
+          if (expect_active[t])
+            $display("  job %0d on rank %0d to rank %0d: %0d of %0d words", t, expect_rank[t], expect_dest[t],
+                     words_seen[t], words_seen[t] + expect_words[t].size());
+        stuck = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic table_stream_phase(input string name, input int first_tag, input bit one_destination,
+                                    output bit stuck);
+    cse_job job;
+    bit complete;
+    bit previous_complete;
+    int tag;
+    int count;
+    bit match_zero;
+    int unsigned start_cycle;
+    int unsigned end_cycle;
+    int unsigned words_before;
+    int unsigned ready_before;
+    int unsigned stalls_before;
+    int unsigned slice_codes [4];
+    int unsigned slice_end [4];
+    real words_per_cycle;
+
+    // Each job's table is 0 for one code and 1 for the other, so the words
+    // of random codes differ, and the tail of the last word follows the
+    // count: a count of 128 * n + 1, 64, 127 or whole words. The padding
+    // of the last beat holds the code that matches (zeros, or ones for the
+    // jobs that match 1), so an unmasked tail would show.
+    for (int k = 0; k < 4; k++) begin
+      slice_codes[k] = 0;
+      for (int j = 0; j < TABLE_JOBS; j++) begin
+        tag = first_tag + TABLE_JOBS * k + j;
+        case ((j + k) % 4)
+          0: count = 128 * (TABLE_BEATS[j] - 1) + 1;
+          1: count = 128 * (TABLE_BEATS[j] - 1) + 64;
+          2: count = 128 * TABLE_BEATS[j] - 1;
+          default: count = 128 * TABLE_BEATS[j];
+        endcase
+        match_zero = (j + k) % 2 == 0;
+        job = new_job(tag, one_destination ? 1 : (k + 1) % 4, 1, j == 1 ? KIND_INLIST : KIND_RANGE, count);
+        job.lo_a = match_zero ? 32'd0 : 32'd1;
+        job.hi_a = job.lo_a;
+        job.lo_b = match_zero ? 32'd1 : 32'hFFFF_FFFF;
+        job.hi_b = match_zero ? 32'd0 : 32'hFFFF_FFFF;
+        job.inlist = '0;
+        job.inlist[match_zero ? 0 : 1] = 1'b1;
+        run_job(k, job, STAGE, !match_zero);
+        slice_codes[k] += count;
+      end
+    end
+
+    // stream
+    start_cycle = cycle;
+    words_before = words_total;
+    ready_before = ready_cycles;
+    stalls_before = stall_cycles;
+    open_ready_words = 0;
+    open_ready_cycles = 0;
+    ready_schedule_on = 1'b1;
+    fork
+      ready_schedule();
+    join_none
+    release_staged();
+    wait_jobs_moving(60000, stuck);
+    end_cycle = last_take_cycle;
+    ready_schedule_on = 1'b0;
+    wait_cycles(2);
+    if (stuck)
+      return;
+
+    // A slice's jobs to one destination pass one queue, so each job's
+    // first word follows the last word of the one before it.
+    for (int k = 0; k < 4; k++) begin
+      slice_end[k] = 0;
+      for (int j = 0; j < TABLE_JOBS; j++) begin
+        tag = first_tag + TABLE_JOBS * k + j;
+        complete = !expect_active[tag] && words_seen[tag] == word_count(expect_job[tag]);
+        if (!complete)
+          fail($sformatf("%s: job %0d on rank %0d has %0d of %0d words", name, tag, k, words_seen[tag],
+                         word_count(expect_job[tag])));
+        else if (j > 0 && previous_complete && first_word_order[tag] <= last_word_order[tag - 1])
+          fail($sformatf("%s: job %0d began at word %0d, before job %0d ended at word %0d", name, tag,
+                         first_word_order[tag], tag - 1, last_word_order[tag - 1]));
+        if (last_word_cycle[tag] > slice_end[k])
+          slice_end[k] = last_word_cycle[tag];
+        previous_complete = complete;
+      end
+    end
+
+    // rates
+    words_per_cycle = real'(words_total - words_before) / real'(end_cycle - start_cycle);
+    $display("table stream, %s: %0d codes in %0d cycles, %0.2f codes a cycle", name,
+             slice_codes[0] + slice_codes[1] + slice_codes[2] + slice_codes[3], end_cycle - start_cycle,
+             real'(slice_codes[0] + slice_codes[1] + slice_codes[2] + slice_codes[3]) /
+             real'(end_cycle - start_cycle));
+    $display("table stream, %s: %0d words, %0.3f words a cycle, %0.3f a cycle of result_ready",
+             name, words_total - words_before, words_per_cycle,
+             real'(words_total - words_before) / real'(ready_cycles - ready_before));
+    $display("table stream, %s: %0.3f words a cycle over %0d cycles of result_ready held at 1", name,
+             real'(open_ready_words) / real'(open_ready_cycles), open_ready_cycles);
+    // Four slices at w = 1 offer about 1.8 words a cycle, so the stream
+    // must run full while result_ready is held at 1.
+    if (open_ready_cycles == 0 || real'(open_ready_words) < 0.98 * real'(open_ready_cycles))
+      fail($sformatf("%s: %0d words in %0d cycles of result_ready at 1 with four slices at w = 1, below a word a cycle",
+                     name, open_ready_words, open_ready_cycles));
+    $display("table stream, %s: result_ready high %0d cycles, word held %0d cycles", name,
+             ready_cycles - ready_before, stall_cycles - stalls_before);
+    for (int k = 0; k < 4; k++)
+      $display("table stream, %s: slice %0d %0d codes, %0.2f codes a cycle", name, k, slice_codes[k],
+               real'(slice_codes[k]) / real'(slice_end[k] - start_cycle));
+    check_done_and_error();
+    check_read(ADDR_OVERFLOW);
+    check_rings_empty();
+  endtask
+
+  task automatic test_table_stream();
+    bit stuck;
+    clear_done_and_error();
+    table_stream_phase("one destination", 0, 1'b1, stuck);
+    if (!stuck)
+      table_stream_phase("four destinations", 4 * TABLE_JOBS, 1'b0, stuck);
+  endtask
+
+  localparam int OVERFLOW_BEATS = 4000;
 
   // Illegal descriptors, then a staging overflow on rank 0 beside normal
   // traffic on rank 1, the errors it leaves, and a restart.
@@ -1535,10 +1885,11 @@ module cse_top_tb;
     wait_jobs(3000);
     clear_done_and_error();
 
-    // Rank 0: a 1-bit job reads a beat every eight cycles while the rank
-    // sends one every cycle, so the ring fills and overflows.
+    // Rank 0: a 1-bit job reads fewer than half of the beats that the rank
+    // sends at one a cycle, so the ring fills and overflows after about
+    // 1,840 cycles. The segment is longer than that by a wide margin.
     overflow_tags = '{10, 11, 12, 13};
-    job = new_job(10, 0, 1, KIND_RANGE, 128 * 1400);
+    job = new_job(10, 0, 1, KIND_RANGE, 128 * OVERFLOW_BEATS);
     run_job(0, job, HOLD);
     expect_abort[10] = 1'b1;
     job = new_job(11, 1, 8, KIND_RANGE, 256);
@@ -1562,7 +1913,7 @@ module cse_top_tb;
     end
     while (expect_active[10])
       @(posedge clk);
-    if (!job_truncated[10] && words_seen[10] >= 1400)
+    if (!job_truncated[10] && words_seen[10] >= OVERFLOW_BEATS)
       fail("the 1-bit job ran to its end without an overflow");
     $display("overflow: job 10 ended after %0d words", words_seen[10]);
     beat_queue[0].delete();
@@ -1606,6 +1957,7 @@ module cse_top_tb;
 
     for (int k = 0; k < 4; k++)
       overflow_rank(k, 50 + k, 54 + k, 58 + k);
+    overflow_before_abort(2, 30, 31);
   endtask
 
   // An overflow of one rank with a pending job whose tag was the last to
@@ -1655,9 +2007,14 @@ module cse_top_tb;
     // words still held. The restart and the next job then queue a word
     // behind that one, and the receiver takes a word in eight cycles, so
     // the last word waits at the slice's edge with another queued behind it.
+    // The count of words is waited for, since a fixed number of cycles
+    // gives one or two pulses of result_ready with the clock's phase.
     ready_period = 8;
-    wait_cycles(16);
+    for (int i = 0; i < 40 && words_seen[active_tag] < 2; i++)
+      @(posedge clk);
     ready_period = 0;
+    if (words_seen[active_tag] < 2)
+      fail($sformatf("rank %0d: %0d words of the aborted job left in 40 cycles", rank, words_seen[active_tag]));
     wait_cycles(50);
     reg_write_word(ADDR_CTRL, 32'h1 << rank);
     check_read(ADDR_OVERFLOW);
@@ -1680,6 +2037,72 @@ module cse_top_tb;
     wait_jobs(5000);
     check_done_and_error();
     check_rings_empty();
+  endtask
+
+  // An overflow with result_ready held at 0 from the job's start, so the
+  // slice's result words fill the write buffer and the slice's own FIFO
+  // before the ring fills, and the abort step waits for its credits. The
+  // restart comes in that wait, and the next job's beats are in the ring
+  // before result_ready rises. The aborted job must still end with its
+  // last word and an error, and the next job must get its own codes.
+  // The aborted job's codes are ones and zeros in turn and its predicate
+  // passes code 1 alone, so its words set even bits only, and an odd bit is
+  // a code that it read from the next segment.
+  task automatic overflow_before_abort(input int rank, input int active_tag, input int next_tag);
+    cse_job job;
+    logic [31:0] value;
+    int polls;
+    clear_done_and_error();
+    ready_percent = 0;
+    job = new_job(active_tag, (rank + 1) % 4, 1, KIND_RANGE, 128 * 1400);
+    job.lo_a = 32'd1;
+    job.hi_a = 32'd1;
+    job.lo_b = 32'hFFFF_FFFF;
+    job.hi_b = 32'd0;
+    write_descriptor(job);
+    submit_job(rank, active_tag, 1, SEND, 0);
+    expect_abort[active_tag] = 1'b1;
+    even_tag = active_tag;
+    polls = 0;
+    do begin
+      reg_read_word(ADDR_OVERFLOW, value);
+      polls++;
+    end while (!value[rank] && polls < 200);
+    if (!value[rank])
+      fail($sformatf("rank %0d did not overflow with the receiver stalled", rank));
+    beat_queue[rank].delete();
+    model.overflow[rank] = 1'b1;
+    wait_cycles(50);
+
+    // restart, then the next segment, all with result_ready still at 0
+    check_done_and_error();
+    reg_write_word(ADDR_CTRL, 32'h1 << rank);
+    check_read(ADDR_OVERFLOW);
+    check_read_value(stage_free_address(rank), STAGE_BEATS, 32'hFFFF_FFFF);
+    job = new_job(next_tag, (rank + 2) % 4, 8, KIND_RANGE, 512);
+    run_job(rank, job);
+    while (beat_queue[rank].size() > 0)
+      @(posedge clk);
+    wait_cycles(50);
+    if (words_seen[active_tag] != 0 || !expect_active[active_tag])
+      fail($sformatf("rank %0d: the aborted job sent words while result_ready was 0", rank));
+    check_done_and_error();
+
+    ready_percent = 100;
+    wait_jobs(20000);
+    even_tag = -1;
+    if (!job_truncated[active_tag])
+      fail($sformatf("rank %0d: the aborted job did not end by its abort", rank));
+    $display("overflow before the abort step: job %0d ended after %0d words, job %0d gave %0d words",
+             active_tag, words_seen[active_tag], next_tag, words_seen[next_tag]);
+    wait_cycles(20);
+    check_done_and_error();
+    reg_read_word(ADDR_ERROR, value);
+    if (value != {20'd0, 6'(active_tag), 2'(rank), 3'(ERROR_OVERFLOW), 1'b1})
+      fail($sformatf("ERROR after the abort on rank %0d reads %h", rank, value));
+    check_read(ADDR_OVERFLOW);
+    check_rings_empty();
+    clear_done_and_error();
   endtask
 
   // one job on a rank whose beats wait, for the same-resource cases
@@ -2469,6 +2892,10 @@ module cse_top_tb;
     result_ready = 1'b0;
     ready_percent = 100;
     ready_period = 0;
+    ready_high_cycles = 0;
+    ready_low_cycles = 0;
+    ready_cycles = 0;
+    last_take_cycle = 0;
     judge_core = 1'b0;
     judge_reg = 1'b0;
     core_quiet = 1'b0;
