@@ -18,6 +18,13 @@ module cse_slice_tb;
   localparam int WORKLOAD_JOBS = 4;
   localparam int WORKLOAD_BEATS = 420;
 
+  // Least table path rates, codes a cycle with result_ready held at 1 and
+  // the beats staged: 4 beats in 9 cycles at w = 1, 8 in 10 at w = 2
+  localparam real TABLE_W1_CODES_PER_CYCLE = 4.0 * 128.0 / 9.0;
+  localparam real TABLE_W2_CODES_PER_CYCLE = 8.0 * 64.0 / 10.0;
+  localparam real TABLE_RATE_ROUNDING = 0.0005;
+  localparam int TABLE_RATE_BEATS = 900;
+
   // Ports
   logic         clk;
   logic         rst_n;
@@ -168,6 +175,7 @@ module cse_slice_tb;
   int           free_change_cycle;
   int           valid_rise_cycle;
   bit           presented_restart;
+  int           lane_result_latency;
 
   // Outputs as seen in the last cycle, for the test sequence
   int           seen_stage_free;
@@ -1038,9 +1046,84 @@ module cse_slice_tb;
     wait_cycles(40);
     latency = valid_rise_cycle - beat_cycle;
     print_figure({"slice_beat_to_result_cycles", suffix}, latency);
+    if (lane_result_latency < 0)
+      lane_result_latency = latency;
     if (valid_rise_cycle < 0 || latency > BEAT_TO_RESULT_LIMIT)
       fail($sformatf("result word %0d cycles after the beat, limit %0d", latency, BEAT_TO_RESULT_LIMIT));
     wait_idle(200);
+  endtask
+
+  // Beat to first result word of a one-beat job on the table path, which
+  // keeps the pipeline depth of the lanes at w = 8
+  task automatic measure_table_latency(int unsigned width, kind_e kind);
+    cse_job j;
+    int beat_cycle;
+    int latency;
+    beats_enabled = 1'b0;
+    j = new_job(width, kind, 128 / width);
+    j.lo_a = 32'd0;
+    j.hi_a = 32'd0;
+    j.lo_b = width_mask(width);
+    j.hi_b = width_mask(width);
+    random_codes(j, next_random(random_state));
+    queue_job(j, 1'b1, 1'b1);
+    while (records.size() == 0 || cmd_queue.size() > 0)
+      @(posedge clk);
+    wait_cycles(8);
+    valid_rise_cycle = -1;
+    beats_enabled = 1'b1;
+    while (beat_queue.size() > 0)
+      @(posedge clk);
+    beat_cycle = last_beat_cycle;
+    wait_cycles(40);
+    latency = valid_rise_cycle - beat_cycle;
+    print_figure($sformatf("slice_w%0d_beat_to_result_cycles", width), latency);
+    if (valid_rise_cycle < 0 || latency > lane_result_latency)
+      fail($sformatf("w %0d: result word %0d cycles after the beat, %0d at w = 8",
+                     width, latency, lane_result_latency));
+    wait_idle(200);
+  endtask
+
+  // One long job on the table path from staged beats. The rate is taken over
+  // whole groups of 20 words in the job's middle, so that a credit stall
+  // that repeats every 4 or 5 words gives its exact figure at any phase.
+  task automatic measure_table_rate(int unsigned width, real expected, string figure);
+    cse_job j;
+    job_record record;
+    int first;
+    int span;
+    int cycles;
+    real measured;
+    j = new_job(width, width == 1 ? KIND_RANGE : KIND_INLIST,
+                TABLE_RATE_BEATS * (128 / width) + 64 / width + 3);
+    j.lo_a = 32'd0;
+    j.hi_a = 32'd0;
+    j.lo_b = 32'd1 + random_below(3);
+    j.hi_b = width_mask(width);
+    random_codes(j, next_random(random_state));
+    queue_beats(j);
+    while (beat_queue.size() > 0)
+      @(posedge clk);
+    wait_cycles(10);
+    queue_job(j, 1'b1, 1'b0);
+    while (records.size() == 0)
+      @(posedge clk);
+    record = records[0];
+    wait_idle(20000);
+    first = 8;
+    span = (record.word_cycles.size() - first - 2) / 20 * 20;
+    if (span < 200) begin
+      fail($sformatf("w %0d: %0d words, too few to measure the rate", width, record.word_cycles.size()));
+      return;
+    end
+    cycles = record.word_cycles[first + span] - record.word_cycles[first];
+    measured = 128.0 * real'(span) / real'(cycles);
+    $display("rate w=%0d: %0.3f codes/cycle, %0d words in %0d cycles (%0.3f beats a cycle), specification %0.3f",
+             width, measured, span, cycles, measured * real'(width) / 128.0, expected);
+    print_figure(figure, measured);
+    if (measured < expected - TABLE_RATE_ROUNDING)
+      fail($sformatf("w %0d: %0.3f codes a cycle, below the specification's %0.3f",
+                     width, measured, expected));
   endtask
 
   task automatic test_rate();
@@ -1049,10 +1132,13 @@ module cse_slice_tb;
     beats_gated = 1'b0;
     measure_latency(KIND_RANGE, "");
     measure_latency(KIND_INLIST, "_inlist");
+    measure_table_latency(1, KIND_RANGE);
+    measure_table_latency(2, KIND_INLIST);
     measure_rate(9, 90, 1'b0, "slice_w9_codes_per_cycle");
     measure_rate(10, 40, 1'b0, "slice_w10_codes_per_cycle");
     measure_rate(4, 60, 1'b1, "slice_w4_codes_per_cycle");
-    measure_rate(1, 60, 1'b1, "slice_w1_codes_per_cycle");
+    measure_table_rate(1, TABLE_W1_CODES_PER_CYCLE, "slice_w1_codes_per_cycle");
+    measure_table_rate(2, TABLE_W2_CODES_PER_CYCLE, "slice_w2_codes_per_cycle");
     measure_rate(32, 12, 1'b0, "slice_w32_codes_per_cycle");
   endtask
 
@@ -1107,13 +1193,42 @@ module cse_slice_tb;
                    real'(total_codes) / real'(last_result_cycle - first_result_cycle));
     if (pending_checks == 0)
       fail("no cycle with a pending job was seen");
+    test_table_changes(100);
+    test_table_changes(80);
+  endtask
+
+  // Jobs back to back across changes between the lanes and the table path,
+  // of width and of predicate kind, while the beats stream as the ring
+  // allows. Table jobs often match code 0, so their padding would match.
+  task automatic test_table_changes(int ready);
+    int unsigned widths[17] = '{17, 1, 2, 3, 1, 32, 2, 1, 2, 1, 8, 2, 9, 1, 4, 2, 1};
+    bit          inlists[17] = '{0, 0, 1, 0, 1, 0, 0, 1, 1, 0, 1, 0, 0, 0, 1, 1, 0};
+    cse_job j;
+    ready_percent = ready;
+    beat_percent = 100;
+    beats_gated = 1'b1;
+    beats_enabled = 1'b1;
+    foreach (widths[n]) begin
+      j = new_job(widths[n], inlists[n] ? KIND_INLIST : KIND_RANGE, odd_count(widths[n] <= 2 ? 1600 : 700));
+      set_bounds(j, random_below(9));
+      if (widths[n] <= 2 && chance(60)) begin
+        j.lo_a = 32'd0;
+        j.hi_a = 32'd0;
+      end
+      random_codes(j, next_random(random_state));
+      if (j.kind == KIND_INLIST && chance(60))
+        j.inlist[0] = 1'b1;
+      queue_job(j, n % 4 != 3, 1'b1);
+    end
+    wait_idle(20000);
   endtask
 
   // One bound bit at a time on all lanes: a low bound of bit b alone must
   // exclude every 8-bit code below it, a high bound of bit b alone must let
   // them all through, and the other range stays empty so it hides nothing.
-  task automatic queue_bound_job(bit [31:0] lo_a, bit [31:0] hi_a, bit [31:0] lo_b, bit [31:0] hi_b);
-    cse_job j = new_job(8, KIND_RANGE, 64 + random_below(3));
+  task automatic queue_bound_job(bit [31:0] lo_a, bit [31:0] hi_a, bit [31:0] lo_b, bit [31:0] hi_b,
+                                 int unsigned width = 8);
+    cse_job j = new_job(width, KIND_RANGE, width == 8 ? 64 + random_below(3) : 128 / width);
     j.lo_a = lo_a;
     j.hi_a = hi_a;
     j.lo_b = lo_b;
@@ -1135,6 +1250,73 @@ module cse_slice_tb;
     queue_bound_job(32'hFFFF_FFFF, 32'd0, 32'd0, 32'hFFFF_FFFF);
     queue_bound_job(32'd0, 32'd0, 32'hFFFF_FFFF, 32'd0);
     queue_bound_job(32'hFFFF_FFFF, 32'd0, 32'd0, 32'd0);
+    wait_idle(20000);
+    test_table_bounds();
+    test_table_tails();
+  endtask
+
+  // Range tables of 1- and 2-bit jobs. A single bound bit above bit 1 puts a
+  // low or a high bound above every code, although the bound's low two bits
+  // are zero. Every pair of low two bits follows, in range A and in range B.
+  task automatic test_table_bounds();
+    for (int b = 0; b < 32; b++) begin
+      queue_bound_job(32'd1 << b, 32'hFFFF_FFFF, 32'd1 << b, 32'hFFFF_FFFF, 2);
+      queue_bound_job(32'd0, 32'd1 << b, 32'hFFFF_FFFF, 32'd0, 2);
+      queue_bound_job(32'hFFFF_FFFF, 32'd0, 32'd0, 32'd1 << b, 2);
+    end
+    for (int unsigned w = 1; w <= 2; w++) begin
+      for (int unsigned low = 0; low < 4; low++) begin
+        for (int unsigned high = 0; high < 4; high++) begin
+          queue_bound_job(low, high, 32'hFFFF_FFFF, 32'd0, w);
+          queue_bound_job(32'hFFFF_FFFF, 32'd0, low, high, w);
+        end
+      end
+    end
+    wait_idle(20000);
+  endtask
+
+  // Job whose last beat carries ones past its last code, as a segment's
+  // padding may
+  task automatic queue_padded_job(cse_job j, bit ones);
+    logic [127:0] beats[$];
+    int unsigned used = (j.count * j.width) % 128;
+    int last;
+    queue_job(j, 1'b1, 1'b0);
+    pack_beats(j, beats);
+    last = beats.size() - 1;
+    if (ones && used != 0)
+      beats[last] = beats[last] | (~128'd0 << used);
+    foreach (beats[i])
+      beat_queue.push_back(beats[i]);
+  endtask
+
+  // Jobs at w = 1 and 2 ending at every place of interest in a word, with a
+  // predicate that matches code 0, and with all-ones padding also the
+  // all-ones code. The padding then matches, so a lookup left unmasked past
+  // the last code shows in the last word.
+  task automatic test_table_tails();
+    int unsigned counts[8] = '{1, 63, 64, 65, 127, 128, 129, 255};
+    cse_job j;
+    for (int unsigned w = 1; w <= 2; w++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        foreach (counts[c]) begin
+          for (int ones = 0; ones < 2; ones++) begin
+            j = new_job(w, kind == 1 ? KIND_INLIST : KIND_RANGE, counts[c]);
+            random_codes(j, next_random(random_state));
+            j.lo_a = 32'd0;
+            j.hi_a = 32'd0;
+            j.lo_b = ones == 1 ? width_mask(w) : 32'hFFFF_FFFF;
+            j.hi_b = ones == 1 ? 32'hFFFF_FFFF : 32'd0;
+            if (j.kind == KIND_INLIST) begin
+              j.inlist[1023:4] = '0;
+              j.inlist[0] = 1'b1;
+              j.inlist[width_mask(w)] = ones == 1;
+            end
+            queue_padded_job(j, ones == 1);
+          end
+        end
+      end
+    end
     wait_idle(20000);
   endtask
 
@@ -1606,6 +1788,7 @@ module cse_slice_tb;
     seen_result_valid = 1'b0;
     seen_bist_done = 1'b0;
     presented_restart = 1'b0;
+    lane_result_latency = -1;
     last_progress_cycle = 0;
     bist_done_cycle = -1;
     bist_expected_fail = 4'b0000;
