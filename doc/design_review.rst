@@ -5,7 +5,9 @@ Before design work the plan was worked through with concrete cases, and each
 fault that could be shown is kept below with the fix now in the
 specification (or the reason for none) and the run that covers it. Rows R10
 to R13 came from a second reading of the finished plan, R16 from a reading
-of the frozen RTL, and R17 from the slice bench's peak-load run.
+of the frozen RTL, R17 from the slice bench's peak-load run, and R18 to R22
+from a reading of release 1.2's table path for codes of 1 and 2 bits
+against the requirements and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -144,9 +146,10 @@ of the frozen RTL, and R17 from the slice bench's peak-load run.
        than the RTL has).
      - A split step takes the codes left in the window before the read of a
        job's last beat, which brings w = 3 to 11 and w = 5 to 10. w of 1
-       and 2 are at their floor of 16 and 12 cycles and stay an open item
-       for the customer ("Limequat-CSE plan", section "Latency of narrow
-       codes").
+       and 2 were at their floor of 16 and 12 cycles on the lanes and stayed
+       an open item for the customer until release 1.2 took them to 9 cycles
+       on the table path (run L3, rows R18 to R22, and "Limequat-CSE plan",
+       section "Codes of 1 and 2 bits").
      - ``make latency`` on the RTL at every width; the run record
        runs/latency.rst.
    * - R14
@@ -214,3 +217,75 @@ of the frozen RTL, and R17 from the slice bench's peak-load run.
        reader's ``slot_empties``, the slice's ``beat_to_macro_write`` and
        ``deferred_beat_to_macro_write``; layout runs S14 to S23 and T9 to
        T11, and sign-off run F4.
+   * - R18
+     - high
+     - At w = 1 every step of the table path completes a word. The result
+       FIFO's five credits, two of which must be free for a step, and a
+       credit's return in the cycle after its word leaves allow four steps
+       and then a stall until cycle 9. A slice then takes 4 beats in 9
+       cycles (44% of its rank) at w = 1 and 8 in 10 at w = 2 (80%), not the
+       beat a cycle that the plan claimed, and a lone rank streaming 1-bit
+       codes overflows its ring after about 1,840 cycles.
+     - The table path is stated as a change for latency. The FIFO keeps its
+       depth for area, the specification states the rate that the credits
+       allow, and the host keeps segments below 8 bits within
+       ``stage_free`` ("Limequat-CSE plan", section "Codes of 1 and 2
+       bits"). The slice bench's rate run measures 56.9 codes a cycle at
+       w = 1 (44% of the beat rate) and 51.2 at w = 2 (80%).
+     - Slice bench, ``+test=rate``, at w = 1 and 2 with ``result_ready`` at
+       1, which prints the codes a cycle and fails below the figures in
+       "Limequat-CSE interface", section "Scan rate".
+   * - R19
+     - medium
+     - The drain sends one word a cycle for the whole engine. Two ranks
+       streaming 1-bit codes at a beat a cycle offer two words a cycle. With
+       four such ranks each slice gets a quarter of a word a cycle, and every
+       ring overflows after about 1,370 cycles.
+     - The specification states the result stream as the engine's shared
+       limit at w of 1 and 2 ("Limequat-CSE interface", section "Top-level
+       ports"), and the host keeps such segments within ``stage_free``.
+     - Top bench, ``+test=one_destination``, with all four slices at w = 1
+       on one destination and then on four, ``result_ready`` toggling:
+       every word checked against the model, no word lost, duplicated or
+       reordered, no deadlock, rates printed. The four slices together take
+       about 79 codes a cycle in each phase, and the stream carries one word
+       a cycle while ``result_ready`` is held at 1. The ``+test=back_to_back``
+       run sends jobs of w = 1 and 2 between jobs of other widths and
+       predicates while the ranks stream.
+   * - R20
+     - medium
+     - The table looks up every position of a beat, the padding too. At
+       w = 1 a range job with range A = [0, 0] and 129 codes has code 128
+       and 127 padding bits of 0 in its last beat, so its last word leaves
+       with bits 1 to 127 set where the interface requires zeros. An in-list
+       job with ``inlist[0]`` set fails the same way, and so does w = 2 for
+       counts that are not a multiple of 64.
+     - The packer's select stage masks the table results from the step's
+       code count on, which is below a full beat only in the job's last
+       beat.
+     - Slice bench, ``+test=bounds``, jobs of 1, 63, 64, 65, 127,
+       128, 129 and 255 codes at w = 1 and 2, range and in-list, with a
+       predicate that matches code 0 and padding of zeros and of ones,
+       every word checked against the model.
+   * - R21
+     - medium
+     - At 62.5% in the frozen outline, 2,000 more cells (338 um2) would take
+       the slice to 64.4%, past the 63% of the requirements, item 9, and the
+       check's one point.
+     - A budget of 150 um2. The lookups read the lanes' existing code
+       registers, the packer's word register is shared, and the lane fields
+       and byte-shift terms that only 1- and 2-bit lane steps used are no
+       longer built. Otherwise the outline grows within 19,500 um2 and the
+       top follows within 121,000 um2. Synthesis gives about 230 um2 and
+       63.8%, within the tolerance, so the outline stays frozen
+       ("Limequat-CSE plan", section "Sizes and margins").
+     - The floorplan and utilization checks in CI and ``make signoff``.
+   * - R22
+     - low
+     - At 8 lanes, which the requirements, item 2, accept, a beat of 4-bit
+       codes takes 4 steps and a word 12 cycles. w = 3 and 5 miss the bound
+       too.
+     - The bound is claimed at the built 16 lanes only, and the
+       specification says what 8 lanes would give ("Limequat-CSE plan",
+       section "Latency of narrow codes").
+     - ``make latency`` at 16 lanes (run L3) and the specification's table.

@@ -11,7 +11,8 @@ segment as 128-bit beats, codes packed LSB first across beats, and the
 segment starts on a beat boundary, so a job consumes ``ceil(count * w / 128)``
 beats. Each code gives one result bit, and the bits are packed LSB first into
 128-bit result words. Bit ``i`` of word ``j`` is the result of code
-``128 * j + i``. Bits past the last code of the last word are zero.
+``128 * j + i``. Bits past the last code of the last word are zero, whatever
+the padding after the segment's last code holds.
 
 Predicates
 ----------
@@ -66,12 +67,16 @@ Rank K's beats go to slice K. A rank beat is a valid-only transfer: the
 engine takes every beat with ``rankK_valid`` at 1 into that slice's staging
 ring, and drops it only as described under `Staging overflow`_.
 
-The result stream carries one word a cycle. A write buffer sustains any rate
-up to that while its queues are empty, because words then pass straight to
-the drain. Words queue while ``result_ready`` is 0 or the drain serves other
-destinations. The drain's reads then win the bank, a backlog of N words
-drains in about N cycles, and the slices behind it are held by back-pressure
-meanwhile, so their rings must absorb the receiver's stalls.
+The result stream carries one word a cycle for the whole engine, and the
+four slices share it. Two ranks that stream 1-bit codes at a beat a cycle,
+for example, offer two words a cycle. With three or four slices at w = 1
+the stream, and not the slices, sets the rate (see `Scan rate`_). A write
+buffer sustains any rate up to one word a cycle while its queues are empty,
+because words then pass straight to the drain. Words queue while
+``result_ready`` is 0 or the drain serves other destinations. The drain's
+reads then win the bank, a backlog of N words drains in about N cycles, and
+the slices behind it are held by back-pressure meanwhile, so their rings
+must absorb the receiver's stalls.
 
 The result stream is a valid/ready stream. A word transfers in a cycle with
 ``result_valid`` and ``result_ready`` both 1. Once ``result_valid`` is 1, the
@@ -165,6 +170,30 @@ Result port and job end
 ``done`` pulses with ``done_tag`` in the cycle after the job's last word
 transfers on the result port. The top does not report a job done from this
 pulse (see `Done vector`_).
+
+Scan rate
+~~~~~~~~~
+
+With ``result_ready`` at 1 and a job's beats already in the ring, a slice
+takes codes of 3 bits or more at min(``LANES``, 128/w) codes a cycle, a beat
+a cycle for w of 8 or more at 16 lanes. Codes of 1 and 2 bits are looked up
+a whole beat at a time, and the slice's result FIFO then sets the rate. Over
+a long job the slice takes at least:
+
+========  =====================  =============================
+w (bits)  codes a cycle          result words
+========  =====================  =============================
+1         56.9 (4 beats in 9)    4 in 9 cycles
+2         51.2 (8 beats in 10)   4 in 10 cycles
+========  =====================  =============================
+
+Below 8 bits a slice takes less than a beat a cycle, so a rank that sends
+such a segment at a beat a cycle fills the ring (from empty, after about
+1,840 cycles at w = 1). The host must pace such segments by ``stage_free``:
+it sends no more beats than ``stage_free`` last showed, less the beats sent
+since that value was read, so that no beat arrives at a full ring. With
+three or four slices at w of 1 or 2 the result stream is the shared limit,
+and the slices' rates fall to their share of one word a cycle.
 
 Staging overflow
 ~~~~~~~~~~~~~~~~

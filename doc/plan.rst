@@ -32,9 +32,10 @@ Slice unit       Module                 Function
 stream reader    ``cse_stream_reader``  registers each rank beat, writes it into the ring, counts free beats and detects overflow
 staging          ``cse_staging``        1,024-beat ring in four 256x128 banks, interleaved on the low two address bits
 unpacker         ``cse_unpacker``       two-beat (256-bit) window, shift by bit offset, per-lane field select
-predicate lanes  ``cse_lane``           ``LANES`` copies, each testing a code against two ranges or the in-list vector
+predicate lanes  ``cse_lane``           ``LANES`` copies, each testing a code against two ranges or the in-list vector, or
+                                        looking up the 1- or 2-bit codes of a field of the beat in the job's table
 packer           ``cse_packer``         result bits into 128-bit words LSB first, zero fill of a job's last word, result FIFO
-slice control    ``cse_slice_ctrl``     command port, double-buffered job context and in-list vector, status outputs
+slice control    ``cse_slice_ctrl``     command port, double-buffered job context and in-list vector, range table, status outputs
 slice BIST       ``cse_slice_bist``     March C- (``cse_march``) on the four staging banks, one fail bit each
 ===============  =====================  =========================================================================================
 
@@ -82,9 +83,10 @@ over at the job boundary. This lets consecutive jobs follow each other with
 no idle cycle. Each job's segment starts on a beat boundary.
 
 The table gives the path from a staging read to the result word's write into
-its write-buffer bank for codes of 8 bits or more, with no contention. Cycle
-A begins with the clock edge that loads the read address into the staging
-wrapper's register.
+its write-buffer bank for codes of 8 bits or more, with no contention. Codes
+of 1 and 2 bits go through the same stages on the table path (see `Codes of
+1 and 2 bits`_). Cycle A begins with the clock edge that loads the read
+address into the staging wrapper's register.
 
 =====  ===============================================  ==========================================
 Cycle  Work in the cycle                                Loaded at the end of the cycle
@@ -133,12 +135,15 @@ flight may still complete. Where ``LANES`` does not divide 128, one group
 can complete two words, a full word and the job's last word. At 16 and 8
 lanes a group completes one word at most, so the packer's second-word path
 is built only for the other lane counts, and the FIFO's room for two words a
-group is a margin there.
+group is a margin there. A step of the table path also completes one word at
+most, but at w = 1 every step completes one, so there the FIFO's room sets
+the rate.
 
 Throughput
 ~~~~~~~~~~
 
-Each cycle the unpacker gives the lanes one group of codes in stream order.
+For codes of 3 bits or more, each cycle the unpacker gives the lanes one
+group of codes in stream order.
 Where ``LANES`` codes fit in 128 bits (``LANES * w <= 128``) the group is
 ``LANES`` codes, and it may straddle two beats. Otherwise the group is all
 codes that end in the newest beat, which is at most ``LANES``. The slice
@@ -148,25 +153,119 @@ of 179.2 Gb/s (1.4 GHz x 128 bits, or 5,600 MT/s x 32 bits). Groups must be
 allowed to straddle beats for narrow codes, because groups confined to the
 codes that end in one beat fall short of the rule for w of 3, 5, 6 and 7
 (at w = 7 they give 18.3 codes in two cycles, 9.1 a cycle instead of 16).
+Codes of 1 and 2 bits take the table path, which takes a whole beat in one
+step and runs at the rate that the result FIFO allows.
 
 Codes of 9 bits show why the group cannot be a fixed floor(128/w). The codes
 ending in a beat number 15 in 2 of every 9 beats and 14 in the other 7, which
 is 128 codes in 9 cycles, or 14.22 a cycle. A fixed group of 14 would fall one
 code behind the rank every 4.5 cycles.
 
+Codes of 1 and 2 bits
+~~~~~~~~~~~~~~~~~~~~~
+
+A predicate on a w-bit code is a function of its 2^w values, so for w of 1
+and 2 the slice holds the job's predicate as a table of 2 or 4 bits and
+looks up every code of a beat in one step. The lanes' compares are not used
+for such a job (a table job). The table path is built where ``LANES``
+divides 128, at 16 and at 8 lanes, and the lanes serve w of 3 to 32.
+
+For an in-list job the table is bits 3 to 0 of the in-list vector. For a
+range job, entry v is 1 when range A or range B holds v. Since v is at most
+3, this needs only the bounds' low two bits and a test of their upper 30
+bits. A range holds v when its low bound's upper bits are zero and its low
+two bits are at most v, and its high bound either has an upper bit set or
+low two bits of at least v. Slice control computes this range table when it
+copies the job's bounds into the lookup registers, so the table changes with
+the job at its boundary, as the bounds do. Every lane looks up pairs of code
+bits in two four-entry tables that the slice derives once from the job's
+table for all lanes. At w = 2 a pair is one code and the even table is the
+job's table. At w = 1 a pair holds two codes, and for each pair value the
+even table gives the entry of its bit 0 and the odd table that of its bit 1.
+
+The scheduler plans every step of a table job as a read step of one beat at
+window offset 128, which takes the lesser of the job's remaining codes and
+128/w, and the job ends with the read of its last beat. There are no split
+steps. The step's code count is 8 bits wide through the pipeline to carry
+128. A table step passes the stages of the cycle table as follows.
+
+==========  ===========================================================================================
+Cycle       Work on a table step
+==========  ===========================================================================================
+A           staging macro reads the beat
+A+1         the byte shift of 16 bytes takes the beat from the read data into the shifted window register
+A+2         with no bit shift, lane j's field (bits 8j to 8j + 7 at 16 lanes) goes into its code register,
+            and the lane's valid bit is low
+A+3         predicate, first stage: each pair of code bits selects from the even and odd tables, and the
+            results go into the lane's in-list registers in place of the in-list pick
+A+4         predicate, second stage: the packer's select stage masks the results past the step's count and
+            places them as a whole word (w = 1) or as the half word that the fill position names (w = 2),
+            in the register that holds the fill position's one-hot decode for lane steps
+A+5         pack: the placed bits are ORed into the open word, and a completed word goes to the slice
+            edge register
+A+6 to A+8  as for the lanes
+==========  ===========================================================================================
+
+A word of a table job is therefore in its write-buffer bank 9 cycles after
+the read of its last beat, as at w of 8 or more. The lane fields of
+128/``LANES`` bits and the byte shift of 16 bytes are built for the lanes'
+own widths, so the table path adds no unpacker terms. At w = 1 result word j
+is beat j of the job, and at w = 2 it is beats 2j and 2j + 1. No lane has a
+valid code on a table step, so no lane result bit is set, and the packer's
+word register serves both paths.
+
+The reference model gives each job's result words and its ``done`` without
+any timing, so the table path leaves it as it is. The benches check the
+table path's words against it and its rate and latency against the figures
+below.
+
+The table looks up every position of a beat, the padding after the
+segment's last code too, and a padding code can match (entry 0 is 1 for a
+range that holds 0 or an in-list job with bit 0 set). The select stage's
+mask clears every bit from the step's code count on. The count is below
+128/w only in a job's last beat, so the last word keeps the zeros past its
+last code that the interface requires. At w = 2 a last word that ends in its
+lower half leaves the upper half zero, since the open word starts empty.
+
+A table step is issued only while two result words are free, as every step
+is. The result FIFO has five credits (the four-entry queue and the edge
+register), and a word's credit returns in the cycle after the word leaves
+the edge register. At w = 1 every step completes a word. With
+``result_ready`` at 1, four steps run and the next one waits until the
+first word's credit returns, about 4 beats in 9 cycles or 44% of the rank's
+beat rate. At w = 2 a word takes two steps, which gives about 8 beats in 10
+cycles, or 80%. The lanes of release 1.1 gave 12.5% and 25%. The slice
+bench's rate run measures 56.9 codes a cycle at w = 1 (880 words in 1,980
+cycles, 44% of the beat rate) and 51.2 at w = 2 (440 words in 1,100
+cycles, 80%). The bench checks these figures, which are in "Limequat-CSE
+interface", section "Scan rate". The FIFO was
+not deepened, because the slice has no area to spare and the rate at these
+widths is not a requirement. The table path was built for latency.
+Requirement 2's min(``LANES``, 128/w), which is 16 codes a cycle at w of 1
+and 2 and 16 lanes, is still met.
+
+The result stream is the engine's shared limit at these widths. The drain
+sends one word a cycle for all four slices, which is one rank's full beat
+rate at w = 1. Two ranks that stream 1-bit codes at a beat a cycle offer two
+words a cycle. The credits already hold each slice at w = 1 to about 0.44
+words a cycle, and with three or four such slices the stream sets the rate,
+a third or a quarter of a word a cycle each. The drain serves the slices'
+queues in turn, and the slices behind it are held by back-pressure.
+
 Latency of narrow codes
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A beat that holds more codes than there are lanes is evaluated over several
-cycles. Each cycle takes up to ``LANES`` codes from the continuous bit
-stream, across a beat boundary where needed, so the slice evaluates
-min(``LANES``, 128/w) codes a cycle at every width. A beat is read by the
-first step that needs any of its codes, and its last code may be taken some
-steps later. A word's latency, counted from the read of the beat that holds
-its last code, is 9 cycles plus one for each step between that read and the
-step that takes the code.
+On the lanes, a beat that holds more codes than there are lanes (w of 3 to 7
+at 16 lanes) is evaluated over several cycles. Each cycle takes up to
+``LANES`` codes from the continuous bit stream, across a beat boundary where
+needed, so the lanes evaluate min(``LANES``, 128/w) codes a cycle at every
+width that they serve. A beat is read by the first step that needs any of
+its codes, and its last code may be taken some steps later. A word's
+latency, counted from the read of the beat that holds its last code, is 9
+cycles plus one for each step between that read and the step that takes the
+code.
 
-At 16 lanes and w of 8 or less, steps take 16 codes counted from the job's
+At 16 lanes and w of 3 to 8, steps take 16 codes counted from the job's
 start, and a full word of 128 codes ends where a beat ends, on a step
 boundary. The read step of the word's last beat takes the codes left over
 from the beat before and then the beat's own, and the two fill whole steps,
@@ -183,19 +282,21 @@ last step would take otherwise. The beat's codes then start a fresh step. In
 the other case the read step already takes the beat's last code in time.
 
 The table gives the worst case at 16 lanes as ``make latency`` measures it
-on the RTL of the whole block (tests/latency_tb.sv). It follows each word
-from the staging read of the beat that holds its last code to the word in
-the write-buffer wrapper's register, over jobs of 1 to 256 codes and two
+on the RTL of the whole block (tests/latency_tb.sv, run L3). It follows each
+word from the staging read of the beat that holds its last code to the word
+in the write-buffer wrapper's register, over jobs of 1 to 256 codes and two
 longer ones at each width. The steps repeat every 128 codes, so this puts a
-job's last word at every position in its beats. A model of the step plan
-(``scripts/step_reach.py``) gives the same step counts. The rate column is
-the share of the rank's beat rate that the slice consumes.
+job's last word at every position in its beats. A model of the lanes' step
+plan (``scripts/step_reach.py``) gives the same step counts for w of 3 or
+more. The rate column is the share of the rank's beat rate that the slice
+consumes, at w of 1 and 2 the share that the result credits allow with
+``result_ready`` at 1.
 
 ========  ====================  =============  =========  ==========
 w (bits)  codes ending in beat  worst latency  within 11  rank rate
 ========  ====================  =============  =========  ==========
-1         128                   16             no         12.5%
-2         64                    12             no         25%
+1         128                   9              yes        44%
+2         64                    9              yes        80%
 3         42 or 43              11             yes        37.5%
 4         32                    10             yes        50%
 5         25 or 26              10             yes        62.5%
@@ -206,13 +307,23 @@ w (bits)  codes ending in beat  worst latency  within 11  rank rate
 10 to 32  4 to 13               9              yes        100%
 ========  ====================  =============  =========  ==========
 
-The 11-cycle bound of requirement 7 is not met for w of 1 and 2, which is
-listed under `Open items`_. These widths are at their floor, since a beat of
-128 or 64 codes needs 8 or 4 steps of 16 codes. At 8 lanes, the smallest
-accepted size, the bound holds for w of 8 or more. Below 8 bits a
-streaming rank fills its ring faster than the slice empties it. The host
-must then keep such segments within the free space that ``stage_free``
+At 16 lanes every width is within the 11 cycles of requirement 7. Before
+release 1.2 the lanes took w of 1 and 2 in 8 or 4 steps a beat, which made
+16 and 12 cycles (run L2 in the run records, "Latency of narrow codes").
+
+At 16 lanes and below 8 bits a slice takes less than a beat a cycle, so a
+rank that keeps streaming such codes at a beat a cycle fills its ring. A
+lone rank at w = 1 overruns its ring after about 1,840 cycles from empty.
+The host must keep such segments within the free space that ``stage_free``
 shows.
+
+At 8 lanes, the smallest size that requirement 2 accepts, the table path is
+built too, and w of 1 and 2 keep their 9 cycles. The lanes then take 8 codes
+a step, and w of 3 to 5 miss the bound. At w = 4, for example, a beat of 32
+codes takes 4 steps, which makes 12 cycles. Counting 9 cycles and one for
+each further step, the model of the step plan gives 14 cycles at w = 3, 12
+at w = 5, 11 at w of 6 and 7, 10 at w of 8 to 15 and 9 above. The bound is
+therefore claimed at the built size of 16 lanes only.
 
 Write buffer and drain
 ----------------------
@@ -455,6 +566,19 @@ strip of rows. The top's die is 119,678 um2. Both outlines stand as
 ``SLICE_DIE`` and ``TOP_DIE`` in the Makefile, and the sign-off limits hold
 each level's die area to at most 19,500 um2 and 121,000 um2.
 
+**Table path.** In the slice's core of 18,438 um2 one point of utilization
+is 184 um2. Release 1.1 starts at 62.5% (run F6), and the table path of
+release 1.2 was budgeted at 150 um2 of synthesized cells, because its
+lookups read the lanes' existing code registers and it shares the packer's
+word register. The lane fields and byte-shift terms that only the lanes'
+1- and 2-bit steps used are no longer built. Synthesis of the release 1.2
+RTL gives about 230 um2 more (6,141 um2 of cells, against 5,912 um2) and a
+starting utilization of 63.8%. That is over the budget but within the 63%
+target and the check's tolerance of one point, so the slice keeps its
+frozen outline and the top's floorplan is unchanged. Most of the excess
+comes from the step's code count, which is 8 bits wide from the scheduler
+to the packer, and from the packer's mask and placement of a whole beat.
+
 **Column.** The column's macros stack to 2 x 84.0 + 46.8 = 214.8 um. With
 2 um halos (2 + 84 + 4 + 84 + 4 + 46.8 + 2) the stack is 226.8 um tall and
 fits beside the 230.9 um slices under the band, with 4 um to spare. Across
@@ -508,15 +632,3 @@ top cells) and 0.6% inside a slice (M6 pins to cells), 12.6 mV and 4.2 mV at
 0.70 V. The top takes the larger share because it carries the whole die's
 current from the bumps down the via stack. The macros are taken at 3.0 mW
 for each 256x128 and 2.5 mW for the 64x256, 62.5 mW in all.
-
-Open items
-----------
-
-The 11-cycle bound from staging read to write-buffer bank (requirements,
-item 7) is not met for codes of 1 and 2 bits, which take 16 and 12 cycles at
-16 lanes (see `Latency of narrow codes`_), each at its floor. Meeting it at
-w = 1 would need three steps for a beat of 128 codes, 43 lanes or more,
-nearly three times the plan. The bound holds for w of 3 or more. Whether it
-applies to the narrowest codes, or is counted from another point, must be
-settled with the customer.
-

@@ -75,6 +75,8 @@ F6     cse_top     signoff    +18.9    0           +14.5      n/a       0      5
 S24    cse_slice   routed     +15.8    0           +11.5      n/a       0      6,993       36,608  table_path_layout.rst
 T12    cse_top     routed     -25.9    -25.9       +14.9      n/a       0      n/a         n/a     table_path_layout.rst
 T13    cse_top     routed     +11.4    0           +14.9      n/a       0      5,382       n/a     table_path_layout.rst
+S25    cse_slice   routed     +13.7    0           +9.4       n/a       0      n/a         36,857  table_path_layout.rst
+T14    cse_top     routed     +13.0    0           +15.0      n/a       0      n/a         n/a     table_path_layout.rst
 =====  ==========  =========  =======  ==========  =========  ========  =====  ==========  ======  ===========================
 
 From S2 on, routed figures are those of the routed check (``make
@@ -98,7 +100,7 @@ commit 102954e on F3's layouts, and F5 the top's run again after the slice's
 pass (f4_signoff.rst). F6 is a ``make signoff`` from a clean checkout of
 commit da012b4 that signed off both levels (f6_signoff.rst). S14 to S23 and T9 to T11 are the layout runs of the staging change of
 design review R17 and of the ECO round's new order of repairs, and W1 to W3
-its bench runs (scan_rate.rst). S24, T12 and T13 are the layout runs of
+its bench runs (scan_rate.rst). S24, T12 to T14 and S25 are the layout runs of
 the table path of release 1.2 (table_path_layout.rst), and L3 its latency
 run (latency.rst).
 

@@ -72,3 +72,19 @@ Flat timing (``make flat-timing``) passes in every mode at SS and FF. The
 worst clock-pin slew at the top is at slice 3's clock gate, 68.2 ps at SS
 and 59.0 ps at TT, with the registers at 49.9 ps and 32.7 ps
 (``make clock-slew``). SLVT cells are 8.6%.
+
+After the scheduler's stop fix (S25 and T14)
+--------------------------------------------
+
+The scheduler then gained one register that keeps an overflowed job
+stopped until its abort step, since a restart could clear ``overflow``
+while that step waited for result credits. Both levels were rebuilt from
+RTL with the flow of T13. Synthesis gives 36,857 cells and 6,141.7 um2, a
+starting utilization of 63.8%, and the routed checks read:
+
+=========  ===========  ===========
+Run        setup (SS)   hold (FF)
+=========  ===========  ===========
+S25 slice  +13.7 ps     +9.4 ps
+T14 top    +13.0 ps     +15.0 ps
+=========  ===========  ===========
