@@ -437,6 +437,14 @@ step-reach:
 	  || { tail -30 $(BUILD)/step_reach.log; exit 1; }
 	@tail -1 $(BUILD)/step_reach.log
 
+# Power of the slice at 1-bit codes, at the rate that the result credits
+# allow: the power check on the rate run's w = 1 job, an estimate beside the
+# peak-load figure
+.PHONY: power-w1
+power-w1: $(SLICE)/final/final.def
+	signoff run signoff/cse_slice.toml --only power -j $(THREADS) -D power_workload=+test=rate \
+	  -D power_from=table_w1_power_start_ns -D power_to=table_w1_power_end_ns --out $(BUILD)/power_w1
+
 # Clock-pin slew of both routed levels at SS, TT and FF, gates and macros
 # included, where sign-off reads only the registers at TT. A report: it
 # fails only where a session fails.

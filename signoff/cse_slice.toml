@@ -1,6 +1,13 @@
 include = "signoff/cse_slice.limits.toml"
 design = "designs/cse_slice.json"
 
+# The power check's workload and window, which make power-w1 sets to the
+# rate run's w = 1 job for the estimate at 1-bit codes
+[vars]
+power_workload = "+test=workload"
+power_from = "power_start_ns"
+power_to = "power_end_ns"
+
 [files]
 synth = "build/cse_slice/synth/synth.v"
 def = "build/cse_slice/final/final.def"
@@ -49,9 +56,9 @@ load_ff = 10
 # Peak load: the workload run's window, in which 4-bit codes are scanned
 # against the in-list vector while the rank sends a beat every cycle
 [power]
-workload = "+test=workload"
-from_ns = "power_start_ns"
-to_ns = "power_end_ns"
+workload = "$power_workload"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 [[mode]]
 name = "func"

@@ -1109,6 +1109,17 @@ module cse_slice_tb;
     while (records.size() == 0)
       @(posedge clk);
     record = records[0];
+
+    // Window for the power estimate at w = 1, in the job's middle
+    if (width == 1) begin
+      while (record.word_cycles.size() < 8)
+        @(posedge clk);
+      $display("FIGURE table_w1_power_start_ns %0.1f", $realtime);
+      while (record.word_cycles.size() < 808)
+        @(posedge clk);
+      $display("FIGURE table_w1_power_end_ns %0.1f", $realtime);
+    end
+
     wait_idle(20000);
     first = 8;
     span = (record.word_cycles.size() - first - 2) / 20 * 20;
