@@ -118,6 +118,8 @@ module cse_slice_tb;
     int           start_cycle;
     int           last_word_cycle;
     bit           aborted;
+    bit           overflowed;
+    bit           ended_error;
     bit           after_overflow;
     bit           was_pending;
     bit           tail_stalled;
@@ -180,6 +182,7 @@ module cse_slice_tb;
   // Outputs as seen in the last cycle, for the test sequence
   int           seen_stage_free;
   bit           seen_overflow;
+  bit           seen_cmd_ready;
   bit           seen_result_valid;
   bit           seen_bist_done;
 
@@ -245,7 +248,7 @@ module cse_slice_tb;
       first_result_cycle = cycle;
     last_result_cycle = cycle;
 
-    if (result_last && overflow_seen) begin
+    if (result_last && (overflow_seen || record.overflowed)) begin
       // Overflow abort: the word is the expected one cut after some code
       difference = result_data ^ expected;
       lowest = 128;
@@ -282,6 +285,7 @@ module cse_slice_tb;
     if (index >= 0) begin
       if (done_tag != records[index].job.tag)
         fail($sformatf("done tag %0d, expected %0d", done_tag, records[index].job.tag));
+      records[index].ended_error = error;
       if (records[index].aborted && !error)
         fail($sformatf("job %0d ended by overflow without error", records[index].job.tag));
       foreach (records[i])
@@ -308,7 +312,9 @@ module cse_slice_tb;
     fail($sformatf("done with tag %0d error %0d that no job expects", done_tag, error));
   endfunction
 
-  // Jobs behind the active one must end at once when the ring overflows
+  // Jobs behind the active one must end at once when the ring overflows.
+  // The active job keeps its mark after a restart, since its abort may
+  // still wait for result credits then.
   function automatic void mark_pending_aborted();
     bit active_found = 1'b0;
     foreach (records[i]) begin
@@ -317,6 +323,8 @@ module cse_slice_tb;
           records[i].after_overflow = 1'b1;
           records[i].was_pending = 1'b1;
           records[i].start_cycle = cycle;
+        end else begin
+          records[i].overflowed = 1'b1;
         end
         active_found = 1'b1;
       end
@@ -409,10 +417,12 @@ module cse_slice_tb;
       if (records[i].after_overflow && cycle > records[i].start_cycle + OVERFLOW_START_LIMIT)
         fail($sformatf("job %0d started in overflow did not end at once", records[i].job.tag));
 
-    // Command port held while a job is pending
+    // Command port held while a job is pending. A job that overflowed and
+    // waits for its abort after a restart is left out, because the port
+    // does not show when the abort step takes the pending job.
     if (!overflow_seen && !overflow_allowed) begin
       foreach (records[i])
-        if (scanning < 0 && records[i].segment_end > delivered)
+        if (scanning < 0 && records[i].segment_end > delivered && !records[i].overflowed)
           scanning = i;
       if (scanning >= 0 && scanning < records.size() - 1 && !presented_restart) begin
         pending_checks++;
@@ -471,6 +481,7 @@ module cse_slice_tb;
       valid_rise_cycle = cycle;
     seen_stage_free = stage_free;
     seen_overflow = overflow;
+    seen_cmd_ready = cmd_ready;
     seen_result_valid = result_valid;
     seen_bist_done = bist_done;
 
@@ -561,13 +572,17 @@ module cse_slice_tb;
       if (next_cmd_valid && cmd_ready) begin
         void'(cmd_queue.pop_front());
         if (next_command.addr == CMD_RESTART) begin
-          // The bench restarts a running job only on an empty ring
+          // Outside an overflow the bench restarts a running job only on an
+          // empty ring. In an overflow the active job reads no more of its
+          // segment, so the ring count starts again at the restart.
           restart_seen = overflow_seen;
           restart_cycle = cycle;
           free_unknown = 1'b0;
           if (records.size() == 0) begin
             delivered = 0;
             segment_total = 0;
+          end else if (overflow_seen) begin
+            segment_total = delivered;
           end
         end
         started = context_model.command(next_command.addr, next_command.data);
@@ -1478,6 +1493,103 @@ module cse_slice_tb;
     wait_idle(2000);
 
     test_overflow_pending();
+    test_restart_before_abort(1, 6'd51, 6'd52);
+    test_restart_before_abort(8, 6'd53, 6'd54);
+  endtask
+
+  // Codes that match range A [low, high] at one parity of position only, and
+  // at about three positions in four of that parity
+  function automatic void parity_codes(cse_job j, int unsigned parity, int unsigned low, int unsigned high);
+    int unsigned outside = (1 << j.width) - (high - low + 1);
+    int unsigned pick;
+    j.codes.delete();
+    for (int unsigned i = 0; i < j.count; i++) begin
+      if (i % 2 == parity && chance(75)) begin
+        j.codes.push_back(low + random_below(high - low + 1));
+      end else begin
+        pick = random_below(outside);
+        j.codes.push_back(pick < low ? pick : pick + (high - low + 1));
+      end
+    end
+  endfunction
+
+  // Overflow while the abort step waits for result credits, then a restart,
+  // the next segment and its job, all with result_ready still at 0. The
+  // aborted job matches only at even positions and the next one only at odd
+  // positions, so a word of the aborted job that took the next segment's
+  // codes differs from its model in an odd bit.
+  task automatic test_restart_before_abort(int unsigned width, bit [5:0] aborted_tag, bit [5:0] next_tag);
+    cse_job aborted;
+    cse_job next;
+    job_record record;
+    job_record next_record;
+    int unsigned low = width == 1 ? 1 : 16;
+    int unsigned high = width == 1 ? 1 : 127;
+    int limit;
+    ready_percent = 0;
+    beat_percent = 100;
+    beats_gated = 1'b0;
+    beats_enabled = 1'b1;
+    aborted = new_job(width, KIND_RANGE, 1400 * (128 / width));
+    aborted.tag = aborted_tag;
+    aborted.lo_a = low;
+    aborted.hi_a = high;
+    aborted.lo_b = 32'hFFFF_FFFF;
+    aborted.hi_b = 32'd0;
+    parity_codes(aborted, 0, low, high);
+    queue_job(aborted, 1'b1, 1'b1);
+    overflow_allowed = 1'b1;
+    while (records.size() == 0)
+      @(posedge clk);
+    record = records[0];
+    limit = cycle + 4000;
+    while (!seen_overflow && cycle < limit)
+      @(posedge clk);
+    if (!seen_overflow)
+      fail($sformatf("w %0d: no overflow with the result port held", width));
+    beat_queue.delete();
+    wait_cycles(20);
+
+    // Restart while the aborted job's last word waits
+    cmd_queue.push_back('{CMD_RESTART, 64'd0});
+    while (cmd_queue.size() > 0)
+      @(posedge clk);
+    wait_cycles(8);
+    overflow_allowed = 1'b0;
+    if (seen_overflow)
+      fail($sformatf("w %0d: overflow after restart", width));
+    expect_equal("stage_free after restart", seen_stage_free, 1024);
+
+    // Next segment and its job
+    next = new_job(width, KIND_RANGE, (width == 1 ? 24 : 40) * (128 / width) + 45);
+    next.tag = next_tag;
+    next.lo_a = low;
+    next.hi_a = high;
+    next.lo_b = 32'hFFFF_FFFF;
+    next.hi_b = 32'd0;
+    parity_codes(next, 1, low, high);
+    queue_job(next, 1'b1, 1'b1);
+    while (beat_queue.size() > 0 || cmd_queue.size() > 0)
+      @(posedge clk);
+    next_record = records[records.size() - 1];
+    repeat (20) begin
+      @(posedge clk);
+      if (seen_cmd_ready)
+        fail($sformatf("w %0d: cmd_ready while job %0d is pending behind the aborted job", width, next_tag));
+    end
+    if (record.word_cycles.size() != 0 || record.last_word_cycle >= 0)
+      fail($sformatf("w %0d: job %0d sent words while result_ready was 0", width, aborted_tag));
+    expect_equal("stage_free with the next segment staged", seen_stage_free, 1024 - beat_count(next));
+
+    ready_percent = 100;
+    wait_idle(4000);
+    if (record.last_word_cycle < 0 || !record.aborted || !record.ended_error)
+      fail($sformatf("w %0d: job %0d did not end by its overflow abort with error", width, aborted_tag));
+    if (next_record.job.tag != next_tag || next_record.word_cycles.size() != word_count(next))
+      fail($sformatf("w %0d: job %0d gave %0d words, expected %0d", width, next_tag,
+                     next_record.word_cycles.size(), word_count(next)));
+    $display("restart before the abort step, w = %0d: job %0d ended after %0d words, job %0d gave %0d words",
+             width, aborted_tag, record.word_cycles.size(), next_tag, next_record.word_cycles.size());
   endtask
 
   // Overflow that meets a start while its job is pending and none is
@@ -1796,6 +1908,7 @@ module cse_slice_tb;
     valid_rise_cycle = -1;
     seen_stage_free = -1;
     seen_overflow = 1'b0;
+    seen_cmd_ready = 1'b0;
     seen_result_valid = 1'b0;
     seen_bist_done = 1'b0;
     presented_restart = 1'b0;
