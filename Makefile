@@ -200,13 +200,15 @@ LAYOUT_HOOKS := flow/cts_pre.tcl flow/cts_post.tcl flow/port_buffers.tcl
 # margin. One round left the slice 11 ps short on its own extraction after
 # 2,309 hold buffers (run S6), hence the second.
 ECO_SETUP_MARGIN := 15
+# Setup passes on the routed wires at the end of a round, while setup misses
+ECO_SETUP_PASSES := 3
 define eco_session
 	mkdir -p $(4)
 	rm -f $(4)/eco_drc.rpt
 	env ODB=$(2) OUT=$(3) SDC=$(RESULTS_OF_$(1))/5_1_grt.sdc MODE_SDCS=constraints/$(1)/bist.sdc \
 	  SLOW_LIB_FILES='$(5)' FAST_LIB_FILES='$(6)' WIRE_VALUES=$(7) DONT_USE='$(DONT_USE)' \
 	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PLATFORM_DIR=$(PLATFORM_DIR) REPORTS=$(4) \
-	  HOLD_SLACK_MARGIN=$(8) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) $(9) \
+	  HOLD_SLACK_MARGIN=$(8) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) $(9) \
 	  $(PNR_SHELL) -no_init -threads $(THREADS) -exit flow/eco.tcl > $(4)/eco.log 2>&1 \
 	  || { tail -20 $(4)/eco.log; exit 1; }
 endef
@@ -268,7 +270,7 @@ $(SLICE_LAYOUT)/5_3_fillcell.odb: $(SLICE_LAYOUT)/5_1_grt.odb
 slice-eco: $(SLICE_LAYOUT)/5_route.odb
 SLICE_ECO_HOLD_MARGIN := 5
 $(SLICE)/eco/inputs.key: FORCE
-	$(call stamp,flow/eco.tcl flow/port_buffers.tcl constraints/cse_slice/bist.sdc,hold_margin=$(SLICE_ECO_HOLD_MARGIN) setup_margin=$(ECO_SETUP_MARGIN))
+	$(call stamp,flow/eco.tcl flow/port_buffers.tcl constraints/cse_slice/bist.sdc,hold_margin=$(SLICE_ECO_HOLD_MARGIN) setup_margin=$(ECO_SETUP_MARGIN) setup_passes=$(ECO_SETUP_PASSES))
 $(SLICE_LAYOUT)/5_route.odb: $(SLICE_LAYOUT)/5_3_fillcell.odb $(SLICE)/eco/inputs.key
 	$(call eco_round,cse_slice,$(SLICE_LAYOUT),$(SLOW_LIBS),$(FAST_LIBS),$(PLATFORM_DIR)/setRC.tcl,$(SLICE_ECO_HOLD_MARGIN))
 
@@ -329,7 +331,7 @@ $(TOP_LAYOUT)/5_3_fillcell.odb: $(TOP_LAYOUT)/5_1_grt.odb
 top-eco: $(TOP_LAYOUT)/5_route.odb
 TOP_ECO_HOLD_MARGIN := 8
 $(TOP)/eco/inputs.key: FORCE
-	$(call stamp,flow/eco.tcl flow/slice_clock.tcl flow/port_buffers.tcl constraints/cse_top/bist.sdc constraints/cse_top/shift.sdc $(SLICE)/views/cse_slice_slow_clock.txt,hold_margin=$(TOP_ECO_HOLD_MARGIN) scan_hold_margin=$(TOP_SCAN_HOLD_MARGIN) setup_margin=$(ECO_SETUP_MARGIN) rounds=3)
+	$(call stamp,flow/eco.tcl flow/slice_clock.tcl flow/port_buffers.tcl constraints/cse_top/bist.sdc constraints/cse_top/shift.sdc $(SLICE)/views/cse_slice_slow_clock.txt,hold_margin=$(TOP_ECO_HOLD_MARGIN) scan_hold_margin=$(TOP_SCAN_HOLD_MARGIN) setup_margin=$(ECO_SETUP_MARGIN) setup_passes=$(ECO_SETUP_PASSES) rounds=3)
 $(TOP_LAYOUT)/5_route.odb: export SLICE_CLOCK_MEAN = $(SLICE)/views/cse_slice_slow_clock.txt
 # Three rounds, then one that mends the scan inputs' hold with
 # the fast corner alone loaded, in the shift mode's constraints.
@@ -471,6 +473,9 @@ clock-slew: $(SLICE)/final/final.def $(TOP)/final/final.def
 # and then on the top, the project's own checks and the hand-off views. Each
 # part runs however the others end, and the target fails if any fails.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# SIGNOFF_JOBS sets the sign-off command's jobs apart from the flow's
+# threads, which fix the layouts.
+SIGNOFF_JOBS ?= $(THREADS)
 # Insertion delay at the top's registers per corner, for the integration notes
 .PHONY: clock-arrival
 clock-arrival: $(TOP)/final/final.def
@@ -493,9 +498,9 @@ signoff: check-tools
 	@mkdir -p $(BUILD)
 	@status=0; \
 	$(MAKE) --no-print-directory slice-views top-final || status=1; \
-	signoff run signoff/cse_slice.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_cse_slice.log 2>&1 || status=1; \
+	signoff run signoff/cse_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_cse_slice.log 2>&1 || status=1; \
 	tail -3 $(BUILD)/signoff_cse_slice.log; \
-	signoff run signoff/cse_top.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_cse_top.log 2>&1 || status=1; \
+	signoff run signoff/cse_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_cse_top.log 2>&1 || status=1; \
 	tail -3 $(BUILD)/signoff_cse_top.log; \
 	$(MAKE) --no-print-directory -k own-signoff-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \

@@ -75,16 +75,66 @@ foreach inst [$block getInsts] {
     lappend fill_masters [$master getName]
   }
 }
-remove_fillers
 
-set before [net_signatures $block]
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+# Fill out, and each net's pins and each cell's master before a change
+proc begin_changes {block} {
+  remove_fillers
+  set ::before [net_signatures $block]
+  set ::masters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set ::masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
 }
 
+# New and resized cells find places and the rest stay. The nets whose pins
+# changed or moved are routed again, and fill goes back.
+proc finish_changes {block reports} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::masters_before $name]
+        && [dict get $::masters_before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set after [net_signatures $block]
+  set changed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[dict exists $::before $name] && [dict get $::before $name] eq [dict get $after $name]} {
+      continue
+    }
+    incr changed
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [expr {[llength [$block getInsts]] - [dict size $::masters_before]}] cells added, $changed nets to route again"
+  global_route -end_incremental
+  if {$changed} {
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  }
+
+  filler_placement $::fill_masters
+  check_placement
+  global_connect
+}
+
+begin_changes $block
+
 # Repairs
-global_route -start_incremental
 if {!$scan_only} {
   if {[info exists ::env(SLICE_CLOCK_MEAN)]} {
     set ::clock_tree_built 1
@@ -166,51 +216,27 @@ foreach clock [all_clocks] {
 }
 puts "eco: [port_buffers $block $clock_ports] port buffers added"
 
-# New and resized cells find places; the rest stay
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Wires of the nets whose pins changed or moved
-set after [net_signatures $block]
-set changed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial]} {
-    continue
-  }
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
-    continue
-  }
-  incr changed
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, $changed nets to route again"
-global_route -end_incremental
-if {$changed} {
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-}
-
-filler_placement $fill_masters
-check_placement
-global_connect
+# The database before the extraction, which drops the router's patches
+finish_changes $block $reports
 write_db $::env(OUT)
-
 extract $reports
 report_state "after the ECO"
+
+# Setup on the new routes. The repair judged the nets that it touched by
+# estimated wires, and their routes can come out slower: a slew buffer on
+# the top's done_tag_q[17] fan-out read 33 ps slower once routed, and the
+# top missed by 18.3 ps after its third round (run F7). So while setup
+# misses, up to ECO_SETUP_PASSES passes repair setup alone on the extracted
+# wires and route the nets that changed.
+if {!$scan_only} {
+  for {set pass 1} {$pass <= $::env(ECO_SETUP_PASSES) && [sta::worst_slack -max] < 0} {incr pass} {
+    begin_changes $block
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+    finish_changes $block $reports
+    write_db $::env(OUT)
+    extract $reports
+    report_state "setup pass $pass"
+  }
+}
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/setup_after.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/hold_after.txt
