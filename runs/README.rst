@@ -77,6 +77,8 @@ T12    cse_top     routed     -25.9    -25.9       +14.9      n/a       0      n
 T13    cse_top     routed     +11.4    0           +14.9      n/a       0      5,382       n/a     table_path_layout.rst
 S25    cse_slice   routed     +13.7    0           +9.4       n/a       0      n/a         36,857  table_path_layout.rst
 T14    cse_top     routed     +13.0    0           +15.0      n/a       0      n/a         n/a     table_path_layout.rst
+F8     cse_slice   signoff    +18.0    0           +8.2       n/a       0      6,999       36,853  f8_signoff.rst
+F8     cse_top     signoff    +29.8    0           +11.3      n/a       0      5,389       n/a     f8_signoff.rst
 =====  ==========  =========  =======  ==========  =========  ========  =====  ==========  ======  ===========================
 
 From S2 on, routed figures are those of the routed check (``make
@@ -102,7 +104,11 @@ commit da012b4 that signed off both levels (f6_signoff.rst). S14 to S23 and T9 t
 design review R17 and of the ECO round's new order of repairs, and W1 to W3
 its bench runs (scan_rate.rst). S24, T12 to T14 and S25 are the layout runs of
 the table path of release 1.2 (table_path_layout.rst), and L3 its latency
-run (latency.rst).
+run (latency.rst). F7 is a ``make signoff`` from a clean checkout of commit
+41210a0 that was stopped once its top's ECO had ended at -18.3 ps, and F8
+the one from commit 5808d23 that signed off both levels of release 1.2
+(f8_signoff.rst); the release runs R5 and R6 on F8's layouts are in
+release_1.2.rst.
 
 The mutant runs of the benches are in top_mutants.rst and ci_rehearsal.rst.
 runs/signoff.csv is written by ``signoff run --record`` and holds the main
