@@ -19,7 +19,8 @@ Whole run                                   83 min      exit status 0
 ==========================================  ==========  ===================
 
 The whole reports are in f8_cse_slice_signoff.txt and
-f8_cse_top_signoff.txt, and the figures in signoff.csv::
+f8_cse_top_signoff.txt (their first lines give the log folder relative
+to the checkout, where ``build/`` pointed), and the figures in signoff.csv::
 
     SIGNOFF PASS cse_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS cse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
@@ -73,7 +74,7 @@ Own checks
     TAP BIST PASS: done after 3 polls, fail bits 040000 as expected
     TAP BIST PASS: done after 3 polls, fail bits 000080 as expected
     x check: 3705 samples of control outputs, 0 unknown
-    handoff: 33 files in /work/f8/build/handoff
+    handoff: 33 files in build/handoff
 
 The top's hold buffers fell from 6.88% of its cell area in release 1.1 to
 5.23%, so no repair had to be moved. The hand-off manifest names commit
