@@ -390,6 +390,7 @@ SLICE_GATE_FILES = $(SLICE)/final/final.v tb/models/fakeram_256x128.sv
 TOP_GATE_FILES = $(TOP)/final/final.v $(SLICE)/final/final.v tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv
 
 include tools/gatesim.mk
+include tools/proofs.mk
 
 $(SLICE)/final/final.v: $(SLICE)/final/final.def ;
 $(TOP)/final/final.v: $(TOP)/final/final.def ;

@@ -48,7 +48,8 @@ Why four cannot be seen at the ports:
 - T 92: the mutant delays a word by one cycle only while the crossbar holds
   ``result_ready`` low to that slice, a contention for which the interface
   gives no cycle count, and the scheduler's credits keep at most four words
-  in the slice's four-entry queue, so no word is lost.
+  in the slice's four-entry queue, so no word is lost. The equivalence checks
+  below find that the slice's own result port does change.
 - T 96: the restart reaches the top's registered copy of the overflow flag
   three cycles after it transfers. A settle count of 2 already masks it
   through the second cycle, so the count of 3 has one cycle of slack and the
@@ -334,3 +335,179 @@ The sign-off command's own mutant check of the new bench ran in run F6
 (f6_signoff.rst) on the same draw: the top's bench caught 29 of 30 over all
 modules, survivor 29 among them, and 18 of 20 in control logic. Survivors
 0, 92 and 96 stay, for the reasons above.
+
+Equivalence checks of the survivors on release 1.2
+--------------------------------------------------
+
+The arguments above rest on reading the RTL and on bench runs. We then
+checked the five survivors of release 1.1 that they cover (slice 9 and 10,
+top 0, 92 and 96) formally, on the RTL of release 1.2, in run E1:
+``make proofs`` on commit 5808d23. ``tests/proofs/checks.json`` lists the
+checks, and the results go to ``build/proofs``.
+
+Each mutation is applied as a change of one line of text in a copy of its
+file, and a check stops when that text is no longer found exactly once, so a
+later edit of the line cannot pass unnoticed. Yosys (slang front end) turns
+the unit and its mutant into gate cells, with the unit's boxes kept as
+cells. The two sides are compared cycle by cycle from a reset held for 16
+cycles (slice units) or 20 (top units), with ``scan_en`` and ``test_mode``
+at 0 and every other input free and shared. The equivalence checker runs
+first with a budget of 300 s. Where it gives no answer, ABC's sequential
+equivalence engine (``dprove``) runs on a miter of the same netlists, in
+which each clock gate becomes an enable of the registers behind it, each box
+becomes inputs shared by both sides and outputs that are compared, and every
+register starts at 0 on both sides. A difference is replayed into waves of
+both sides (``miter/difference.vcd``).
+
+Units
+~~~~~
+
+A unit must contain the mutation, and its ports must carry what the slice or
+the top does with the mutated signal. Anything left out is a box: its outputs
+are free on both sides, so the unit allows more than the design does, and a
+proof holds for the design too. A difference in a unit with boxes still has
+to be shown possible in the design.
+
+=========  ==================================  ===================================================
+Survivor   Mutation on release 1.2             Unit
+=========  ==================================  ===================================================
+slice 9    ``bank_ce`` at 1 in every bank      ``cse_slice`` with slice control, lanes and packer
+                                               as boxes, each staging macro a model without
+                                               storage
+slice 10   ``u_bank0`` write enable tied to 1  as slice 9, with a macro model that keeps one word
+top 0      range-B gate of bank 1 loses        command path of ``cse_top`` to slice 0: descriptor
+           ``!rst_n || clear_bank[b]``         unit, CSRs and slice 0 without lanes, packer and
+                                               BIST; slices 1 to 3, the result path, the BIST
+                                               controller, register port and TAP as boxes
+top 92     ``out_free = result_ready``         ``cse_packer``, whose result port is the slice's
+top 96     settle count 2 for rank 0           restart path of ``cse_top`` to slice 0: as top 0,
+                                               with slice 0's scheduler and unpacker as boxes too
+=========  ==================================  ===================================================
+
+Slice 9 and 10 are in the staging wrapper, whose read data the slice uses
+only in the unpacker's window (``shift_bank_hot``) and in the BIST
+engines' compare stage, so the unit keeps the stream reader, staging, the
+scheduler, unpacker and BIST, and compares the lanes' and packer's inputs.
+For slice 9 both sides write alike, so the macro model returns a free word
+on every read, shared by both sides, and the unit also compares each
+wrapper's write enable, address and write data registers: with those equal,
+equal reads of the two sides return equal words. For slice 10 the model
+keeps the word at one address exactly, an address picked freely at the start,
+and returns a shared free word elsewhere. Bank 0's read data are compared
+only in the cycles in which the unpacker or BIST engine 0 takes them, since
+a BIST write returns the word it replaces and nothing reads it. If any word
+taken differed, the first one would show with its address picked.
+
+Top 0 and 96 reach the slice only through its command port, from the
+descriptor unit, and top 96 comes back through the registered overflow flag.
+The units keep the descriptor unit, the CSRs (which open the slice's clock
+gate and mask ``cmd_ready``) and the top's reset copies, and compare the
+lanes' inputs (``lookup_low_b``, ``lookup_high_b``, ``lookup_range_table``)
+and every other box pin. Slice 0 stands for the others: the slices are wired
+alike. For top 96 the mutation is limited to rank 0, because boxed slices
+would give ranks 1 to 3 an overflow flag that a restart never clears.
+
+Top 92 changes only what ``cse_packer`` drives on the slice's result port,
+so the packer is the unit. Its result data, tag, destination and last bit
+are compared only while ``result_valid`` is 1, and ``last_done_tag`` and
+``last_done_error`` only with ``last_done``.
+
+Results of run E1
+~~~~~~~~~~~~~~~~~
+
+=========  ==========================  ==================  ===============================
+Survivor   Result                      Decided by          Time (build, checker, ABC)
+=========  ==========================  ==================  ===============================
+slice 9    proved                      ABC                 355 s (18, 280, 57)
+slice 10   no answer                   none                399 s (20, none, 379)
+top 0      proved                      ABC                 486 s (39, 274, 173)
+top 92     counterexample, 7 cycles    ABC                 9 s (2, none, 7)
+top 96     proved                      ABC                 1,136 s (18, 290, 827)
+=========  ==========================  ==================  ===============================
+
+The equivalence checker gave no answer on any of them within 300 s. Its
+search looks for a relation between the registers of both sides, and here
+the registers that differ (the macros' read data, a settle count one lower,
+a range register that is not cleared) relate to the rest only through the
+protocol. Longer runs before run E1 gave no answer either: 587, 686 and
+807 s on slice 9, the last with registers that no reset sets started alike
+on both sides. The checker is not run on slice 10 and top 92: the first
+starts its macro model from a picked address, an initial value that the
+checker refuses, and the second compares data only with their valid bit,
+which its jobs cannot ask for.
+
+The command for one check is ``make proofs PROOFS_ONLY=slice_09_bank_enable``
+(names in ``tests/proofs/checks.json``), and ``make proofs`` runs all five
+and fails while any of them is not proved. Run E1 took 44 minutes on 4
+threads and failed, as it should with top 92 and slice 10 open.
+
+Test gaps
+~~~~~~~~~
+
+Top 92 changes the slice's result port. ABC's counterexample, after a reset
+of 4 cycles, sends the packer one step of 128 codes that completes a word
+while ``result_ready`` is 0 and ``result_valid`` 0. Three cycles later the
+RTL raises ``result_valid`` with the word, and the mutant keeps
+``result_valid`` at 0 with the word in its queue (``queue_count`` 1) until
+``result_ready`` rises::
+
+    step_valid          0 0 0 0 1 0 0 0
+    result_ready        0 0 0 0 0 0 0 0
+    result_valid, RTL   0 0 0 0 0 0 0 1
+    result_valid, mut.  0 0 0 0 0 0 0 0
+
+So the mutant makes ``result_valid`` wait for ``result_ready``. At the top
+the crossbar lowers a slice's ``result_ready`` after it takes a word into its
+skid register, which happens whenever a word waits for its grant, for
+example behind the drain's read of its bank, so the mutant then delays
+words by a cycle. Whether that shows
+at the top's result port is not decided: the result path of ``cse_top``
+from slice 3 (``top_92_packer_out_free``, run on request) gave no answer in
+1,541 s. The interface gives no cycle count for words that wait, which is
+why the benches did not see it. The slice bench needs a run that holds
+``result_ready`` at 0 while a job's first word completes and checks that
+``result_valid`` rises in the cycle in which it would with ``result_ready``
+at 1, and the specification should state that ``result_valid`` never waits
+for ``result_ready``. The waves of any check can be read with
+``tests/proofs/trace.py``.
+
+Slice 10 is not decided. The equivalence holds only through the ring's
+invariant that a slot is read once between two writes, which relates the
+watched address to the read and write pointers and the unread count. We
+added that invariant, and those of the reader's counts, to the miter
+(``tests/proofs/ring_helpers.sv``) and held ``bist_start`` at 0, which
+leaves BIST to the argument above (BIST writes every word before it reads
+any). ABC found no counterexample and no proof: ``dprove`` gave no answer in
+379 s, and none after 8 frames of induction (234 s, stopped in its last
+step), and PDR on the whole miter reached frame 25 in 1,400 s. A bench can
+still catch the mutant, which writes bank 0 in cycles without a write
+request: an assertion in the staging wrapper that each bank's macro writes
+(``ce_q`` and ``we_q``) only in the cycle after a request of its own, a
+functional write (``bank_we``) or a BIST write, the reverse of
+``write_reaches_bank0``.
+
+Bad input
+~~~~~~~~~
+
+``make proofs-bad-input`` runs two mutants that change the ports, and it
+failed as it should right after run E1 (111 s): ``result_valid <= 1'b0`` in
+the packer, which the equivalence checker reported in 2 s as a difference at
+the slice control's ``last_done`` pin, and the descriptor unit's ``idle`` at
+0, which ABC reported at the BIST controller's ``core_idle`` pin in the
+first compared cycle. Before run E1, ABC also found the slice unit's
+mutant without ``read_here`` in the bank enables in frame 148, and a
+slice-10 unit that compared bank 0's read data in every cycle failed at a
+BIST write in frame 24, which is why those data are now compared only where
+they are taken.
+
+Not checked
+~~~~~~~~~~~
+
+- Where the sign-off command hit one instance, the mutation as applied hits
+  every instance of its line: every staging bank for slice 9. Top 0 hits
+  every slice's control, and only slice 0's counts, since the others are
+  boxes.
+- Undriven values and ``x`` are 0 on both sides, and the miter starts every
+  register at 0.
+- BIST during the slice-10 check, and the top's result port for top 92, as
+  above.
