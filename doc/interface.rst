@@ -80,7 +80,8 @@ must absorb the receiver's stalls.
 
 The result stream is a valid/ready stream. A word transfers in a cycle with
 ``result_valid`` and ``result_ready`` both 1. Once ``result_valid`` is 1, the
-word and its sideband hold until it transfers. Words of different jobs can
+word and its sideband hold until it transfers. ``result_valid`` never waits
+for ``result_ready``, at the top's port or at a slice's. Words of different jobs can
 interleave on the stream, because the drain serves its sixteen queues in turn.
 While no new word arrives, every queue that holds a word sends one between
 two words of any other queue. Each destination's bank holds four queues of

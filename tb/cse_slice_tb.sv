@@ -18,6 +18,12 @@ module cse_slice_tb;
   localparam int WORKLOAD_JOBS = 4;
   localparam int WORKLOAD_BEATS = 420;
 
+  // Longest gap between result words with the port free and the active
+  // job's beats all in the ring: a word at w = 32 reads 32 beats, and the
+  // pipeline adds up to 14 cycles
+  localparam int WORD_WAIT_LIMIT = 80;
+  localparam int READY_HOLD_CYCLES = 100;
+
   // Least table path rates, codes a cycle with result_ready held at 1 and
   // the beats staged: 4 beats in 9 cycles at w = 1, 8 in 10 at w = 2
   localparam real TABLE_W1_CODES_PER_CYCLE = 4.0 * 128.0 / 9.0;
@@ -178,6 +184,8 @@ module cse_slice_tb;
   int           valid_rise_cycle;
   bit           presented_restart;
   int           lane_result_latency;
+  int           word_wait_cycles;
+  int           longest_word_wait;
 
   // Outputs as seen in the last cycle, for the test sequence
   int           seen_stage_free;
@@ -348,6 +356,7 @@ module cse_slice_tb;
   // Output checks of one cycle
   function automatic void check_outputs();
     int scanning = -1;
+    int active = -1;
 
     if (reset_age >= 2) begin
       if (cmd_ready)
@@ -405,6 +414,21 @@ module cse_slice_tb;
                || result_last != held_last)
         fail("result word changed before it transferred");
     end
+
+    // Word withheld while the port is free
+    foreach (records[i])
+      if (active < 0 && records[i].last_word_cycle < 0 && !records[i].after_overflow)
+        active = i;
+    if (result_valid || active < 0 || overflow_seen || overflow_allowed || records[active].overflowed
+        || delivered < records[active].segment_end)
+      word_wait_cycles = 0;
+    else
+      word_wait_cycles++;
+    if (word_wait_cycles > longest_word_wait)
+      longest_word_wait = word_wait_cycles;
+    if (word_wait_cycles == WORD_WAIT_LIMIT + 1)
+      fail($sformatf("no result word for %0d cycles with job %0d's beats all in the ring",
+                     WORD_WAIT_LIMIT, records[active].job.tag));
 
     if (done)
       check_done();
@@ -1380,6 +1404,51 @@ module cse_slice_tb;
     end
     wait_idle(20000);
     tail_stalls = 1'b0;
+    test_valid_before_ready();
+  endtask
+
+  // result_valid must not wait for result_ready. One job of a single word
+  // runs twice from staged beats on an idle slice, with result_ready held at
+  // 1 and then at 0 from before the start, and the word must be presented in
+  // the same cycle after the start both times.
+  task automatic test_valid_before_ready();
+    cse_job j;
+    cse_command_t commands[$];
+    int rise[2];
+    int start_cycle;
+    j = new_job(8, KIND_RANGE, 128);
+    set_bounds(j, 7);
+    random_codes(j, next_random(random_state));
+    job_commands(j, commands);
+    beat_percent = 100;
+    beats_gated = 1'b0;
+    for (int pass = 0; pass < 2; pass++) begin
+      ready_percent = pass == 0 ? 100 : 0;
+      queue_beats(j);
+      while (beat_queue.size() > 0)
+        @(posedge clk);
+      wait_cycles(10);
+      valid_rise_cycle = -1;
+      foreach (commands[i])
+        cmd_queue.push_back(commands[i]);
+      job_order.push_back(j);
+      while (records.size() == 0)
+        @(posedge clk);
+      start_cycle = last_start_cycle;
+      wait_cycles(READY_HOLD_CYCLES);
+      rise[pass] = valid_rise_cycle < 0 ? -1 : valid_rise_cycle - start_cycle;
+      ready_percent = 100;
+      wait_idle(200);
+    end
+    if (rise[0] < 0)
+      fail("no result word with result_ready at 1");
+    else if (rise[1] < 0)
+      fail($sformatf("no result word within %0d cycles with result_ready at 0", READY_HOLD_CYCLES));
+    else if (rise[1] != rise[0])
+      fail($sformatf("result_valid rose %0d cycles after the start with result_ready at 0, %0d with it at 1",
+                     rise[1], rise[0]));
+    else
+      $display("result_valid rose %0d cycles after the start with result_ready at 1 and at 0", rise[0]);
   endtask
 
   // Staging overflow, later starts, restart
@@ -1913,6 +1982,8 @@ module cse_slice_tb;
     seen_bist_done = 1'b0;
     presented_restart = 1'b0;
     lane_result_latency = -1;
+    word_wait_cycles = 0;
+    longest_word_wait = 0;
     last_progress_cycle = 0;
     bist_done_cycle = -1;
     bist_expected_fail = 4'b0000;
@@ -1976,6 +2047,7 @@ module cse_slice_tb;
     if (free_checks == 0)
       fail("stage_free was never checked on a quiet ring");
     $display("FIGURE cycles %0d", cycle);
+    $display("longest wait for a result word with the port free: %0d cycles", longest_word_wait);
     if (error_count == 0)
       $display("BENCH PASS");
     else
