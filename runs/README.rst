@@ -108,7 +108,8 @@ run (latency.rst). F7 is a ``make signoff`` from a clean checkout of commit
 41210a0 that was stopped once its top's ECO had ended at -18.3 ps, and F8
 the one from commit 5808d23 that signed off both levels of release 1.2
 (f8_signoff.rst); the release runs R5 and R6 on F8's layouts are in
-release_1.2.rst.
+release_1.2.rst, and the proofs of the mutant survivors, run E1, in
+mutant_survivors.rst.
 
 The mutant runs of the benches are in top_mutants.rst and ci_rehearsal.rst.
 runs/signoff.csv is written by ``signoff run --record`` and holds the main

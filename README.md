@@ -12,7 +12,7 @@ stream. Test access is full scan and memory BIST through an IEEE 1149.1 TAP.
 
 ![cse_top after routing](runs/cse_top_routed.png)
 
-The routed top of run F6, whose layouts are byte for byte those of run F3: the four slices along the south edge, the
+The routed top of run F8: the four slices along the south edge, the
 write-buffer banks as two facing pairs in the central column with the
 descriptor table below them, and the north band that carries the crossbar's
 buses, the command bus, the register port and the TAP. The green columns
@@ -20,45 +20,47 @@ are the M9 supply straps, three of a net under each bump.
 
 ## Targets and results
 
-Every figure comes from run F6, one `make signoff SIGNOFF_ARGS=--record`
-from a clean checkout of commit da012b4 (both levels built to GDS, signed
-off, the project's own checks and the hand-off views), unless another run
-is named ([runs/f6_signoff.rst](runs/f6_signoff.rst), [runs](runs/README.rst)).
+Every figure comes from run F8, one `make signoff SIGNOFF_ARGS=--record`
+from a clean checkout of commit 5808d23, the design of release 1.2 (both
+levels built to GDS, signed off, the project's own checks and the hand-off
+views), unless another run is named
+([runs/f8_signoff.rst](runs/f8_signoff.rst), [runs](runs/README.rst)).
 Figures resting on the fakeram macros' typical-only views (timing, power,
 IR) are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sign-off, cse_slice | SIGNOFF PASS | PASS, 28 checks | F6 |
-| Sign-off, cse_top | SIGNOFF PASS | PASS, 29 checks, `levels` on the slice's run of the same make | F6 |
-| Release bars, both levels | SIGNOFF PASS with `--release` | PASS at both levels, figures within the record of F6 | R3, R4 |
-| Setup and hold, every mode, SS and FF, cse_slice | met | setup +22.0 ps, hold +4.8 ps | F6 |
-| Setup and hold, every mode, SS and FF, cse_top | met | setup +18.9 ps, hold +14.5 ps | F6 |
-| Routed check on the flow's own extraction | met | slice +6.0 ps SS, +9.3 ps hold FF; top +15.2 ps, +15.0 ps | F6 |
-| Flat timing of the top with the slices' netlists | met | every mode at SS and FF, setup +6.0 ps, hold +9.3 ps | F6 |
-| Clock-pin slew at TT, registers | at most 60 ps | slice 29.2 ps, top 28.2 ps; every clock pin, gates included, at most 53.9 ps | F6, `make clock-slew` |
-| Static IR drop | slice 0.6%, top 1.8% | slice 0.498% (VDD) and 0.486% (VSS); top 1.358% and 1.447% | F6 |
-| Power in the peak-load window | estimate | slice 51.1 mW; top 249.8 mW, its own cells and macros with the four slices at 51.1 mW each | F6 |
-| Scan rate, 8-bit codes | at least 179.2 Gb/s | 179.27 Gb/s | F6, top bench |
-| Codes a cycle | min(LANES, 128/w) | 16 for w = 1 to 8 with the ring near empty; 15.93 at w = 4 under peak load | F6, slice bench |
+| Sign-off, cse_slice | SIGNOFF PASS | PASS, 28 checks | F8 |
+| Sign-off, cse_top | SIGNOFF PASS | PASS, 29 checks, `levels` on the slice's run of the same make | F8 |
+| Release bars, both levels | SIGNOFF PASS with `--release` | PASS at both levels, figures within the record of F8 | R5, R6 |
+| Setup and hold, every mode, SS and FF, cse_slice | met | setup +18.0 ps, hold +8.2 ps | F8 |
+| Setup and hold, every mode, SS and FF, cse_top | met | setup +29.8 ps, hold +11.3 ps | F8 |
+| Routed check on the flow's own extraction | met | slice +13.7 ps SS, +9.4 ps hold FF; top +23.9 ps, +11.6 ps | F8 |
+| Flat timing of the top with the slices' netlists | met | every mode at SS and FF, setup +13.7 ps, hold +9.4 ps | F8 |
+| Clock-pin slew at TT, registers | at most 60 ps | slice 28.8 ps, top 31.5 ps; every clock pin, gates included, at most 38.4 ps | F8, `make clock-slew` |
+| Static IR drop | slice 0.6%, top 1.8% | slice 0.361% (VDD) and 0.407% (VSS); top 1.321% and 1.452% | F8 |
+| Power in the peak-load window | estimate | slice 51.3 mW; top 249.1 mW, its own cells and macros with the four slices at 51.3 mW each | F8 |
+| Power at 1-bit codes | estimate, beside the peak load | slice 40.5 mW at the rate that the result credits allow, 0.44 words a cycle | F8 build, `make power-w1` |
+| Scan rate, 8-bit codes | at least 179.2 Gb/s | 179.27 Gb/s | F8, top bench |
+| Codes a cycle | min(LANES, 128/w) | 16 for w = 3 to 8 with the ring near empty; 15.93 at w = 4 under peak load; 56.9 at w = 1 and 51.2 at w = 2 by the table path, as specified | F8, slice bench |
 | Beat to staging write | at most 5 cycles | 3 cycles, 4 when the scan reads the beat's bank in that cycle | slice bench assertions |
-| Staging read to write-buffer write | at most 11 cycles | 9 for w of 8 or more, 11 at w = 3; 16 and 12 at w = 1 and 2 (open) | F6, `make latency` |
-| Cells, cse_slice | 70,000 at most (planned 35,000) | 33,912 synthesized | F6 |
-| Cells, cse_top own logic | 81,000 at most (planned 27,500) | 28,094 synthesized | F6 |
-| Die area | slice 19,500 um2, top 121,000 um2 | 19,279 and 119,678 um2 | F6 |
-| SLVT share | at most 35% | slice 7.6%, top 10.4% | F6 |
-| Hold buffers | under 7% of cell area | slice 4.50%, top 6.88% | F6 |
-| Longest chain over shortest | at most 3% | slice 482/481; top 1,928/1,924 through the slices, 848/847 own | F6 |
-| Slice starting utilization | 63% | 62.5% | F6 |
-| Top channels and gaps | at most 12 um | 10.0 to 10.4 um | F6 |
-| Router DRC, DRC deck, LVS | clean | 0, pass, pass at both levels | F6 |
-| Mutants | 85% of all, 70% of control | slice 28 of 30 and 20 of 20; top 29 of 30 and 18 of 20 | F6 |
-| Coverage | 90% of lines and branches | slice 100% and 99.5%; top 99.75% and 99.2% | F6 |
-| Scan shift through every chain, final netlists | passes | 16 slice chains and 24 top chains pass | F6 |
-| BIST through the TAP, final netlist | pass on all 21 macros | pass; a fault in write-buffer bank 2 or staging bank 3 of slice 1 shows its fail bit | F6 |
-| Four-state simulation after reset | no unknown control output | 3,705 samples on the RTL and 3,705 on the final netlists, none unknown | F6, `make xcheck-gates` |
+| Staging read to write-buffer write | at most 11 cycles | 9 for w = 1, 2 and 8 or more, 10 for w = 4 to 7, 11 at w = 3 | F8, `make latency` |
+| Cells, cse_slice | 70,000 at most (planned 35,000) | 36,853 synthesized | F8 |
+| Cells, cse_top own logic | 81,000 at most (planned 27,500) | 28,094 synthesized | F8 |
+| Die area | slice 19,500 um2, top 121,000 um2 | 19,279 and 119,678 um2 | F8 |
+| SLVT share | at most 35% | slice 5.9%, top 10.4% | F8 |
+| Hold buffers | under 7% of cell area | slice 4.37%, top 5.23% | F8 |
+| Longest chain over shortest | at most 3% | slice 483/482; top 1,932/1,928 through the slices, 848/847 own | F8 |
+| Slice starting utilization | 63% | 63.8% | F8 |
+| Top channels and gaps | at most 12 um | 10.0 to 10.4 um | F8 |
+| Router DRC, DRC deck, LVS | clean | 0, pass, pass at both levels | F8 |
+| Mutants | 85% of all, 70% of control | slice 28 of 30 and 20 of 20; top 29 of 30 and 18 of 20 | F8 |
+| Coverage | 90% of lines and branches | slice 100% and 99.6%; top 99.76% and 99.2% | F8 |
+| Scan shift through every chain, final netlists | passes | 16 slice chains and 24 top chains pass | F8 |
+| BIST through the TAP, final netlist | pass on all 21 macros | pass; a fault in write-buffer bank 2 or staging bank 3 of slice 1 shows its fail bit | F8 |
+| Four-state simulation after reset | no unknown control output | 3,705 samples on the RTL and 3,705 on the final netlists, none unknown | F8, `make xcheck-gates` |
 
-## Releases 1.0 and 1.1
+## Releases 1.0 to 1.2
 
 Release 1.0 is the design of commit 5508f1a, and its records are in
 [runs/release_1.0.rst](runs/release_1.0.rst). From a clean checkout of
@@ -89,20 +91,32 @@ then gave `SIGNOFF PASS` on both levels in the same checkout (runs R3 and
 R4). The design of commit da012b4 is release 1.1
 ([runs/release_1.1.rst](runs/release_1.1.rst)).
 
-Signed off on this design (run F6): cse_slice, the hardened partition, and
+Release 1.2 scans codes of 1 and 2 bits by truth table: a job's predicate
+is held as a table of 2 or 4 bits and every code of a beat is looked up in
+one step, so a word takes 9 cycles from the read of its last beat, as at 8
+bits or more (design review R18 to R22, [runs/latency.rst](runs/latency.rst)).
+Every width is now within the 11 cycles of the requirements, and
+latency_narrow_codes has left signoff/pending. The scheduler also keeps an
+overflowed job stopped until its abort step, where a restart that came
+while the step waited for result credits had let the job read the next
+segment. Both levels were rebuilt from RTL, and the ECO rounds now end with
+setup passes on their own routed wires
+([runs/table_path_layout.rst](runs/table_path_layout.rst)). Run F8, one
+`make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit
+5808d23, built both levels to GDS, gave `SIGNOFF PASS` on cse_slice and
+then on cse_top, passed every own check and wrote the hand-off views in 83
+minutes ([runs/f8_signoff.rst](runs/f8_signoff.rst)), and `signoff run --release` then gave
+`SIGNOFF PASS` on both levels in the same checkout (runs R5 and R6). The design of commit 5808d23 is release
+1.2 ([runs/release_1.2.rst](runs/release_1.2.rst)).
+
+Signed off on this design (run F8): cse_slice, the hardened partition, and
 cse_top with the four slices placed, both at 1.4 GHz in every mode at SS
 and FF, with the checks that the sign-off command makes (function,
 coverage, mutants, equivalence, crossings, timing, slew, power, IR,
 routing, DRC, LVS and levels) and the project's own checks.
 
-Open, outside the sign-off command's checks and listed in
-[signoff/pending](signoff/pending): codes of 1 and 2 bits take 16 and 12
-cycles from staging read to write-buffer write against the 11 of the
-requirements. At 16 lanes a beat of 128 or 64 codes needs 8 or 4 evaluation
-steps, so both are at their floor for the plan's counting point, and the
-customer must decide the counting point
-([runs/latency.rst](runs/latency.rst)). Codes of 3 bits meet the bound at
-their floor of 11 cycles.
+Nothing is open: signoff/pending is empty since release 1.2, whose table
+path brings codes of 1 and 2 bits within the 11 cycles of the requirements.
 
 The hand-off views are listed under [Hand-off views](#hand-off-views).
 
@@ -134,7 +148,13 @@ top's gate-level runs from random states tripped one in run F3; and the
 top bench sends ten cover jobs that read every byte-shift term on every
 rank, which catch the top's survivor on a read term, with
 scripts/step_reach.py checking the jobs against the terms that the RTL
-builds.
+builds. For release 1.2 the table path takes codes of 1 and 2
+bits to 9 cycles (R18 to R22); its 22 hand mutants are caught by the slice
+bench ([runs/table_mutants.rst](runs/table_mutants.rst)); the benches
+restart a slice while its abort waits for result credits, which found the
+scheduler's missing stop; and the top's ECO gained a third round and setup
+passes on routed wires after rerouting had left it 25.9 and 18.3 ps short
+(runs T12 and F7).
 
 ## Listed weaknesses
 
@@ -148,21 +168,37 @@ are, each for the reason given.
   kit's model drives X. A read result used a cycle late would pass in the
   benches and fail on the real memory. The RTL takes read data in the cycle
   after the read; no bench checks that against an X.
-- At SS one clock pin of the top reads over 60 ps by the flow's extraction,
-  the clock gate of write-buffer bank 1 at 61.6 ps (`make clock-slew`, run
-  F6). The limit is judged at TT, where every clock pin, gates included, is
-  at most 53.9 ps, and sign-off reads register clock pins, at most 29.2 ps.
 - `make clock-slew` reads register, gate and macro clock pins but not the
   inputs of the tree's own buffers. Flat timing reads those too, and finds
-  up to 119.0 ps at SS and 105.6 ps at FF at the top (253 and 42 clock pins
-  over 60 ps, run F6, against 91.8 and 80.9 ps in F2); there is no limit at
-  those corners, and sign-off's limit at TT is met.
-- Run F6's five surviving mutants change nothing at the ports by the
-  reasoning in [runs/mutant_survivors.rst](runs/mutant_survivors.rst) (in
-  the slice a staging chip enable and bank 0's write enable, at the top a
-  range bound's clear, the packer's output term under contention and the
-  restart settle count); that reasoning is not a proof, and the sign-off
-  command's bounded proof did not settle them.
+  up to 81.4 ps at SS and 57.5 ps at FF at the top (160 and 0 clock pins
+  over 60 ps, run F8); there is no limit at those corners, and sign-off's
+  limit at TT is met.
+- Of the survivors of runs F6 and F8, slice 9, top 0 and top 96 are proved
+  to change nothing at their units' ports (run E1,
+  [runs/mutant_survivors.rst](runs/mutant_survivors.rst)). Top 92 changes
+  the slice's result port, where `result_valid` waited for `result_ready`,
+  and the slice bench's stall run now fails on it; whether it shows at the
+  top's ports is undecided, so the top bench may still let it pass. Slice
+  10, bank 0's write enable stuck at 1, is undecided, and the staging check
+  that would catch it (a macro write only after a write request) is not
+  written. `make proofs` fails while these two stay open, and is not part
+  of `make signoff`.
+- At w of 1 and 2 a slice takes 44% and 80% of its rank's beat rate, which
+  the five result credits set, and the four slices share one word a cycle
+  on the result stream. The FIFO was not deepened, because the slice has
+  no area for it; the host must pace such segments by `stage_free`. That
+  pacing rule is stated and not exercised by a bench.
+- The latency bound is met at the built 16 lanes only. At 8 lanes the
+  step model gives 14, 12 and 12 cycles at w = 3, 4 and 5, and no bench
+  runs the table path at 8 lanes.
+- The slice's table path added about 230 um2 of cells against a budget of
+  150 um2; its starting utilization is 63.8%, within the floorplan check's
+  point around 63%, so the outline stayed frozen.
+- The benches' restart-during-abort phases end the aborted job on a full
+  word, so an overflow abort of a table job that ends inside a word is not
+  exercised.
+- The power at 1-bit codes is the slice's alone, from the rate run's
+  window; no top workload streams 1-bit codes on all four ranks for power.
 - The top bench's cover jobs come from the step model in
   scripts/step_reach.py, not from the RTL's own behaviour; a scheduler that
   left the model would make the list miss terms without the script seeing
@@ -178,8 +214,8 @@ are, each for the reason given.
 
 `make handoff` (which `make signoff` ends with) writes these into
 `build/handoff/`, from the final databases of the build; none is committed.
-Run F6 made them at commit da012b4, 33 files and MANIFEST.txt
-([runs/f6_signoff.rst](runs/f6_signoff.rst)). `<level>` is `cse_slice` or `cse_top`.
+Run F8 made them at commit 5808d23, 33 files and MANIFEST.txt
+([runs/f8_signoff.rst](runs/f8_signoff.rst)). `<level>` is `cse_slice` or `cse_top`.
 
 | File | Content |
 |---|---|
@@ -215,8 +251,9 @@ lock,design,bench,coverage,mutants` on 3 threads and the same for the top on
 both levels, builds the floorplans inside the frozen outlines, swaps in scan
 flops, stitches the chains, places both levels, runs `signoff run --early`
 on each placed DEF, checks the floorplan and scan targets, and goes on
-through the clock trees, detailed routing, the two ECO rounds and GDS of
-both levels. The routed checks then fail on a router DRC violation, an
+through the clock trees, detailed routing, the ECO rounds (two at the
+slice, three and a scan-input round at the top, each ending with up to
+three setup passes on its routed wires) and GDS of both levels. The routed checks then fail on a router DRC violation, an
 unrouted net or negative slack that signoff/pending doesn't list.
 
 CI took 3305 s at commit a7734e0, and 49.6 minutes in a rehearsal from a
@@ -235,10 +272,15 @@ checks, the clock-pin slew of every clock pin at each corner, the own
 targets, the four-state simulation, the latency of every code width, the
 unpacker's terms against the reachable steps, flat timing, the chain definitions, the scan shift through every chain and BIST
 through the TAP and the four-state simulation on the final netlists) and
-the hand-off views. Run F6 took 118 minutes on 15 cores; each whole sign-off run needs about 30 GB,
+the hand-off views. Run F8 took 83 minutes on 15 cores, with the flows on 8
+threads and the sign-off command on 12 jobs (`SIGNOFF_JOBS=12`); each whole
+sign-off run needs about 30 GB,
 so the two levels' runs go one after the other: the top's `levels` check
 reads the slice's passing run when it starts.
-`SIGNOFF_ARGS=--record` renews runs/signoff.csv.
+`SIGNOFF_ARGS=--record` renews runs/signoff.csv. `make power-w1` runs the power
+check on the slice bench's rate run at 1-bit codes, and `make proofs` runs
+the equivalence proofs of the mutant survivors (tools/proofs.mk); neither
+is part of `make signoff`.
 
 ## Layout of the repository
 
