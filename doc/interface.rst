@@ -219,7 +219,11 @@ while no overflow is held only empties the ring, and an active job then goes
 on with the beats that follow.
 
 In an overflow abort the active job always ends with a last word, all zeros
-when no code was evaluated since its last full word. A job whose last beat
+when no code was evaluated since its last full word. A restart that
+transfers before that word is made, while ``result_ready`` holds the slice's
+result words back, does not cancel the abort: the job still ends with its
+last word and ``error`` at 1, and the beats sent after the restart belong to
+the next job. A job whose last beat
 had already been read ends normally with ``error`` 0. The pending job's
 ``done`` comes before the active job's. A start during overflow transfers
 once the aborted job's last word has left, so it waits while
