@@ -511,3 +511,18 @@ Not checked
   register at 0.
 - BIST during the slice-10 check, and the top's result port for top 92, as
   above.
+
+Tests after run E1
+~~~~~~~~~~~~~~~~~~
+
+Both gaps then got a slice bench check, after run F8 and outside any
+sign-off run's draw. The stall run requires ``result_valid`` to rise in the
+same cycle after a start with ``result_ready`` held at 0 as with it at 1,
+and a monitor in every run fails when a word waits more than 80 cycles with
+the port free; on top 92's mutation, applied to the packer, the stall run
+fails with "no result word within 100 cycles with result_ready at 0". A
+monitor in every run requires each staging macro write to follow a write
+request of its own, functional or BIST; on slice 10's mutation the workload
+run fails with "staging bank 0 macro written at word 0 without a write
+request". Both checks pass on the RTL in all twelve runs, and both mutants
+were run in builds with and without the RTL's assertions.
