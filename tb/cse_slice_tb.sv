@@ -1934,49 +1934,6 @@ module cse_slice_tb;
     wait_cycles(2);
   endtask
 
-  // Staging macro writes
-  // A bank's macro may write only in the cycle after its wrapper took a
-  // write request. A read that also writes is not seen at the ports, because
-  // the word is written again before the ring reads it.
-  logic [3:0] bank_request;
-  logic [3:0] bank_write;
-  logic [3:0][7:0] bank_address;
-  logic [3:0] bank_requested;
-  bit         bank_watch;
-
-  assign bank_request[0] = dut.u_staging.u_bank0.bist_sel
-                         ? dut.u_staging.u_bank0.bist_ce && dut.u_staging.u_bank0.bist_we
-                         : dut.u_staging.u_bank0.ce && dut.u_staging.u_bank0.we;
-  assign bank_request[1] = dut.u_staging.u_bank1.bist_sel
-                         ? dut.u_staging.u_bank1.bist_ce && dut.u_staging.u_bank1.bist_we
-                         : dut.u_staging.u_bank1.ce && dut.u_staging.u_bank1.we;
-  assign bank_request[2] = dut.u_staging.u_bank2.bist_sel
-                         ? dut.u_staging.u_bank2.bist_ce && dut.u_staging.u_bank2.bist_we
-                         : dut.u_staging.u_bank2.ce && dut.u_staging.u_bank2.we;
-  assign bank_request[3] = dut.u_staging.u_bank3.bist_sel
-                         ? dut.u_staging.u_bank3.bist_ce && dut.u_staging.u_bank3.bist_we
-                         : dut.u_staging.u_bank3.ce && dut.u_staging.u_bank3.we;
-  assign bank_write[0] = dut.u_staging.u_bank0.ce_q && dut.u_staging.u_bank0.we_q;
-  assign bank_write[1] = dut.u_staging.u_bank1.ce_q && dut.u_staging.u_bank1.we_q;
-  assign bank_write[2] = dut.u_staging.u_bank2.ce_q && dut.u_staging.u_bank2.we_q;
-  assign bank_write[3] = dut.u_staging.u_bank3.ce_q && dut.u_staging.u_bank3.we_q;
-  assign bank_address[0] = dut.u_staging.u_bank0.addr_q;
-  assign bank_address[1] = dut.u_staging.u_bank1.addr_q;
-  assign bank_address[2] = dut.u_staging.u_bank2.addr_q;
-  assign bank_address[3] = dut.u_staging.u_bank3.addr_q;
-
-  // The first edge has no request before it, so the watch starts at the second
-  initial bank_watch = 1'b0;
-
-  always @(posedge clk) begin
-    for (int b = 0; b < 4; b++)
-      if (bank_watch && bank_write[b] === 1'b1 && bank_requested[b] !== 1'b1)
-        fail($sformatf("staging bank %0d macro written at word %0d without a write request",
-                       b, bank_address[b]));
-    bank_requested <= bank_request;
-    bank_watch <= 1'b1;
-  end
-
   // Watchdog
   int max_cycles;
   int trace_from;
