@@ -515,14 +515,20 @@ Not checked
 Tests after run E1
 ~~~~~~~~~~~~~~~~~~
 
-Both gaps then got a slice bench check, after run F8 and outside any
+Top 92's gap then got a slice bench check, after run F8 and outside any
 sign-off run's draw. The stall run requires ``result_valid`` to rise in the
 same cycle after a start with ``result_ready`` held at 0 as with it at 1,
 and a monitor in every run fails when a word waits more than 80 cycles with
-the port free; on top 92's mutation, applied to the packer, the stall run
-fails with "no result word within 100 cycles with result_ready at 0". A
-monitor in every run requires each staging macro write to follow a write
-request of its own, functional or BIST; on slice 10's mutation the workload
-run fails with "staging bank 0 macro written at word 0 without a write
-request". Both checks pass on the RTL in all twelve runs, and both mutants
-were run in builds with and without the RTL's assertions.
+the port free. On top 92's mutation, applied to the packer, the stall run
+fails with "no result word within 100 cycles with result_ready at 0", in
+builds with and without the RTL's assertions, and the check passes on the
+RTL in all twelve runs.
+
+Slice 10 stays without a test. A monitor in the slice bench that required
+each staging macro write to follow a write request of its own failed on
+the mutation ("staging bank 0 macro written at word 0 without a write
+request"), but it read the staging wrappers' pins from the bench. The
+sign-off command's design check fails a bench that reaches inside the
+design (32 places, ``bench/inside``), and its mutant check could not build
+it, so the monitor was taken out again. The same check as an assertion in
+the staging wrapper would be a change of the RTL, which was not made.

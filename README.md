@@ -179,12 +179,14 @@ are, each for the reason given.
   the slice's result port, where `result_valid` waited for `result_ready`,
   and the slice bench's stall run now fails on it; whether it shows at the
   top's ports is undecided, so the top bench may still let it pass. Slice
-  10, bank 0's write enable stuck at 1, is undecided formally; the slice
-  bench now checks that a staging macro is written only after a write
-  request of its own, which fails on it. These bench checks came after
-  F8 and have not been through a sign-off run's mutant draw. `make proofs`
-  fails while top 92 and slice 10 stay unproved, and is not part of `make
-  signoff`.
+  10, bank 0's write enable stuck at 1, is undecided formally, and no test
+  catches it: the check that would (a staging macro written only after a
+  write request of its own) needs the macro's pins, which the sign-off
+  command's design check does not let a bench reach, so it would be an
+  assertion in the staging wrapper, a change of the RTL that was not made.
+  The stall run's check came after F8 and has not been through a sign-off
+  run's mutant draw. `make proofs` fails while top 92 and slice 10 stay
+  unproved, and is not part of `make signoff`.
 - At w of 1 and 2 a slice takes 44% and 80% of its rank's beat rate, which
   the five result credits set, and the four slices share one word a cycle
   on the result stream. The FIFO was not deepened, because the slice has
