@@ -3,7 +3,8 @@
 // only if the core is idle; otherwise it sets refused. A run starts March C-
 // on the four write-buffer banks and the descriptor table and pulses
 // bist_start to the slices, and it ends when every engine and every slice has
-// reported done. The fail bits are stored one cycle before done rises.
+// reported done. The fail bits are stored one cycle before done rises. A
+// request that stands at a core reset never starts a run after it.
 module cse_bist_ctrl (
   input  logic                clk,
   input  logic                rst_n,
@@ -56,9 +57,13 @@ module cse_bist_ctrl (
   logic [3:0]  slice_started;
   logic        all_done;
 
+  // The request synchronizer has no core reset, and start_ack follows it
+  // while the core is in reset, so a request that stood at a core reset, or
+  // came during it, is taken as answered and never starts a run afterwards,
+  // whether or not tck runs. The TAP then sees the acknowledge and drops it.
   cse_sync2 #(.WIDTH(1)) u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (start_request),
     .q     (request_sync)
   );
@@ -69,7 +74,7 @@ module cse_bist_ctrl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= BistIdle;
-      start_ack <= 1'b0;
+      start_ack <= request_sync;
       hold <= 1'b0;
       running <= 1'b0;
       refused <= 1'b0;

@@ -1,8 +1,8 @@
 // IEEE 1149.1 test access port with a 4-bit instruction register. MBIST_CTRL
-// raises start_request on Update-DR with a 1, held until the clk side
-// acknowledges it. MBIST_STATUS captures the BIST state through synchronizers,
-// with the fail bits shown only once the synchronized done is 1. The TAP keeps
-// the asynchronous trst_n and is not scanned.
+// raises start_request on the falling tck edge in Update-DR with a 1, held
+// until the clk side acknowledges it. MBIST_STATUS captures the BIST state
+// through synchronizers, with the fail bits shown only once the synchronized
+// done is 1. The TAP keeps the asynchronous trst_n and is not scanned.
 module cse_tap (
   input  logic        tck,
   input  logic        trst_n,
@@ -147,8 +147,11 @@ module cse_tap (
     end
   end
 
-  // BIST start request, held until acknowledged
-  always_ff @(posedge tck or negedge trst_n) begin
+  // BIST start request: MBIST_CTRL's update stage, set on the falling tck
+  // edge in Update-DR as IEEE 1149.1 updates a data register, so that a tck
+  // stopped at 0 after that edge still starts the run. Held until the
+  // synchronized acknowledge is seen.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       start_request <= 1'b0;
     end else if (ack_sync) begin
