@@ -4,7 +4,9 @@
 // sequencer owns the table: it serves DESC register accesses (a word write is
 // a read-modify-write of the row) and, between them, takes each rank's queue
 // head in turn, checks a job's descriptor and sends it as range A, range B and
-// start commands. Each command is held on the bus until its slice takes it.
+// start commands. An illegal job sends a discard instead, which drops the
+// in-list words already sent for it. Each command is held on the bus until
+// its slice takes it.
 module cse_desc_unit (
   input  logic              clk,
   input  logic              rst_n,
@@ -52,6 +54,7 @@ module cse_desc_unit (
   localparam logic [5:0] CmdRangeA = 6'h20;
   localparam logic [5:0] CmdRangeB = 6'h21;
   localparam logic [5:0] CmdStart = 6'h22;
+  localparam logic [5:0] CmdDiscard = 6'h23;
   localparam logic [5:0] CmdRestart = 6'h3F;
 
   typedef enum logic [2:0] {
@@ -313,10 +316,14 @@ module cse_desc_unit (
           end
         end
       end
+      // The bus is free here: the rank was picked with it free, and only
+      // this sequencer loads it
       SequencerCheck: begin
         if (check_code != 3'd0) begin
           pop[dispatch_rank] = 1'b1;
           done_event = 1'b1;
+          command_load = 1'b1;
+          command_addr = CmdDiscard;
         end
       end
       SequencerRangeA: begin

@@ -7,7 +7,8 @@
 // copied into the lookup registers that the lanes read. After a start the
 // other bank becomes the next one once no job waits for it; it is then
 // cleared and given a copy of the bounds, and only then are commands taken
-// again.
+// again. A discard, and a restart that ends an overflow, clear the next bank
+// in the same way, for in-list words that no started job will take.
 module cse_slice_ctrl #(
   parameter int LANES = 16
 ) (
@@ -56,6 +57,7 @@ module cse_slice_ctrl #(
   localparam logic [5:0] ADDR_RANGE_A = 6'h20;
   localparam logic [5:0] ADDR_RANGE_B = 6'h21;
   localparam logic [5:0] ADDR_START = 6'h22;
+  localparam logic [5:0] ADDR_DISCARD = 6'h23;
   localparam logic [5:0] ADDR_RESTART = 6'h3F;
 
   // command register
@@ -91,6 +93,7 @@ module cse_slice_ctrl #(
   logic is_start;
   logic start_accept;
   logic start_refuse;
+  logic clear_request;
 
   always_comb begin
     is_inlist = command_valid && (command_addr[5:4] == 2'b00);
@@ -100,6 +103,11 @@ module cse_slice_ctrl #(
     start_accept = is_start && !overflow;
     start_refuse = is_start && overflow;
   end
+
+  // A discard, or a restart while the overflow is held, drops the next
+  // bank's in-list words. It takes effect as it transfers, so cmd_ready is
+  // 0 in the next cycle and no word sent after it can meet the clear.
+  assign clear_request = transfer && (cmd_addr == ADDR_DISCARD || (cmd_addr == ADDR_RESTART && overflow));
 
   // job derived from a start
   logic [4:0]  start_width_m1;
@@ -183,10 +191,7 @@ module cse_slice_ctrl #(
       if (start_accept)
         next_bank <= !next_bank;
 
-      if (is_start)
-        next_clean <= 1'b0;
-      else if (clear_now)
-        next_clean <= 1'b1;
+      next_clean <= !(is_start || clear_request) && (next_clean || clear_now);
 
       for (int b = 0; b < 2; b++) begin
         if (job_take && job_bank == b[0])
@@ -371,7 +376,7 @@ module cse_slice_ctrl #(
 
   always_comb begin
     job_valid_next = start_accept || (job_valid && !job_take && !pending_abort);
-    next_clean_next = (next_clean && !is_start) || clear_now;
+    next_clean_next = !(is_start || clear_request) && (next_clean || clear_now);
     abort_valid_next = start_refuse || pending_abort || (abort_valid && last_done);
     start_arriving = transfer && (cmd_addr == ADDR_START);
     restart_waiting = cmd_valid && !cmd_ready && (cmd_addr == ADDR_RESTART);
