@@ -86,9 +86,16 @@ interleave on the stream, because the drain serves its sixteen queues in turn.
 While no new word arrives, every queue that holds a word sends one between
 two words of any other queue. Each destination's bank holds four queues of
 64 words, one per source slice, and each queue's tag FIFO holds four jobs; a
-full queue or tag FIFO holds its source slice.
+full queue or tag FIFO holds its source slice. The drain holds up to six
+words that it has already taken from the queues (its output register and a
+five-word FIFO), and these leave first, in the order taken.
 A receiver separates them by ``result_rank`` and ``result_tag``. The words of
 one job arrive in order, and its last word has ``result_last`` set.
+
+With the ring empty, ``result_ready`` at 1 and no other traffic, the word
+that a job's last beat completes transfers on the result port at most 15
+``clk`` cycles after the edge that takes the beat at the rank pins, 16 at w
+of 4 to 7 and 17 at w = 3.
 
 Slice ports
 -----------
@@ -99,7 +106,7 @@ The slice works on ``clk`` alone. Every output is driven from a register.
 Port                      Dir    Function
 ========================  =====  =================================================
 ``clk``                   in     core clock, gated per slice at the top
-``rst_n``                 in     synchronous reset, active low, already synchronized
+``rst_n``                 in     synchronous reset, active low, already synchronized; registered once in the slice, so its registers reset at the second ``clk`` edge with ``rst_n`` low
 ``rank_valid``            in     beat valid
 ``rank_data[127:0]``      in     beat
 ``cmd_valid``             in     command write
@@ -145,6 +152,7 @@ While a job is pending, ``cmd_ready`` is 0 for every command but restart.
 0x20           range A: ``[31:0]`` low bound, ``[63:32]`` high bound
 0x21           range B: ``[31:0]`` low bound, ``[63:32]`` high bound
 0x22           start: ``[5:0]`` tag, ``[7:6]`` destination rank, ``[12:8]`` ``w - 1``, ``[13]`` kind (0 range, 1 in-list), ``[55:32]`` code count
+0x23           discard: clears the next job's in-list vector
 0x3F           restart: empties the ring and clears ``overflow``
 =============  ==========================================================================
 
@@ -155,14 +163,19 @@ The top checks a job before it sends
 the start, so the slice receives only legal jobs (``w`` 1 to 32, in-list only
 with ``w`` of 10 or less, count 1 or more).
 
-The next job's in-list vector is all zeros after each start. In-list words
-sent before the start are the job's vector, and words not sent stay zero. The
+The next job's in-list vector is all zeros after each start, each discard
+and each restart that transfers while ``overflow`` is held. In-list words
+sent after that and before the start are the job's vector, and words not
+sent stay zero. The top sends a discard in place of an illegal job, so that
+the words sent for it are dropped. The
 range bounds keep their value from one job to the next until they are written,
 and reset to empty ranges (low bound 0xFFFF_FFFF, high bound 0).
 
 After a start, ``cmd_ready`` stays 0 until the pending job has become active
 and the in-list bank it frees has been cleared, a few cycles after the
-previous job's last read. A restart is taken while a job is pending, one cycle
+previous job's last read. After a discard, or a restart that clears the
+vector, ``cmd_ready`` is 0 in the next cycle and returns once the bank has
+been cleared. A restart is taken while a job is pending, one cycle
 after it is presented.
 
 Result port and job end
@@ -192,7 +205,7 @@ Below 8 bits a slice takes less than a beat a cycle, so a rank that sends
 such a segment at a beat a cycle fills the ring (from empty, after about
 1,840 cycles at w = 1). The host must pace such segments by ``stage_free``:
 it sends no more beats than ``stage_free`` last showed, less the beats sent
-since that value was read, so that no beat arrives at a full ring. With
+since the read that returned it was requested, so that no beat arrives at a full ring. With
 three or four slices at w of 1 or 2 the result stream is the shared limit,
 and the slices' rates fall to their share of one word a cycle.
 
@@ -205,18 +218,22 @@ dropped, and the slice enters the overflow state:
 1. ``overflow`` rises and holds.
 2. The slice stops reading the ring. Codes already read are evaluated, and the
    active job ends with its current word, zero-filled past the last code
-   evaluated, as its last word. ``done`` then pulses with ``error`` at 1.
+   evaluated, as its last word. How many of the job's codes the last word
+   holds is free, and every bit past them is zero. ``done`` then pulses with
+   ``error`` at 1.
 3. A pending job ends at once, with no result word, by a ``done`` pulse with
    ``error`` at 1.
 4. Every later beat is ignored and every later start ends at once the same
    way, until a restart command.
 
-The restart command empties the ring, sets ``stage_free`` to 1,024 and
-clears ``overflow``. Beats up to and including the cycle in which the restart
-transfers are dropped. The next beat is taken as the first beat of the next
-job's segment, so the rank must resend from a segment boundary. A restart
-while no overflow is held only empties the ring, and an active job then goes
-on with the beats that follow.
+The restart command empties the ring, sets ``stage_free`` to 1,024, clears
+``overflow`` and clears the next job's in-list vector. Beats up to and
+including the cycle in which the restart transfers are dropped. The next beat
+is taken as the first beat of the next job's segment, so the rank must resend
+from a segment boundary. This includes a beat in the cycle after the restart
+transfers, although ``stage_free`` shows 1,024 only from the next cycle. A
+restart while no overflow is held only empties the ring, and an active job
+then goes on with the beats that follow.
 
 In an overflow abort the active job always ends with a last word, all zeros
 when no code was evaluated since its last full word. A restart that
@@ -233,7 +250,7 @@ Register map
 ------------
 
 Registers are 32 bits wide. Reads of unused bits and of undefined addresses
-return 0. Writes to read-only fields and undefined addresses are ignored.
+return 0, except in the descriptor table. Writes to read-only fields and undefined addresses are ignored.
 
 ==============  =================  ======  ====================================================
 Address         Name               Access  Fields
@@ -255,6 +272,12 @@ Address         Name               Access  Fields
 
 ``BIST[0]`` is set by a refused start and cleared by the next accepted
 start or a core reset. Write-only registers read 0.
+
+A CTRL restart reaches its slice at most 2 ``clk`` cycles after ``reg_ack``
+of the write rises, and 3 cycles later for each lower-numbered rank that the
+same write restarts. Beats that reach the rank pins after that begin the next
+segment. A dispatch to a slice that overflows meanwhile can delay the restart
+until that slice's aborted job has ended.
 
 ``STATUS`` fields: ``[3:0]`` slice busy, ``[7:4]`` slice clock running,
 ``[11:8]`` command queue not empty, ``[12]`` write buffers and drain empty,
@@ -284,7 +307,8 @@ Descriptors
 ~~~~~~~~~~~
 
 A descriptor is one 256-bit word of the descriptor table. The index ``D`` is
-the job's tag.
+the job's tag. Every bit of a descriptor reads back as written, and the
+engine ignores the bits that the table leaves unused.
 
 ======  ==========================================================
 Word    Fields
@@ -312,12 +336,14 @@ holds four entries. The entry is dropped with an error, and the descriptor's
 done bit is left as it is, when the queue is full (code 4), the descriptor is
 in flight (code 5), rank K is in overflow (code 6), or rank K's enable is 0
 (code 7). Otherwise the descriptor is in flight from then until its done bit
-is set.
+is set. Queuing leaves the descriptor's done bit as it is, so the host clears
+the bit before it queues the descriptor again.
 
 The dispatcher takes rank K's entries in order. For a job entry it reads the
-descriptor and checks it. An illegal descriptor (codes 1 to 3) sends nothing
-to the slice and sets its done bit with the error. A legal one is sent as
-range A, range B and start commands.
+descriptor and checks it. An illegal descriptor (codes 1 to 3) sets its done
+bit with the error and sends the slice a discard, which drops the in-list
+words sent for the job. A legal one is sent as range A, range B and start
+commands.
 
 In-list vector
 ~~~~~~~~~~~~~~
@@ -326,7 +352,9 @@ A write to ``INLIST_K`` word N holds the low half of in-list command word
 N / 2 (N even) or sends the whole 64-bit word into rank K's command queue
 (N odd), so the vector travels in order with the rank's jobs and belongs to
 the next job queued after it. Write both halves of each 64-bit word that
-holds a member. A queue-full write is dropped with code 4.
+holds a member. A queue-full write is dropped with code 4. Each rank has its
+own low-half register. Only the odd write is checked and queued, so only it
+can be refused, and the even write is never refused.
 
 Done vector
 ~~~~~~~~~~~
@@ -337,8 +365,8 @@ descriptor, or a pending job ended by overflow). An overflow abort of the
 active job sets the bit when its last word transfers. In every case the error
 is in ``ERROR`` if that was clear. Writing 1 clears a bit. A set and a clear
 of one bit in the same cycle leave it set. A bit shows one or two cycles after
-its event. In-list entries waiting in a rank's queue when the rank overflows
-are dropped.
+its event. An overflow drops every in-list word that no started job has
+taken, whether it waits in the rank's queue or has reached the slice.
 
 Rank enable
 ~~~~~~~~~~~
@@ -350,7 +378,10 @@ word held and no command queued). From then on the slice's outputs are
 masked, beats to that rank are ignored and do not count as overflow, and
 ``STATUS[7:4]`` shows the gate closed. ``STAGE_FREE_K`` of a closed slice
 shows the count at the time it closed. A restart written for a closed slice
-opens its gate until the restart command has been sent.
+opens its gate until the restart command has been sent. A closed slice's
+overflow is masked too: ``OVERFLOW[K]`` reads 0 and a queue write is refused
+with code 7, and the overflow shows again when the slice opens. After a
+restart written for a closed slice, ``STAGE_FREE_K`` reads 1,024.
 
 Same-resource cases
 ~~~~~~~~~~~~~~~~~~~
@@ -367,7 +398,7 @@ Rank beat into a full ring                                 overflow sequence abo
 BIST start while the core is not idle                      refused, ``BIST[0]`` and the TAP status show it, nothing starts
 Register access during BIST                                held until BIST ends (``reg_ack`` late)
 RANK_ENABLE cleared mid-job                                the jobs finish, then the gate closes
-Illegal descriptor                                         nothing sent, done set, error code 1 to 3
+Illegal descriptor                                         no job sent, its in-list words dropped, done set, error code 1 to 3
 =========================================================  ===================================================================
 
 Register port
@@ -393,7 +424,7 @@ selects IDCODE. Codes not listed select BYPASS.
 Code    Instruction       Length  Data register
 ======  ================  ======  ========================================================
 0001    ``IDCODE``        32      0x10CE_5001
-1000    ``MBIST_CTRL``    1       Update-DR with 1 requests a BIST start
+1000    ``MBIST_CTRL``    1       Update-DR with 1 requests a BIST start, on the falling ``tck`` edge in Update-DR
 1001    ``MBIST_STATUS``  24      BIST status, below
 1111    ``BYPASS``        1       bypass bit
 ======  ================  ======  ========================================================
@@ -449,7 +480,9 @@ A BIST run from the tester goes as follows, with ``tck`` at up to 50 MHz:
 
 A start request is accepted only while the core is idle: no slice busy, every
 command queue, write buffer and the drain empty. Otherwise ``refused`` is set
-and nothing starts. While BIST runs, rank beats are ignored and register
+and nothing starts. A request that stands at a core reset, or is made during
+one, is dropped and never starts a run after it, whether or not ``tck`` runs.
+While BIST runs, rank beats are ignored and register
 accesses to the core are held. Beats that arrive before the first two cycles
 of a run have passed may still enter the staging rings. ``STAGE_FREE`` and
 the rings' contents are undefined after BIST until the core reset. BIST leaves every macro's contents undefined,
@@ -474,8 +507,9 @@ No port takes a transfer while the logic behind it is in reset or its reset
 pipeline: rank beats are ignored, ``result_valid`` and ``reg_ack`` are 0.
 ``result_valid`` is 0 from the first ``clk`` edge after ``rst_n`` falls. A
 slice drops rank beats in the first two cycles after its ``rst_n`` rises, and
-the top passes a rank's beats only while the rank is enabled, not while reset
-or BIST merely forces its gate on. After reset the in-list vector is all
+the top passes a rank's beats while the slice's gate is open for the rank
+itself (enabled, finishing its jobs after the enable is cleared, or taking a
+restart), and not while reset or BIST merely forces the gate on. After reset the in-list vector is all
 zeros, and ``busy`` is 0 during BIST.
 
 A job consumes exactly ``ceil(count * w / 128)`` beats, and beats beyond the

@@ -120,7 +120,7 @@ reason = "register-port flops take the port reset synchronizer's output, whose t
 scheme = "other"
 from = ["trst_n"]
 to = ["u_tap.*"]
-reason = "IEEE 1149.1 TAP reset, asynchronous on every TAP flop including its synchronizers' stages; the TAP stays in Test-Logic-Reset after release until tms is low at a tck edge, so release needs no synchronizer"
+reason = "IEEE 1149.1 TAP reset: asynchronous on the TAP's own flops, and synchronous on tck in its synchronizers (cse_sync2), whose stages the 2-tck minimum reset clears; the TAP stays in Test-Logic-Reset after release until tms is low at a tck edge, so release needs no synchronizer"
 
 # Supply bumps on a 50 um grid for each net, VSS 25 um from VDD in both
 # directions. Each bump is a 16 um pad over three M9 straps of its net.
