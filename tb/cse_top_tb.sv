@@ -127,10 +127,17 @@ module cse_top_tb;
     forever #(REG_CLK_PERIOD_NS / 2.0 * 1ns) reg_clk = ~reg_clk;
   end
 
+  // tck stays at 0 from its next falling edge while tck_stopped is set
+  bit tck_stopped;
+
   initial begin
     tck = 1'b0;
     #(($urandom_range(0, 999) / 1000.0) * TCK_PERIOD_NS * 1ns);
-    forever #(TCK_PERIOD_NS / 2.0 * 1ns) tck = ~tck;
+    forever begin
+      #(TCK_PERIOD_NS / 2.0 * 1ns);
+      if (tck || !tck_stopped)
+        tck = ~tck;
+    end
   end
 
   always @(posedge clk)
@@ -685,6 +692,18 @@ module cse_top_tb;
     logic [31:0] value;
     tap_instruction(IR_MBIST_CTRL);
     tap_shift(1'b0, 1, 32'h1, value);
+  endtask
+
+  // A stop waits for the falling edge. A TAP cycle that was waiting for the
+  // rising edge ends once tck runs again.
+  task automatic tck_stop();
+    tck_stopped = 1'b1;
+    wait (!tck);
+  endtask
+
+  task automatic tck_run();
+    tck_stopped = 1'b0;
+    wait (tap_served == tap_asked);
   endtask
 
   // TAP output is off in Test-Logic-Reset
@@ -2709,8 +2728,127 @@ module cse_top_tb;
     return bits;
   endfunction
 
+  // A refused start whose request still stands at a core reset, with tck
+  // stopped: nothing runs after the reset, so the table keeps its content.
+  task automatic bist_refused_across_reset();
+    logic [23:0] status;
+    logic [31:0] value;
+    enable_ranks(4'hF);
+    reg_write_word(desc_address(40, 7), 32'h5A5A_C3C3);
+    hold_job(2, 41, 8, KIND_RANGE, 1000);
+    check_read_value(ADDR_STATUS, 32'h0, 32'h1 << STATUS_CORE_IDLE);
+    tap_bist_request();
+    tck_stop();
+    #(200 * 1ns);
+    reg_read_word(ADDR_BIST, value);
+    if (value != 32'h1)
+      fail($sformatf("BIST reads %h after a start request while busy, expected 00000001", value));
+
+    core_reset_pulse(CORE_RESET_CYCLES * clk_period_ns);
+    wait_cycles(4000);
+    reg_read_word(desc_address(40, 7), value);
+    if (value != 32'h5A5A_C3C3)
+      fail($sformatf("descriptor 40 word 7 reads %h after a core reset with a refused request standing, expected 5a5ac3c3",
+                     value));
+    reg_read_word(ADDR_BIST, value);
+    if (value != 32'h0)
+      fail($sformatf("BIST reads %h after a core reset with a refused request standing, expected 00000000", value));
+
+    tck_run();
+    tap_bist_status(status);
+    if (status != 0)
+      fail($sformatf("MBIST_STATUS %h once tck runs after the core reset, expected 000000", status));
+  endtask
+
+  // A finished run whose request still stands at a core reset, with tck
+  // stopped: no second run starts, so the first read after the reset is
+  // answered at once.
+  task automatic bist_finished_across_reset();
+    logic [23:0] status;
+    logic [31:0] value;
+    int polls;
+    real asked_ns;
+    real answer_ns;
+    check_read_value(ADDR_STATUS, 32'h1 << STATUS_CORE_IDLE, 32'h1 << STATUS_CORE_IDLE);
+    tap_bist_request();
+    tck_stop();
+    polls = 0;
+    do begin
+      reg_read_word(ADDR_BIST, value);
+      polls++;
+    end while (value != 32'h4 && polls < 10);
+    if (value != 32'h4)
+      fail($sformatf("BIST reads %h after a start request with tck stopped, expected 00000004", value));
+
+    // A read that reaches the core before a run could start is answered
+    // first, so the read waits a few cycles after the reset.
+    core_reset_pulse(CORE_RESET_CYCLES * clk_period_ns);
+    wait_cycles(20);
+    asked_ns = $realtime;
+    reg_read_word(ADDR_BIST, value);
+    answer_ns = $realtime - asked_ns;
+    $display("first BIST read after the core reset answered in %0.1f ns", answer_ns);
+    if (answer_ns > 100 * clk_period_ns + 8 * REG_CLK_PERIOD_NS)
+      fail($sformatf("first read after the core reset held %0.1f ns: a run started from the request standing at the reset",
+                     answer_ns));
+    if (value != 32'h0)
+      fail($sformatf("BIST reads %h after a core reset with a finished run's request standing, expected 00000000",
+                     value));
+
+    tck_run();
+    tap_bist_status(status);
+    if (status != 0)
+      fail($sformatf("MBIST_STATUS %h once tck runs after the core reset, expected 000000", status));
+  endtask
+
+  // MBIST_CTRL with 1 as far as Update-DR, where tck stops after the falling
+  // edge. The update stage takes the 1 on that edge, so the run starts.
+  task automatic bist_update_with_tck_stopped();
+    logic [23:0] status;
+    logic [31:0] value;
+    bit ignored;
+    real asked_ns;
+    real answer_ns;
+
+    // from a core reset, so BIST reads 0 whatever ran before
+    core_reset_pulse(CORE_RESET_CYCLES * clk_period_ns);
+    check_read_value(ADDR_BIST, 32'h0, 32'hFFFF_FFFF);
+    check_read_value(ADDR_STATUS, 32'h1 << STATUS_CORE_IDLE, 32'h1 << STATUS_CORE_IDLE);
+    tap_instruction(IR_MBIST_CTRL);
+
+    // Select-DR, Capture-DR, Shift-DR, a 1 on to Exit1-DR, Update-DR
+    tap_cycle(1'b1, 1'b0, 0, ignored);
+    tap_cycle(1'b0, 1'b0, 0, ignored);
+    tap_cycle(1'b0, 1'b0, 0, ignored);
+    tap_cycle(1'b1, 1'b1, 1, ignored);
+    tap_cycle(1'b1, 1'b0, 0, ignored);
+    fork
+      tap_idle(1);
+    join_none
+    tck_stop();
+
+    // A read that reaches the core ahead of the request is answered before
+    // the run starts, so the read waits for the request to cross.
+    wait_cycles(20);
+    asked_ns = $realtime;
+    reg_read_word(ADDR_BIST, value);
+    answer_ns = $realtime - asked_ns;
+    $display("BIST read after an update with tck stopped held %0.1f ns", answer_ns);
+    if (answer_ns < 2000 * clk_period_ns)
+      fail($sformatf("BIST read answered in %0.1f ns after an update with tck stopped in Update-DR: no run started",
+                     answer_ns));
+    if (value != 32'h4)
+      fail($sformatf("BIST reads %h after an update with tck stopped in Update-DR, expected 00000004", value));
+
+    tck_run();
+    tap_bist_status(status);
+    if (status != 24'h2)
+      fail($sformatf("MBIST_STATUS %h once tck runs after the run, expected 000002", status));
+  endtask
+
   // TAP instructions, BIST refused during a job, BIST from idle, then a
-  // reset, a reload and checked jobs.
+  // reset, a reload and checked jobs. Without a memory fault, start requests
+  // that stand at a core reset and an update with tck stopped follow.
   task automatic test_bist();
     string fault_name;
     logic [23:0] status;
@@ -2758,6 +2896,8 @@ module cse_top_tb;
     tap_bist_status(status);
     if (status != 0)
       fail($sformatf("MBIST_STATUS %h after reset", status));
+    if (!faulty)
+      bist_refused_across_reset();
 
     // refused while a job runs; the job is untouched
     enable_ranks(4'hF);
@@ -2839,7 +2979,7 @@ module cse_top_tb;
       fail($sformatf("MBIST_STATUS %h: BIST did not finish", status));
     if (status[23:3] != expected_fail[20:0])
       fail($sformatf("BIST fail bits %h, expected %h", status[23:3], expected_fail[20:0]));
-    check_read_value(ADDR_BIST, 32'h4, 32'hFFFF_FFFE);
+    check_read_value(ADDR_BIST, 32'h4, 32'hFFFF_FFFF);
 
     // more junk beats than a ring holds came during BIST: none overflowed it
     check_read(ADDR_OVERFLOW);
@@ -2863,6 +3003,12 @@ module cse_top_tb;
     end
     wait_jobs(5000);
     check_done_and_error();
+
+    if (!faulty) begin
+      wait_cycles(30);
+      bist_finished_across_reset();
+      bist_update_with_tck_stopped();
+    end
   endtask
 
   // ---------------------------------------------------------------------
