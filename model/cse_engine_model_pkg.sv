@@ -213,13 +213,15 @@ package cse_engine_model_pkg;
     endfunction
 
     // The dispatch of a taken job: an illegal descriptor ends the job at
-    // once, a legal one is sent with the rank's vector, which starts anew.
+    // once and drops the rank's vector with it, a legal one is sent with the
+    // rank's vector. Either way the vector starts anew.
     function int dispatch_job(int rank, int index, output cse_job job);
       int code;
       code = check_descriptor(index);
       job = null;
       if (code != ERROR_NONE) begin
         job_ended(index, rank, code);
+        next_inlist[rank] = '0;
         return code;
       end
       job = descriptor_job(index, rank);
@@ -250,6 +252,13 @@ package cse_engine_model_pkg;
       in_flight[index] = 1'b0;
       if (code != ERROR_NONE)
         record_error(code, rank, index);
+    endfunction
+
+    // An overflow drops the in-list words that no started job has taken,
+    // in the rank's queue or already at its slice
+    function void rank_overflow(int rank);
+      overflow[rank] = 1'b1;
+      next_inlist[rank] = '0;
     endfunction
 
     function void restart(logic [3:0] ranks);

@@ -12,6 +12,7 @@ package cse_model_pkg;
   localparam bit [5:0] CMD_RANGE_A = 6'h20;
   localparam bit [5:0] CMD_RANGE_B = 6'h21;
   localparam bit [5:0] CMD_START = 6'h22;
+  localparam bit [5:0] CMD_DISCARD = 6'h23;
   localparam bit [5:0] CMD_RESTART = 6'h3F;
 
   typedef enum bit {KIND_RANGE = 1'b0, KIND_INLIST = 1'b1} kind_e;
@@ -196,7 +197,8 @@ package cse_model_pkg;
   endfunction
 
   // Next job context of a slice as its command port fills it. The in-list
-  // vector clears at every start, the range bounds carry over.
+  // vector clears at every start, at a discard and at a restart that meets a
+  // held overflow; the range bounds carry over.
   class cse_slice_context;
     bit [31:0]   lo_a, hi_a, lo_b, hi_b;
     bit [1023:0] inlist;
@@ -215,9 +217,11 @@ package cse_model_pkg;
     endfunction
 
     // Applies one command; returns the started job for a start, else null
-    function cse_job command(bit [5:0] addr, bit [63:0] data);
+    function cse_job command(bit [5:0] addr, bit [63:0] data, bit overflow_held = 1'b0);
       cse_job j;
-      if (addr <= 6'h0F) begin
+      if (addr == CMD_DISCARD || (addr == CMD_RESTART && overflow_held)) begin
+        inlist = '0;
+      end else if (addr <= 6'h0F) begin
         inlist[64 * addr[3:0] +: 64] = data;
       end else if (addr == CMD_RANGE_A) begin
         lo_a = data[31:0];

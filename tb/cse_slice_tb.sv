@@ -186,6 +186,8 @@ module cse_slice_tb;
   int           lane_result_latency;
   int           word_wait_cycles;
   int           longest_word_wait;
+  int           clear_cycle;
+  int           clear_checks;
 
   // Outputs as seen in the last cycle, for the test sequence
   int           seen_stage_free;
@@ -377,6 +379,13 @@ module cse_slice_tb;
     end
     if (reset_age > 0 || !judging)
       return;
+
+    // A discard, or a restart in overflow, holds the port for a cycle
+    if (cycle == clear_cycle + 1) begin
+      clear_checks++;
+      if (cmd_ready)
+        fail("cmd_ready in the cycle after a command that clears the next vector");
+    end
 
     if (stage_free > 11'd1024)
       fail($sformatf("stage_free %0d above 1024", stage_free));
@@ -595,6 +604,8 @@ module cse_slice_tb;
 
       if (next_cmd_valid && cmd_ready) begin
         void'(cmd_queue.pop_front());
+        if (next_command.addr == CMD_DISCARD || (next_command.addr == CMD_RESTART && overflow))
+          clear_cycle = cycle;
         if (next_command.addr == CMD_RESTART) begin
           // Outside an overflow the bench restarts a running job only on an
           // empty ring. In an overflow the active job reads no more of its
@@ -609,8 +620,10 @@ module cse_slice_tb;
             segment_total = delivered;
           end
         end
-        started = context_model.command(next_command.addr, next_command.data);
-        if (started != null && overflow_seen)
+        // A start after the restart is no longer in overflow, although the
+        // flag may take a few cycles to fall
+        started = context_model.command(next_command.addr, next_command.data, overflow);
+        if (started != null && overflow_seen && !restart_seen)
           foreach (records[i])
             if (!records[i].after_overflow && records[i].last_word_cycle < 0)
               fail($sformatf("start taken before the aborted job %0d had ended",
@@ -632,7 +645,7 @@ module cse_slice_tb;
           record.next_word = 0;
           record.last_word_cycle = -1;
           record.start_cycle = cycle;
-          record.after_overflow = overflow_seen;
+          record.after_overflow = overflow_seen && !restart_seen;
           segment_total += beat_count(started);
           record.segment_end = segment_total;
           records.push_back(record);
@@ -1564,6 +1577,129 @@ module cse_slice_tb;
     test_overflow_pending();
     test_restart_before_abort(1, 6'd51, 6'd52);
     test_restart_before_abort(8, 6'd53, 6'd54);
+    test_inlist_drop();
+  endtask
+
+  task automatic send_inlist(bit [1023:0] vector);
+    for (int n = 0; n < 16; n++)
+      if (vector[64 * n +: 64] != '0)
+        cmd_queue.push_back('{6'(CMD_INLIST + n), vector[64 * n +: 64]});
+  endtask
+
+  function automatic bit [63:0] random_word();
+    return {next_random(random_state), next_random(random_state)};
+  endfunction
+
+  // Job at w = 10 whose codes run 0 to 1,023 in order, so that its words
+  // show the whole vector. The model must give it the vector the test
+  // expects, or the test would judge nothing.
+  task automatic start_vector_job(bit [5:0] tag, bit [1023:0] expected, bit send_beats, output cse_job j);
+    j = new_job(10, KIND_INLIST, 1024);
+    j.tag = tag;
+    j.codes.delete();
+    for (int unsigned i = 0; i < j.count; i++)
+      j.codes.push_back(i);
+    cmd_queue.push_back('{CMD_START, start_command(j)});
+    job_order.push_back(j);
+    if (send_beats)
+      queue_beats(j);
+    while (cmd_queue.size() > 0)
+      @(posedge clk);
+    if (records.size() == 0 || records[records.size() - 1].job.tag != tag
+        || records[records.size() - 1].job.inlist != expected)
+      fail($sformatf("bench error: the model gives job %0d another vector", tag));
+  endtask
+
+  // In-list words that no start takes: a discard drops them, and so does a
+  // restart in overflow, but a restart outside an overflow keeps them. The
+  // words sent right after a clear belong to the next job.
+  task automatic test_inlist_drop();
+    cse_job first;
+    cse_job next;
+    bit [1023:0] vector;
+    bit [1023:0] later;
+    int checks_before;
+    ready_percent = 100;
+    beat_percent = 100;
+    beats_gated = 1'b0;
+    beats_enabled = 1'b1;
+    checks_before = clear_checks;
+
+    // discard alone
+    send_inlist('1);
+    cmd_queue.push_back('{CMD_DISCARD, 64'd0});
+    start_vector_job(6'd60, '0, 1'b1, next);
+    wait_idle(2000);
+
+    // discard, then words at once
+    later = '0;
+    later[64 * 0 +: 64] = random_word();
+    later[64 * 9 +: 64] = random_word();
+    send_inlist('1);
+    cmd_queue.push_back('{CMD_DISCARD, 64'd0});
+    send_inlist(later);
+    start_vector_job(6'd61, later, 1'b1, next);
+    wait_idle(2000);
+
+    // Discard while the job ahead has been taken but waits for its first
+    // beat, so its vector still sits in the other bank
+    for (int n = 0; n < 16; n++)
+      vector[64 * n +: 64] = random_word();
+    send_inlist(vector);
+    start_vector_job(6'd62, vector, 1'b0, first);
+    send_inlist('1);
+    cmd_queue.push_back('{CMD_DISCARD, 64'd0});
+    start_vector_job(6'd63, '0, 1'b0, next);
+    queue_beats(first);
+    queue_beats(next);
+    wait_idle(2000);
+
+    // Restart in overflow: words sent before the overflow and during it are
+    // dropped, and the words sent right after the restart are kept. The
+    // beats wait until the restart has emptied the ring.
+    vector = '0;
+    vector[511:0] = '1;
+    send_inlist(vector);
+    while (cmd_queue.size() > 0)
+      @(posedge clk);
+    overflow_allowed = 1'b1;
+    for (int n = 0; n < 1025; n++)
+      beat_queue.push_back(random_beat());
+    while (beat_queue.size() > 0)
+      @(posedge clk);
+    wait_cycles(2 + BEAT_TO_FREE_LIMIT);
+    if (!seen_overflow)
+      fail("no overflow after 1,025 beats with no job");
+    vector = '0;
+    vector[1023:512] = '1;
+    send_inlist(vector);
+    beats_enabled = 1'b0;
+    cmd_queue.push_back('{CMD_RESTART, 64'd0});
+    later = '0;
+    later[64 * 3 +: 64] = random_word();
+    later[64 * 15 +: 64] = random_word();
+    send_inlist(later);
+    start_vector_job(6'd0, later, 1'b1, next);
+    beats_enabled = 1'b1;
+    wait_idle(2000);
+    overflow_allowed = 1'b0;
+
+    // restart outside an overflow, with beats in the ring: the words stay
+    for (int n = 0; n < 20; n++)
+      beat_queue.push_back(random_beat());
+    while (beat_queue.size() > 0)
+      @(posedge clk);
+    vector = '0;
+    vector[64 * 1 +: 64] = random_word();
+    vector[64 * 6 +: 64] = random_word();
+    vector[64 * 14 +: 64] = random_word();
+    send_inlist(vector);
+    beats_enabled = 1'b0;
+    cmd_queue.push_back('{CMD_RESTART, 64'd0});
+    start_vector_job(6'd1, vector, 1'b1, next);
+    beats_enabled = 1'b1;
+    wait_idle(2000);
+    expect_equal("cycles checked after an in-list clear", clear_checks - checks_before, 4);
   endtask
 
   // Codes that match range A [low, high] at one parity of position only, and
@@ -1983,6 +2119,8 @@ module cse_slice_tb;
     presented_restart = 1'b0;
     lane_result_latency = -1;
     word_wait_cycles = 0;
+    clear_cycle = -10;
+    clear_checks = 0;
     longest_word_wait = 0;
     last_progress_cycle = 0;
     bist_done_cycle = -1;

@@ -939,9 +939,11 @@ module cse_top_tb;
 
   logic [127:0] staged_beats [4][$];
 
-  // Codes of a submitted job: random, or all ones and zeros in turn with
-  // the first code all ones (pattern 0) or zero (pattern 1)
+  // Codes of a submitted job: random, 0, 1, 2 and on in order, or all ones
+  // and zeros in turn with the first code all ones (pattern 0) or zero
+  // (pattern 1)
   localparam int RANDOM_CODES = -1;
+  localparam int COUNTING_CODES = -2;
 
   // ones past the last code of the last beat, which the words must not show
   function automatic void pad_with_ones(cse_job job, ref logic [127:0] beats[$]);
@@ -977,7 +979,10 @@ module cse_top_tb;
     vector = job.inlist;
     random_codes(job, $urandom);
     job.inlist = vector;
-    if (pattern != RANDOM_CODES)
+    if (pattern == COUNTING_CODES)
+      for (int unsigned i = 0; i < job.count; i++)
+        job.codes[i] = i & width_mask(job.width);
+    else if (pattern != RANDOM_CODES)
       for (int unsigned i = 0; i < job.count; i++)
         job.codes[i] = (i + pattern) % 2 == 0 ? width_mask(job.width) : 32'd0;
     expect_job_words(job, rank);
@@ -1940,7 +1945,7 @@ module cse_top_tb;
       model.job_ended(t, 0, ERROR_OVERFLOW);
       drop_rank_job(0, t);
     end
-    model.overflow[0] = 1'b1;
+    model.rank_overflow(0);
     wait_jobs(5000);
     wait_cycles(100);
     check_read(ADDR_OVERFLOW);
@@ -1977,6 +1982,7 @@ module cse_top_tb;
     for (int k = 0; k < 4; k++)
       overflow_rank(k, 50 + k, 54 + k, 58 + k);
     overflow_before_abort(2, 30, 31);
+    overflow_drops_inlist(3, 21, 22, 23);
   endtask
 
   // An overflow of one rank with a pending job whose tag was the last to
@@ -2015,7 +2021,7 @@ module cse_top_tb;
     beat_queue[rank].delete();
     model.job_ended(pending_tag, rank, ERROR_OVERFLOW);
     drop_rank_job(rank, pending_tag);
-    model.overflow[rank] = 1'b1;
+    model.rank_overflow(rank);
 
     // the pending job has ended with its error, the active one not yet
     check_read(ADDR_OVERFLOW);
@@ -2090,7 +2096,7 @@ module cse_top_tb;
     if (!value[rank])
       fail($sformatf("rank %0d did not overflow with the receiver stalled", rank));
     beat_queue[rank].delete();
-    model.overflow[rank] = 1'b1;
+    model.rank_overflow(rank);
     wait_cycles(50);
 
     // restart, then the next segment, all with result_ready still at 0
@@ -2124,6 +2130,63 @@ module cse_top_tb;
     clear_done_and_error();
   endtask
 
+  // In-list words wait in the queue behind a pending job, reach the slice
+  // when that job becomes active, and are still unclaimed when the ring
+  // overflows after it has ended. The restart must drop them, so a job
+  // queued after it with no word of its own scans against an empty vector.
+  // The 2-bit job reads about four beats in five, and the ring overflows
+  // some 700 cycles after the short job's end.
+  localparam int DROP_LONG_BEATS = 1300;
+  localparam int DROP_JUNK_BEATS = 1200;
+
+  task automatic overflow_drops_inlist(input int rank, input int long_tag, input int short_tag, input int next_tag);
+    cse_job job;
+    logic [31:0] value;
+    int polls;
+    clear_done_and_error();
+    ready_percent = 100;
+    beat_percent[rank] = 100;
+    job = new_job(long_tag, (rank + 1) % 4, 2, KIND_RANGE, 64 * DROP_LONG_BEATS);
+    run_job(rank, job, HOLD);
+    job = new_job(short_tag, (rank + 2) % 4, 8, KIND_RANGE, 16 * 5);
+    run_job(rank, job, HOLD);
+    for (int n = 0; n < 6; n++) begin
+      reg_write_raw(inlist_address(rank, n), 32'hFFFF_FFFF);
+      void'(model.inlist_write(rank, n, 32'hFFFF_FFFF, 1'b0));
+    end
+    check_read_value(queue_address(rank), 32'd3, 32'hFFFF_FFFF);
+
+    // both jobs end normally, then the unrelated beats fill the ring
+    send_job_beats(long_tag);
+    send_job_beats(short_tag);
+    for (int n = 0; n < DROP_JUNK_BEATS; n++)
+      beat_queue[rank].push_back(random_beat());
+    polls = 0;
+    do begin
+      reg_read_word(ADDR_OVERFLOW, value);
+      polls++;
+    end while (!value[rank] && polls < 300);
+    if (!value[rank])
+      fail($sformatf("rank %0d did not overflow with %0d beats past its jobs", rank, DROP_JUNK_BEATS));
+    if (expect_active[long_tag] || expect_active[short_tag])
+      fail($sformatf("rank %0d overflowed before jobs %0d and %0d had ended", rank, long_tag, short_tag));
+    beat_queue[rank].delete();
+    model.rank_overflow(rank);
+    check_read_value(queue_address(rank), 32'd0, 32'hFFFF_FFFF);
+    check_done_and_error();
+
+    reg_write_word(ADDR_CTRL, 32'h1 << rank);
+    check_read(ADDR_OVERFLOW);
+    check_read_value(stage_free_address(rank), STAGE_BEATS, 32'hFFFF_FFFF);
+    submit_vector_job(rank, next_tag, 1, '0);
+    wait_jobs(3000);
+    $display("in-list words over an overflow on rank %0d: %0d reads of OVERFLOW, job %0d gave %0d words", rank,
+             polls, next_tag, words_seen[next_tag]);
+    check_done_and_error();
+    check_rings_empty();
+    clear_done_and_error();
+  endtask
+
   // one job on a rank whose beats wait, for the same-resource cases
   task automatic hold_job(input int rank, input int tag, input int width, input kind_e kind,
                           input int count);
@@ -2137,6 +2200,58 @@ module cse_top_tb;
     pack_beats(expect_job[tag], beats);
     foreach (beats[i])
       beat_queue[expect_rank[tag]].push_back(beats[i]);
+  endtask
+
+  // A job whose codes run 0 to 255 at w = 8, so that its two words show
+  // vector bits 0 to 255, and whose expected vector the model must agree on
+  task automatic submit_vector_job(input int rank, input int tag, input int entries,
+                                   input bit [1023:0] expected);
+    cse_job job;
+    job = new_job(tag, (rank + 1) % 4, 8, KIND_INLIST, 256);
+    write_descriptor(job);
+    submit_job(rank, tag, entries, SEND, COUNTING_CODES);
+    if (expect_job[tag].inlist != expected)
+      fail($sformatf("bench error: the model gives job %0d on rank %0d another vector", tag, rank));
+  endtask
+
+  // In-list words written ahead of an illegal in-list descriptor are
+  // dropped with it. The job queued next has no word of its own, or with
+  // words_after only the two words written after the illegal one.
+  task automatic illegal_inlist(input int rank, input int code, input int illegal_tag, input int next_tag,
+                                input bit words_after);
+    logic [31:0] words [8];
+    bit [1023:0] expected;
+    int width;
+    int count;
+    for (int n = 0; n < 2 * vector_words; n++) begin
+      reg_write_raw(inlist_address(rank, n), 32'hFFFF_FFFF);
+      void'(model.inlist_write(rank, n, 32'hFFFF_FFFF, 1'b0));
+    end
+
+    width = code == ERROR_WIDTH ? 0 : (code == ERROR_INLIST_WIDTH ? 20 : 8);
+    count = code == ERROR_COUNT ? 0 : 256;
+    raw_descriptor_words(width, 1'b1, rank, count, words);
+    for (int n = 0; n < 2; n++)
+      reg_write_word(desc_address(illegal_tag, n), words[n]);
+    submit_job(rank, illegal_tag, 1, SEND);
+    wait_cycles(40);
+    check_done_and_error();
+    clear_done_and_error();
+
+    expected = '0;
+    if (words_after) begin
+      expected[63:0] = {$urandom, $urandom};
+      for (int n = 0; n < 2; n++) begin
+        reg_write_raw(inlist_address(rank, n), expected[32 * n +: 32]);
+        void'(model.inlist_write(rank, n, expected[32 * n +: 32], 1'b0));
+      end
+    end
+    submit_vector_job(rank, next_tag, words_after ? 2 : 1, expected);
+    wait_jobs(3000);
+    $display("illegal in-list job %0d (code %0d) on rank %0d: job %0d after it gave %0d words", illegal_tag,
+             code, rank, next_tag, words_seen[next_tag]);
+    check_done_and_error();
+    clear_done_and_error();
   endtask
 
   // Register map and the same-resource cases of the interface document.
@@ -2350,6 +2465,12 @@ module cse_top_tb;
       if (outcome[i] < outcome[i - 1])
         fail("the done bit ended clear for a set later than another that ended set");
     check_done_and_error();
+    check_rings_empty();
+
+    // a full vector ahead of an illegal job of each code
+    illegal_inlist(2, ERROR_INLIST_WIDTH, 20, 21, 1'b0);
+    illegal_inlist(1, ERROR_WIDTH, 22, 23, 1'b0);
+    illegal_inlist(3, ERROR_COUNT, 24, 25, 1'b1);
     check_rings_empty();
   endtask
 
