@@ -3082,9 +3082,20 @@ module cse_top_tb;
         if (value[2:1] != 2'b10)
           fail($sformatf("BIST reads %h from a read held during BIST", value));
         $display("register read held %0.1f ns during BIST, until %0.1f ns", $realtime - asked_ns, $realtime);
+
+        // The TAP reset cleared the second request, so no run follows
+        asked_ns = $realtime;
+        reg_read_word(ADDR_BIST, value);
+        if ($realtime - asked_ns > 100 * clk_period_ns + 8 * REG_CLK_PERIOD_NS)
+          fail($sformatf("register read after BIST held %0.1f ns: a run started from a request that a TAP reset cleared",
+                         $realtime - asked_ns));
       end
+
+      // A second request during the run waits for its end, and a TAP reset
+      // before then clears it
       begin
-        #(200 * 1ns);
+        tap_bist_request();
+        $display("second BIST request during the run at %0.1f ns", $realtime);
         tap_reset_pulse(TAP_RESET_CYCLES * TCK_PERIOD_NS);
       end
     join
