@@ -79,6 +79,10 @@ S25    cse_slice   routed     +13.7    0           +9.4       n/a       0      n
 T14    cse_top     routed     +13.0    0           +15.0      n/a       0      n/a         n/a     table_path_layout.rst
 F8     cse_slice   signoff    +18.0    0           +8.2       n/a       0      6,999       36,853  f8_signoff.rst
 F8     cse_top     signoff    +29.8    0           +11.3      n/a       0      5,389       n/a     f8_signoff.rst
+S26    cse_slice   routed     +7.3     0           +10.2      n/a       0      7,112       37,244  bist_inlist_repair.rst
+T15    cse_top     routed     +14.2    0           +10.2      n/a       0      5,384       n/a     bist_inlist_repair.rst
+F9     cse_slice   signoff    +18.8    0           +10.0      n/a       0      7,112       37,244  bist_inlist_repair.rst
+F9     cse_top     signoff    +16.5    0           +10.1      n/a       0      5,384       n/a     bist_inlist_repair.rst
 =====  ==========  =========  =======  ==========  =========  ========  =====  ==========  ======  ===========================
 
 From S2 on, routed figures are those of the routed check (``make
@@ -109,7 +113,11 @@ run (latency.rst). F7 is a ``make signoff`` from a clean checkout of commit
 the one from commit 5808d23 that signed off both levels of release 1.2
 (f8_signoff.rst); the release runs R5 and R6 on F8's layouts are in
 release_1.2.rst, and the proofs of the mutant survivors, run E1, in
-mutant_survivors.rst.
+mutant_survivors.rst. S26 and T15 are the layouts of release 1.3's repair
+of the BIST start request and of dropped in-list words, built in a working
+tree, and F9 the ``make signoff`` from a clean clone of commit eba7ba0 that
+gave the same layouts and signed off both levels (bist_inlist_repair.rst);
+the release runs R7 and R8 on F9's layouts are in release_1.3.rst.
 
 The mutant runs of the benches are in top_mutants.rst and ci_rehearsal.rst.
 runs/signoff.csv is written by ``signoff run --record`` and holds the main

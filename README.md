@@ -12,7 +12,7 @@ stream. Test access is full scan and memory BIST through an IEEE 1149.1 TAP.
 
 ![cse_top after routing](runs/cse_top_routed.png)
 
-The routed top of run F8: the four slices along the south edge, the
+The routed top of run F9: the four slices along the south edge, the
 write-buffer banks as two facing pairs in the central column with the
 descriptor table below them, and the north band that carries the crossbar's
 buses, the command bus, the register port and the TAP. The green columns
@@ -20,47 +20,47 @@ are the M9 supply straps, three of a net under each bump.
 
 ## Targets and results
 
-Every figure comes from run F8, one `make signoff SIGNOFF_ARGS=--record`
-from a clean checkout of commit 5808d23, the design of release 1.2 (both
+Every figure comes from run F9, one `make signoff SIGNOFF_ARGS=--record`
+from a clean clone of commit eba7ba0, the design of release 1.3 (both
 levels built to GDS, signed off, the project's own checks and the hand-off
 views), unless another run is named
-([runs/f8_signoff.rst](runs/f8_signoff.rst), [runs](runs/README.rst)).
+([runs/bist_inlist_repair.rst](runs/bist_inlist_repair.rst), [runs](runs/README.rst)).
 Figures resting on the fakeram macros' typical-only views (timing, power,
 IR) are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sign-off, cse_slice | SIGNOFF PASS | PASS, 28 checks | F8 |
-| Sign-off, cse_top | SIGNOFF PASS | PASS, 29 checks, `levels` on the slice's run of the same make | F8 |
-| Release bars, both levels | SIGNOFF PASS with `--release` | PASS at both levels, figures within the record of F8 | R5, R6 |
-| Setup and hold, every mode, SS and FF, cse_slice | met | setup +18.0 ps, hold +8.2 ps | F8 |
-| Setup and hold, every mode, SS and FF, cse_top | met | setup +29.8 ps, hold +11.3 ps | F8 |
-| Routed check on the flow's own extraction | met | slice +13.7 ps SS, +9.4 ps hold FF; top +23.9 ps, +11.6 ps | F8 |
-| Flat timing of the top with the slices' netlists | met | every mode at SS and FF, setup +13.7 ps, hold +9.4 ps | F8 |
-| Clock-pin slew at TT, registers | at most 60 ps | slice 28.8 ps, top 31.5 ps; every clock pin, gates included, at most 38.4 ps | F8, `make clock-slew` |
-| Static IR drop | slice 0.6%, top 1.8% | slice 0.361% (VDD) and 0.407% (VSS); top 1.321% and 1.452% | F8 |
-| Power in the peak-load window | estimate | slice 51.3 mW; top 249.1 mW, its own cells and macros with the four slices at 51.3 mW each | F8 |
-| Power at 1-bit codes | estimate, beside the peak load | slice 40.5 mW at the rate that the result credits allow, 0.44 words a cycle | F8 build, `make power-w1` |
-| Scan rate, 8-bit codes | at least 179.2 Gb/s | 179.27 Gb/s | F8, top bench |
-| Codes a cycle | min(LANES, 128/w) | 16 for w = 3 to 8 with the ring near empty; 15.93 at w = 4 under peak load; 56.9 at w = 1 and 51.2 at w = 2 by the table path, as specified | F8, slice bench |
+| Sign-off, cse_slice | SIGNOFF PASS | PASS, 27 checks; `lock` passed in R7, as the clone had no lock beside it | F9 |
+| Sign-off, cse_top | SIGNOFF PASS | PASS, 28 checks, `levels` on the slice's run of the same make; `lock` as for the slice | F9 |
+| Release bars, both levels | SIGNOFF PASS with `--release` | PASS at both levels, figures within the record of F9, `lock` passing | R7, R8 |
+| Setup and hold, every mode, SS and FF, cse_slice | met | setup +18.8 ps, hold +10.0 ps | F9 |
+| Setup and hold, every mode, SS and FF, cse_top | met | setup +16.5 ps, hold +10.1 ps | F9 |
+| Routed check on the flow's own extraction | met | slice +7.3 ps SS, +10.2 ps hold FF; top +14.2 ps, +10.2 ps | F9 |
+| Flat timing of the top with the slices' netlists | met | every mode at SS and FF, setup +9.3 ps, hold +10.2 ps | F9 |
+| Clock-pin slew at TT, registers | at most 60 ps | slice 29.4 ps, top 29.9 ps; every clock pin, gates included, at most 51.2 ps | F9, `make clock-slew` |
+| Static IR drop | slice 0.6%, top 1.8% | slice 0.532% (VDD) and 0.535% (VSS); top 1.362% and 1.499% | F9 |
+| Power in the peak-load window | estimate | slice 53.0 mW; top 256.4 mW, its own cells and macros with the four slices at 53.0 mW each | F9 |
+| Power at 1-bit codes | estimate, beside the peak load | slice 41.2 mW at the rate that the result credits allow, 0.44 words a cycle | F9 layout, `make power-w1` in the working tree |
+| Scan rate, 8-bit codes | at least 179.2 Gb/s | 179.27 Gb/s | F9, top bench |
+| Codes a cycle | min(LANES, 128/w) | 16 for w = 3 to 8 with the ring near empty; 15.93 at w = 4 under peak load; 56.9 at w = 1 and 51.2 at w = 2 by the table path, as specified | F9, slice bench |
 | Beat to staging write | at most 5 cycles | 3 cycles, 4 when the scan reads the beat's bank in that cycle | slice bench assertions |
-| Staging read to write-buffer write | at most 11 cycles | 9 for w = 1, 2 and 8 or more, 10 for w = 4 to 7, 11 at w = 3 | F8, `make latency` |
-| Cells, cse_slice | 70,000 at most (planned 35,000) | 36,853 synthesized | F8 |
-| Cells, cse_top own logic | 81,000 at most (planned 27,500) | 28,094 synthesized | F8 |
-| Die area | slice 19,500 um2, top 121,000 um2 | 19,279 and 119,678 um2 | F8 |
-| SLVT share | at most 35% | slice 5.9%, top 10.4% | F8 |
-| Hold buffers | under 7% of cell area | slice 4.37%, top 5.23% | F8 |
-| Longest chain over shortest | at most 3% | slice 483/482; top 1,932/1,928 through the slices, 848/847 own | F8 |
-| Slice starting utilization | 63% | 63.8% | F8 |
-| Top channels and gaps | at most 12 um | 10.0 to 10.4 um | F8 |
-| Router DRC, DRC deck, LVS | clean | 0, pass, pass at both levels | F8 |
-| Mutants | 85% of all, 70% of control | slice 28 of 30 and 20 of 20; top 29 of 30 and 18 of 20 | F8 |
-| Coverage | 90% of lines and branches | slice 100% and 99.6%; top 99.76% and 99.2% | F8 |
-| Scan shift through every chain, final netlists | passes | 16 slice chains and 24 top chains pass | F8 |
-| BIST through the TAP, final netlist | pass on all 21 macros | pass; a fault in write-buffer bank 2 or staging bank 3 of slice 1 shows its fail bit | F8 |
-| Four-state simulation after reset | no unknown control output | 3,705 samples on the RTL and 3,705 on the final netlists, none unknown | F8, `make xcheck-gates` |
+| Staging read to write-buffer write | at most 11 cycles | 9 for w = 1, 2 and 8 or more, 10 for w = 4 to 7, 11 at w = 3 | F9, `make latency` |
+| Cells, cse_slice | 70,000 at most (planned 35,000) | 37,244 synthesized | F9 |
+| Cells, cse_top own logic | 81,000 at most (planned 27,500) | 27,385 synthesized | F9 |
+| Die area | slice 19,500 um2, top 121,000 um2 | 19,279 and 119,678 um2 | F9 |
+| SLVT share | at most 35% | slice 7.6%, top 11.6% | F9 |
+| Hold buffers | under 7% of cell area | slice 4.39%, top 5.63% | F9 |
+| Longest chain over shortest | at most 3% | slice 483/482; top 1,932/1,928 through the slices, 848/847 own | F9 |
+| Slice starting utilization | 63% | 63.9% | F9 |
+| Top channels and gaps | at most 12 um | 10.0 to 10.4 um | F9 |
+| Router DRC, DRC deck, LVS | clean | 0, pass, pass at both levels | F9 |
+| Mutants | 85% of all, 70% of control | slice 28 of 30 and 20 of 20; top 29 of 30 and 18 of 20 | F9 |
+| Coverage | 90% of lines and branches | slice 100% and 99.6%; top 99.76% and 99.1% | F9 |
+| Scan shift through every chain, final netlists | passes | 16 slice chains and 24 top chains pass | F9 |
+| BIST through the TAP, final netlist | pass on all 21 macros | pass; a fault in write-buffer bank 2 or staging bank 3 of slice 1 shows its fail bit | F9 |
+| Four-state simulation after reset | no unknown control output | 3,705 samples on the RTL and 3,705 on the final netlists, none unknown | F9, `make xcheck-gates` |
 
-## Releases 1.0 to 1.2
+## Releases 1.0 to 1.3
 
 Release 1.0 is the design of commit 5508f1a, and its records are in
 [runs/release_1.0.rst](runs/release_1.0.rst). From a clean checkout of
@@ -109,14 +109,37 @@ minutes ([runs/f8_signoff.rst](runs/f8_signoff.rst)), and `signoff run --release
 `SIGNOFF PASS` on both levels in the same checkout (runs R5 and R6). The design of commit 5808d23 is release
 1.2 ([runs/release_1.2.rst](runs/release_1.2.rst)).
 
-Signed off on this design (run F8): cse_slice, the hardened partition, and
+Release 1.3 repairs four defects of release 1.2
+([runs/bist_inlist_repair.rst](runs/bist_inlist_repair.rst)). A BIST start
+request that still stood at a core reset, with tck stopped or within a few
+tck cycles of the update, started March C- by itself after the reset and
+overwrote the descriptor table; the core now takes such a request as
+answered. MBIST_CTRL's update now takes effect on the falling tck edge in
+Update-DR, so a tck stopped after that edge still starts the run. The
+in-list words sent for an illegal job became the next job's vector, and
+words that had reached a slice before an overflow survived the restart;
+the top now sends a discard command in place of an illegal job, and the
+slice clears its next in-list vector on a discard and on a restart that
+ends an overflow. Each defect has a check in the top bench, and the slice
+bench checks the discard and both kinds of restart; each check fails on
+the RTL of release 1.2. Both levels were laid out again from RTL. Run F9,
+one `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` from a clean
+clone of commit eba7ba0, built both levels to GDS, gave `SIGNOFF PASS` on
+cse_slice and then on cse_top, passed every own check and wrote the
+hand-off views in 66 minutes. The clone stood where no locked limits lay
+beside it, so F9's `lock` check had nothing to compare. The release runs
+R7 and R8, `signoff run --release` on F9's layouts from a checkout that has
+the locked limits beside it, gave `SIGNOFF PASS` on both levels with
+`lock` passing. The design of commit eba7ba0 is release 1.3
+([runs/release_1.3.rst](runs/release_1.3.rst)).
+
+Signed off on this design (run F9): cse_slice, the hardened partition, and
 cse_top with the four slices placed, both at 1.4 GHz in every mode at SS
 and FF, with the checks that the sign-off command makes (function,
 coverage, mutants, equivalence, crossings, timing, slew, power, IR,
 routing, DRC, LVS and levels) and the project's own checks.
 
-Nothing is open: signoff/pending is empty since release 1.2, whose table
-path brings codes of 1 and 2 bits within the 11 cycles of the requirements.
+Nothing is open: signoff/pending is empty.
 
 The hand-off views are listed under [Hand-off views](#hand-off-views).
 
@@ -154,7 +177,11 @@ bench ([runs/table_mutants.rst](runs/table_mutants.rst)); the benches
 restart a slice while its abort waits for result credits, which found the
 scheduler's missing stop; and the top's ECO gained a third round and setup
 passes on routed wires after rerouting had left it 25.9 and 18.3 ps short
-(runs T12 and F7).
+(runs T12 and F7). For release 1.3 the BIST start request and the in-list
+words of jobs that never start at their slice were repaired, each with a
+bench check that fails on the RTL of release 1.2, and a mutant survivor of
+the new TAP register got a check of its own
+(runs/bist_inlist_repair.rst).
 
 ## Listed weaknesses
 
@@ -169,11 +196,12 @@ are, each for the reason given.
   benches and fail on the real memory. The RTL takes read data in the cycle
   after the read; no bench checks that against an X.
 - `make clock-slew` reads register, gate and macro clock pins but not the
-  inputs of the tree's own buffers. Flat timing reads those too, and finds
-  up to 81.4 ps at SS and 57.5 ps at FF at the top (160 and 0 clock pins
-  over 60 ps, run F8); there is no limit at those corners, and sign-off's
-  limit at TT is met.
-- Of the survivors of runs F6 and F8, slice 9, top 0 and top 96 are proved
+  inputs of the tree's own buffers. At SS it finds one clock-gate pin over
+  60 ps at each level (63.0 ps in the slice, 64.8 ps at the top, run F9).
+  Flat timing reads the tree's buffers too, and finds up to 87.1 ps at SS
+  and 69.7 ps at FF at the top (396 and 25 clock pins over 60 ps, run F9).
+  There is no limit at those corners, and sign-off's limit at TT is met.
+- Of the survivors of runs F6, F8 and F9, slice 9, top 0 and top 96 are proved
   to change nothing at their units' ports (run E1,
   [runs/mutant_survivors.rst](runs/mutant_survivors.rst)). Top 92 changes
   the slice's result port, where `result_valid` waited for `result_ready`,
@@ -184,8 +212,8 @@ are, each for the reason given.
   write request of its own) needs the macro's pins, which the sign-off
   command's design check does not let a bench reach, so it would be an
   assertion in the staging wrapper, a change of the RTL that was not made.
-  The stall run's check came after F8 and has not been through a sign-off
-  run's mutant draw. `make proofs` fails while top 92 and slice 10 stay
+  F9's draws left these five again, so the stall run's check does not
+  catch top 92 at the top's ports. `make proofs` fails while top 92 and slice 10 stay
   unproved, and is not part of `make signoff`.
 - At w of 1 and 2 a slice takes 44% and 80% of its rank's beat rate, which
   the five result credits set, and the four slices share one word a cycle
@@ -208,6 +236,33 @@ are, each for the reason given.
   left the model would make the list miss terms without the script seeing
   it. The slice bench's sweep run, which sends every job length of each
   width's step period, does not rest on the model.
+- A restart that transfers while no overflow is held, with the ring full
+  and a beat arriving in the same cycle, raises `overflow` for one cycle
+  in the slice's stream reader, whose guard is the registered restart. The
+  interface drops that beat, and the pulse can abort a job. It was found by
+  a probe of the slice bench during the release 1.3 repair, is older than
+  that release, and is neither mended nor checked by a bench.
+- The RTL refuses an odd `INLIST_K` write during an overflow with code 6,
+  which the error table names for jobs only, and the top bench's model
+  leaves that refusal out. The model also records code 7 for an even write
+  to a disabled rank, which the RTL never refuses. No bench phase makes
+  either write.
+- A BIST start request made while a run goes on waits for its end and then
+  starts a second run, unless a TAP reset clears it first. The interface
+  does not state this, and the top bench's check of the TAP register's
+  reset relies on it. By a reading of the RTL, not by a run, a request
+  repeated while the synchronized acknowledge is still 1 is dropped
+  without a flag, and at 50 MHz tck and 1.4 GHz the fastest repeat, four
+  tck cycles after the update, just clears it.
+- Two bounds in the interface come from reading the RTL and are not
+  measured by a bench: a CTRL restart's arrival at its slice after
+  `reg_ack`, and the latency from the rank pins to the result port (15,
+  16 and 17 cycles). `make latency` measures the staging read to the
+  write-buffer bank only.
+- Release 1.3's slice synthesized to 391 cells more than release 1.2's
+  for a change of a few gates, and placed with 14% more wire; its static
+  drop rose from 0.361% to 0.532% of VDD, under the limit of 0.6%. The
+  cause was not traced.
 - The top's layout database and GDS carry as VDD and VSS pins only slivers
   where its M9 straps meet the die's edge, left by the grid generator; the
   hand-off abstract replaces them by the straps. `write_timing_model` leaves out
@@ -218,8 +273,8 @@ are, each for the reason given.
 
 `make handoff` (which `make signoff` ends with) writes these into
 `build/handoff/`, from the final databases of the build; none is committed.
-Run F8 made them at commit 5808d23, 33 files and MANIFEST.txt
-([runs/f8_signoff.rst](runs/f8_signoff.rst)). `<level>` is `cse_slice` or `cse_top`.
+Run F9 made them at commit eba7ba0, 33 files and MANIFEST.txt
+([runs/bist_inlist_repair.rst](runs/bist_inlist_repair.rst)). `<level>` is `cse_slice` or `cse_top`.
 
 | File | Content |
 |---|---|
@@ -278,7 +333,7 @@ checks, the clock-pin slew of every clock pin at each corner, the own
 targets, the four-state simulation, the latency of every code width, the
 unpacker's terms against the reachable steps, flat timing, the chain definitions, the scan shift through every chain and BIST
 through the TAP and the four-state simulation on the final netlists) and
-the hand-off views. Run F8 took 83 minutes on 15 cores, with the flows on 8
+the hand-off views. Run F9 took 66 minutes on 15 cores, with the flows on 8
 threads and the sign-off command on 12 jobs (`SIGNOFF_JOBS=12`); each whole
 sign-off run needs about 30 GB,
 so the two levels' runs go one after the other: the top's `levels` check
