@@ -107,3 +107,9 @@ the rehearsal of 56be3e9, whose bench was a little shorter, and CI keeps
 the top on 5 threads, so that it loads 16 threads on the 15 cores while the
 flow runs instead of 18. The top's mix run is now 34,230 cycles, about a
 second longer in simulation, with the byte shift's cover jobs.
+
+A rehearsal of commit 6eb59ca, release 1.3 with its records, from a clean
+clone with an empty home folder, passed in 1,934 s (32.2 minutes). The
+top's bench, coverage and mutant check ended after 31 minutes, with the
+slice's function checks and the flow through routing done by then;
+equivalence, the own checks and the step check took about one more.
