@@ -125,9 +125,10 @@ Own checks and hand-off views               5 min       pass, 33 files
 Whole run                                   66 min      exit status 0
 ==========================================  ==========  ===================
 
-The whole reports are in f9_cse_slice_signoff.txt and
-f9_cse_top_signoff.txt (their first lines give the log folder, where
-``build/`` pointed), and the figures in signoff.csv::
+The reports are in f9_cse_slice_signoff.txt and f9_cse_top_signoff.txt
+(their first lines give the log folder, where ``build/`` pointed), less the
+line of the ``lock`` check, which names where the locked limits were looked
+for; the figures are in signoff.csv::
 
     SIGNOFF PASS cse_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS cse_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
