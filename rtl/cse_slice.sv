@@ -76,6 +76,7 @@ module cse_slice #(
 
   // stream reader and staging ring
   logic         restart;
+  logic         restart_transfer;
   logic         read_want;
   logic         read_issue;
   logic [9:0]   read_addr;
@@ -92,6 +93,7 @@ module cse_slice #(
     .rank_valid  (rank_valid),
     .rank_data   (rank_data),
     .restart     (restart),
+    .restart_transfer (restart_transfer),
     .bist_active (bist_active),
     .read_want   (read_want),
     .read_issue  (read_issue),
@@ -164,6 +166,7 @@ module cse_slice #(
     .cmd_addr        (cmd_addr),
     .cmd_data        (cmd_data),
     .restart         (restart),
+    .restart_transfer (restart_transfer),
     .overflow        (overflow),
     .job_valid       (job_valid),
     .job_tag         (job_tag),

@@ -20,6 +20,7 @@ module cse_slice_ctrl #(
   input  logic [5:0]    cmd_addr,
   input  logic [63:0]   cmd_data,
   output logic          restart,
+  output logic          restart_transfer,
   input  logic          overflow,
   output logic          job_valid,
   output logic [5:0]    job_tag,
@@ -68,6 +69,10 @@ module cse_slice_ctrl #(
 
   assign transfer = cmd_valid && cmd_ready;
 
+  // The stream reader needs the restart in its transfer cycle too, to drop
+  // that cycle's beat without an overflow.
+  assign restart_transfer = transfer && (cmd_addr == ADDR_RESTART);
+
   // The command register takes the bus every cycle and is read only while
   // command_valid is 1. A clock gate on cmd_valid would leave the port's
   // budget too little for the gate's setup.
@@ -82,7 +87,7 @@ module cse_slice_ctrl #(
       restart <= 1'b0;
     end else begin
       command_valid <= transfer;
-      restart <= transfer && (cmd_addr == ADDR_RESTART);
+      restart <= restart_transfer;
     end
   end
 

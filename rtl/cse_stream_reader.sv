@@ -13,6 +13,7 @@ module cse_stream_reader (
   input  logic              rank_valid,
   input  logic [127:0]      rank_data,
   input  logic              restart,
+  input  logic              restart_transfer,
   input  logic              bist_active,
   input  logic              read_want,
   output logic              read_issue,
@@ -39,12 +40,14 @@ module cse_stream_reader (
   logic [1:0]  beat_clock;
 
   // beat acceptance
+  // A beat in a restart's transfer cycle is dropped with the ring, so it
+  // sets no overflow even when the ring is full.
   logic accept;
   logic overflow_set;
 
   always_comb begin
     accept = rank_valid && !bist_active && (take_beats || restart);
-    overflow_set = rank_valid && !bist_active && !restart && ring_full && !overflow;
+    overflow_set = rank_valid && !bist_active && !restart && !restart_transfer && ring_full && !overflow;
   end
 
   // Beat registers, one for even and one for odd ring addresses. A beat
@@ -78,12 +81,14 @@ module cse_stream_reader (
   end
 
   // Read grant. The read wins its bank in the staging wrapper, and a beat
-  // in the same bank is written from the slot in the next cycle.
+  // in the same bank is written from the slot in the next cycle. We grant no
+  // read in the cycle after a restart transfers, because the restart has
+  // emptied the ring by then.
   logic beat_defer;
   logic beat_written;
 
   always_comb begin
-    read_issue = read_want && unread_any;
+    read_issue = read_want && unread_any && !restart;
     beat_defer = beat_valid && read_issue && (write_pointer[1:0] == read_pointer[1:0]);
     beat_written = beat_valid && !beat_defer;
   end

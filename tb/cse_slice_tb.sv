@@ -139,6 +139,7 @@ module cse_slice_tb;
   bit           beats_enabled;
   int           beat_percent;
   bit           beats_gated;
+  bit           beats_fit;
   bit           junk_beats;
   int           ready_percent;
   bit           ready_stalls;
@@ -188,6 +189,9 @@ module cse_slice_tb;
   int           longest_word_wait;
   int           clear_cycle;
   int           clear_checks;
+  int           restart_free_before;
+  int           restart_free_after;
+  bit           restart_after_due;
 
   // Outputs as seen in the last cycle, for the test sequence
   int           seen_stage_free;
@@ -514,6 +518,10 @@ module cse_slice_tb;
       valid_rise_cycle = cycle;
     seen_stage_free = stage_free;
     seen_overflow = overflow;
+    if (restart_after_due) begin
+      restart_free_after = stage_free;
+      restart_after_due = 1'b0;
+    end
     seen_cmd_ready = cmd_ready;
     seen_result_valid = result_valid;
     seen_bist_done = bist_done;
@@ -548,7 +556,7 @@ module cse_slice_tb;
       // So is a beat in the cycle in which a restart transfers
       next_rank_valid = 1'b1;
     end else if (beats_enabled && beat_queue.size() > 0 && chance(beat_percent)) begin
-      if (!beats_gated || int'(stage_free) > in_flight + 2) begin
+      if (beats_fit ? int'(stage_free) >= 1 : (!beats_gated || int'(stage_free) > in_flight + 2)) begin
         next_rank_valid = 1'b1;
         next_beat = beat_queue[0];
         beat_from_queue = 1'b1;
@@ -607,11 +615,14 @@ module cse_slice_tb;
         if (next_command.addr == CMD_DISCARD || (next_command.addr == CMD_RESTART && overflow))
           clear_cycle = cycle;
         if (next_command.addr == CMD_RESTART) begin
-          // Outside an overflow the bench restarts a running job only on an
-          // empty ring. In an overflow the active job reads no more of its
-          // segment, so the ring count starts again at the restart.
+          // Outside an overflow a test that restarts a running job on a ring
+          // that holds beats sets the count itself from stage_free before
+          // and after the transfer. In an overflow the active job reads no
+          // more of its segment, so the ring count starts again at the restart.
           restart_seen = overflow_seen;
           restart_cycle = cycle;
+          restart_free_before = seen_stage_free;
+          restart_after_due = 1'b1;
           free_unknown = 1'b0;
           if (records.size() == 0) begin
             delivered = 0;
@@ -1578,6 +1589,154 @@ module cse_slice_tb;
     test_restart_before_abort(1, 6'd51, 6'd52);
     test_restart_before_abort(8, 6'd53, 6'd54);
     test_inlist_drop();
+    test_restart_full_ring();
+    test_restart_reading();
+  endtask
+
+  // The rank sends a job's beats again from the first one that a restart
+  // dropped, once the restart has transferred
+  task automatic resend_after_restart(logic [127:0] beats[$], int first, int dropped);
+    beat_queue.delete();
+    for (int n = first; n < beats.size(); n++)
+      beat_queue.push_back(beats[n]);
+    delivered -= dropped;
+    beats_enabled = 1'b1;
+  endtask
+
+  // A job that a restart left running must give every word without error
+  function automatic void expect_whole_job(string what, job_record record, int test_start);
+    if (overflow_rise_cycle > test_start)
+      fail($sformatf("%s: overflow rose %0d cycles after the restart transferred", what,
+                     overflow_rise_cycle - restart_cycle));
+    if (record.word_cycles.size() != word_count(record.job) || record.aborted || record.ended_error)
+      fail($sformatf("%s: job %0d gave %0d words (aborted %0d, error %0d), expected %0d without error",
+                     what, record.job.tag, record.word_cycles.size(), record.aborted,
+                     record.ended_error, word_count(record.job)));
+  endfunction
+
+  // A restart with no overflow held, at a full ring and with a beat in its
+  // transfer cycle ("Staging overflow"): that beat is dropped with the ring,
+  // overflow stays 0, and the active job goes on with the beats that follow.
+  // The result port is held until the ring is full, so the job has read
+  // exactly the beats taken less 1,024. The rank then sends the job's beats
+  // again from the first one that the restart dropped, so the job must give
+  // every word of its whole stream and end without error.
+  task automatic test_restart_full_ring();
+    cse_job j;
+    job_record record;
+    logic [127:0] beats[$];
+    int taken;
+    int first_dropped;
+    int test_start;
+    int limit;
+    overflow_allowed = 1'b0;
+    ready_percent = 0;
+    beat_percent = 100;
+    beats_gated = 1'b0;
+    beats_fit = 1'b1;
+    beats_enabled = 1'b1;
+    test_start = cycle;
+    j = new_job(19, KIND_RANGE, 12833);
+    j.tag = 6'd55;
+    set_bounds(j, 7);
+    random_codes(j, 12);
+    pack_beats(j, beats);
+    queue_job(j, 1'b1, 1'b0);
+    foreach (beats[i])
+      beat_queue.push_back(beats[i]);
+    while (records.size() == 0)
+      @(posedge clk);
+    record = records[0];
+
+    // one beat in each cycle with stage_free at 1 or more, until it reads 0
+    limit = cycle + 4000;
+    while (seen_stage_free != 0 && cycle < limit)
+      @(posedge clk);
+    beats_enabled = 1'b0;
+    expect_equal("stage_free with the result port held", seen_stage_free, 0);
+    taken = beats.size() - beat_queue.size();
+    repeat (10) begin
+      @(posedge clk);
+      expect_equal("stage_free at a full ring with no beat sent", seen_stage_free, 0);
+    end
+    if (seen_overflow)
+      fail("overflow at a full ring before any beat was dropped");
+
+    // Restart; the driver sends a beat in its transfer cycle
+    first_dropped = taken - 1024;
+    beats_fit = 1'b0;
+    cmd_queue.push_back('{CMD_RESTART, 64'd0});
+    while (cmd_queue.size() > 0)
+      @(posedge clk);
+    resend_after_restart(beats, first_dropped, 1024);
+    ready_percent = 100;
+    wait_idle(8000);
+    expect_whole_job("restart at a full ring", record, test_start);
+    $display("restart at a full ring: %0d beats taken, %0d read before the restart, job %0d gave %0d words",
+             taken, first_dropped, j.tag, record.word_cycles.size());
+  endtask
+
+  // A restart with no overflow held while the active job reads the ring one
+  // beat a cycle. The beats read up to the transfer cycle stay with the job,
+  // and none is read from the emptied ring after it. stage_free before the
+  // transfer tells whether the beat in the transfer cycle was taken, and
+  // stage_free in the next cycle how many beats were left unread, so the
+  // rank goes on from the first beat that the job had not read. A beat read
+  // after the transfer would show as a beat given twice in the words.
+  task automatic test_restart_reading();
+    cse_job j;
+    job_record record;
+    logic [127:0] beats[$];
+    int sent;
+    int first_unread;
+    int test_start;
+    overflow_allowed = 1'b0;
+    ready_percent = 100;
+    beat_percent = 100;
+    beats_gated = 1'b0;
+    beats_fit = 1'b0;
+    beats_enabled = 1'b1;
+    test_start = cycle;
+    j = new_job(8, KIND_RANGE, 16 * 1200);
+    j.tag = 6'd56;
+    j.lo_a = 32'd0;
+    j.hi_a = 32'd127;
+    j.lo_b = 32'hFFFF_FFFF;
+    j.hi_b = 32'd0;
+    random_codes(j, 13);
+    pack_beats(j, beats);
+
+    // 400 of the job's beats wait in the ring before its start
+    for (int n = 0; n < beats.size(); n++)
+      beat_queue.push_back(beats[n]);
+    while (beats.size() - beat_queue.size() < 400)
+      @(posedge clk);
+    beats_enabled = 1'b0;
+    wait_cycles(2);
+    queue_job(j, 1'b1, 1'b0);
+    beats_enabled = 1'b1;
+    while (records.size() == 0)
+      @(posedge clk);
+    record = records[0];
+    wait_cycles(120);
+
+    cmd_queue.push_back('{CMD_RESTART, 64'd0});
+    while (cmd_queue.size() > 0)
+      @(posedge clk);
+    beats_enabled = 1'b0;
+    sent = beats.size() - beat_queue.size();
+    wait_cycles(2);
+    if (restart_free_before < 0 || restart_free_after < 0)
+      fail("bench error: stage_free around the restart was not sampled");
+    first_unread = sent + (restart_free_before != 0 ? 1 : 0) - (1024 - restart_free_after);
+    if (first_unread < 16 || first_unread >= sent)
+      fail($sformatf("bench error: %0d beats read of %0d sent, the job was not reading at the restart",
+                     first_unread, sent));
+    resend_after_restart(beats, first_unread, sent - first_unread);
+    wait_idle(8000);
+    expect_whole_job("restart while reading", record, test_start);
+    $display("restart while reading: %0d beats sent, %0d read up to the transfer, job %0d gave %0d words",
+             sent, first_unread, j.tag, record.word_cycles.size());
   endtask
 
   task automatic send_inlist(bit [1023:0] vector);
@@ -2108,6 +2267,9 @@ module cse_slice_tb;
     overflow_rise_cycle = -1;
     last_any_beat_cycle = 0;
     restart_cycle = 0;
+    restart_free_before = -1;
+    restart_free_after = -1;
+    restart_after_due = 1'b0;
     free_checks = 0;
     free_change_cycle = -1;
     valid_rise_cycle = -1;
@@ -2129,6 +2291,7 @@ module cse_slice_tb;
     beats_enabled = 1'b1;
     beat_percent = 100;
     beats_gated = 1'b1;
+    beats_fit = 1'b0;
     junk_beats = 1'b0;
     ready_percent = 100;
     ready_stalls = 1'b0;
