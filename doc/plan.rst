@@ -636,6 +636,6 @@ for each 256x128 and 2.5 mW for the 64x256, 62.5 mW in all.
 **Power at 1-bit codes.** The peak load stays that of requirement 8, so the
 IR limit keeps its meaning. Beside it, ``make power-w1`` runs the power
 check on the slice bench's rate run, in the middle of its job at w = 1 where
-the result credits set the rate (800 words in 1,800 cycles). On run F9's
-slice that gives 41.2 mW, against 53.0 mW at the peak load. Both figures
+the result credits set the rate (800 words in 1,800 cycles). On run F10's
+slice that gives 40.7 mW, against 52.0 mW at the peak load. Both figures
 are estimates, since the fakeram macros have typical views only.

@@ -83,6 +83,8 @@ S26    cse_slice   routed     +7.3     0           +10.2      n/a       0      7
 T15    cse_top     routed     +14.2    0           +10.2      n/a       0      5,384       n/a     bist_inlist_repair.rst
 F9     cse_slice   signoff    +18.8    0           +10.0      n/a       0      7,112       37,244  bist_inlist_repair.rst
 F9     cse_top     signoff    +16.5    0           +10.1      n/a       0      5,384       n/a     bist_inlist_repair.rst
+F10    cse_slice   signoff    +10.0    0           +9.7       n/a       0      6,994       36,610  restart_repair.rst
+F10    cse_top     signoff    +10.1    0           +10.0      n/a       0      5,420       n/a     restart_repair.rst
 =====  ==========  =========  =======  ==========  =========  ========  =====  ==========  ======  ===========================
 
 From S2 on, routed figures are those of the routed check (``make
@@ -117,7 +119,10 @@ mutant_survivors.rst. S26 and T15 are the layouts of release 1.3's repair
 of the BIST start request and of dropped in-list words, built in a working
 tree, and F9 the ``make signoff`` from a clean clone of commit eba7ba0 that
 gave the same layouts and signed off both levels (bist_inlist_repair.rst);
-the release runs R7 and R8 on F9's layouts are in release_1.3.rst.
+the release runs R7 and R8 on F9's layouts are in release_1.3.rst. F10 is
+the ``make signoff`` from a clean clone of commit 4938107, the repair of the
+restart at a full ring, that signed off both levels (restart_repair.rst),
+and the release runs R9 and R10 on its layouts are in release_1.4.rst.
 
 The mutant runs of the benches are in top_mutants.rst and ci_rehearsal.rst.
 runs/signoff.csv is written by ``signoff run --record`` and holds the main

@@ -12,7 +12,7 @@ stream. Test access is full scan and memory BIST through an IEEE 1149.1 TAP.
 
 ![cse_top after routing](runs/cse_top_routed.png)
 
-The routed top of run F9: the four slices along the south edge, the
+The routed top of run F10: the four slices along the south edge, the
 write-buffer banks as two facing pairs in the central column with the
 descriptor table below them, and the north band that carries the crossbar's
 buses, the command bus, the register port and the TAP. The green columns
@@ -20,47 +20,47 @@ are the M9 supply straps, three of a net under each bump.
 
 ## Targets and results
 
-Every figure comes from run F9, one `make signoff SIGNOFF_ARGS=--record`
-from a clean clone of commit eba7ba0, the design of release 1.3 (both
+Every figure comes from run F10, one `make signoff SIGNOFF_ARGS=--record`
+from a clean clone of commit 4938107, the design of release 1.4 (both
 levels built to GDS, signed off, the project's own checks and the hand-off
 views), unless another run is named
-([runs/bist_inlist_repair.rst](runs/bist_inlist_repair.rst), [runs](runs/README.rst)).
+([runs/restart_repair.rst](runs/restart_repair.rst), [runs](runs/README.rst)).
 Figures resting on the fakeram macros' typical-only views (timing, power,
 IR) are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sign-off, cse_slice | SIGNOFF PASS | PASS, 27 checks; `lock` passed in R7, as the clone had no lock beside it | F9 |
-| Sign-off, cse_top | SIGNOFF PASS | PASS, 28 checks, `levels` on the slice's run of the same make; `lock` as for the slice | F9 |
-| Release bars, both levels | SIGNOFF PASS with `--release` | PASS at both levels, figures within the record of F9, `lock` passing | R7, R8 |
-| Setup and hold, every mode, SS and FF, cse_slice | met | setup +18.8 ps, hold +10.0 ps | F9 |
-| Setup and hold, every mode, SS and FF, cse_top | met | setup +16.5 ps, hold +10.1 ps | F9 |
-| Routed check on the flow's own extraction | met | slice +7.3 ps SS, +10.2 ps hold FF; top +14.2 ps, +10.2 ps | F9 |
-| Flat timing of the top with the slices' netlists | met | every mode at SS and FF, setup +9.3 ps, hold +10.2 ps | F9 |
-| Clock-pin slew at TT, registers | at most 60 ps | slice 29.4 ps, top 29.9 ps; every clock pin, gates included, at most 51.2 ps | F9, `make clock-slew` |
-| Static IR drop | slice 0.6%, top 1.8% | slice 0.532% (VDD) and 0.535% (VSS); top 1.362% and 1.499% | F9 |
-| Power in the peak-load window | estimate | slice 53.0 mW; top 256.4 mW, its own cells and macros with the four slices at 53.0 mW each | F9 |
-| Power at 1-bit codes | estimate, beside the peak load | slice 41.2 mW at the rate that the result credits allow, 0.44 words a cycle | F9 layout, `make power-w1` in the working tree |
-| Scan rate, 8-bit codes | at least 179.2 Gb/s | 179.27 Gb/s | F9, top bench |
-| Codes a cycle | min(LANES, 128/w) | 16 for w = 3 to 8 with the ring near empty; 15.93 at w = 4 under peak load; 56.9 at w = 1 and 51.2 at w = 2 by the table path, as specified | F9, slice bench |
+| Sign-off, cse_slice | SIGNOFF PASS | PASS, 28 checks, `lock` included | F10 |
+| Sign-off, cse_top | SIGNOFF PASS | PASS, 29 checks, `lock` included, `levels` on the slice's run of the same make | F10 |
+| Release bars, both levels | SIGNOFF PASS with `--release` | PASS at both levels, figures within the record of F10, `lock` passing | R9, R10 |
+| Setup and hold, every mode, SS and FF, cse_slice | met | setup +10.0 ps, hold +9.7 ps | F10 |
+| Setup and hold, every mode, SS and FF, cse_top | met | setup +10.1 ps, hold +10.0 ps | F10 |
+| Routed check on the flow's own extraction | met | slice +3.9 ps SS, +10.7 ps hold FF; top +6.6 ps, +10.4 ps | F10 |
+| Flat timing of the top with the slices' netlists | met | every mode at SS and FF, setup +3.2 ps, hold +10.4 ps | F10 |
+| Clock-pin slew at TT, registers | at most 60 ps | slice 32.4 ps, top 33.3 ps; every clock pin, gates included, at most 54.6 ps | F10, `make clock-slew` |
+| Static IR drop | slice 0.6%, top 1.8% | slice 0.467% (VDD) and 0.466% (VSS); top 1.339% and 1.472% | F10 |
+| Power in the peak-load window | estimate | slice 52.0 mW; top 252.1 mW, its own cells and macros with the four slices at 52.0 mW each | F10 |
+| Power at 1-bit codes | estimate, beside the peak load | slice 40.7 mW at the rate that the result credits allow, 0.44 words a cycle | F10 layout, the power check of `make power-w1` in F10's clone |
+| Scan rate, 8-bit codes | at least 179.2 Gb/s | 179.27 Gb/s | F10, top bench |
+| Codes a cycle | min(LANES, 128/w) | 16 for w = 3 to 8 with the ring near empty; 15.93 at w = 4 under peak load; 56.9 at w = 1 and 51.2 at w = 2 by the table path, as specified | F10, slice bench |
 | Beat to staging write | at most 5 cycles | 3 cycles, 4 when the scan reads the beat's bank in that cycle | slice bench assertions |
-| Staging read to write-buffer write | at most 11 cycles | 9 for w = 1, 2 and 8 or more, 10 for w = 4 to 7, 11 at w = 3 | F9, `make latency` |
-| Cells, cse_slice | 70,000 at most (planned 35,000) | 37,244 synthesized | F9 |
-| Cells, cse_top own logic | 81,000 at most (planned 27,500) | 27,385 synthesized | F9 |
-| Die area | slice 19,500 um2, top 121,000 um2 | 19,279 and 119,678 um2 | F9 |
-| SLVT share | at most 35% | slice 7.6%, top 11.6% | F9 |
-| Hold buffers | under 7% of cell area | slice 4.39%, top 5.63% | F9 |
-| Longest chain over shortest | at most 3% | slice 483/482; top 1,932/1,928 through the slices, 848/847 own | F9 |
-| Slice starting utilization | 63% | 63.9% | F9 |
-| Top channels and gaps | at most 12 um | 10.0 to 10.4 um | F9 |
-| Router DRC, DRC deck, LVS | clean | 0, pass, pass at both levels | F9 |
-| Mutants | 85% of all, 70% of control | slice 28 of 30 and 20 of 20; top 29 of 30 and 18 of 20 | F9 |
-| Coverage | 90% of lines and branches | slice 100% and 99.6%; top 99.76% and 99.1% | F9 |
-| Scan shift through every chain, final netlists | passes | 16 slice chains and 24 top chains pass | F9 |
-| BIST through the TAP, final netlist | pass on all 21 macros | pass; a fault in write-buffer bank 2 or staging bank 3 of slice 1 shows its fail bit | F9 |
-| Four-state simulation after reset | no unknown control output | 3,705 samples on the RTL and 3,705 on the final netlists, none unknown | F9, `make xcheck-gates` |
+| Staging read to write-buffer write | at most 11 cycles | 9 for w = 1, 2 and 8 or more, 10 for w = 4 to 7, 11 at w = 3 | F10, `make latency` |
+| Cells, cse_slice | 70,000 at most (planned 35,000) | 36,610 synthesized | F10 |
+| Cells, cse_top own logic | 81,000 at most (planned 27,500) | 27,385 synthesized | F10 |
+| Die area | slice 19,500 um2, top 121,000 um2 | 19,279 and 119,678 um2 | F10 |
+| SLVT share | at most 35% | slice 6.7%, top 10.6% | F10 |
+| Hold buffers | under 7% of cell area | slice 4.45%, top 6.57% | F10 |
+| Longest chain over shortest | at most 3% | slice 483/482; top 1,932/1,928 through the slices, 848/847 own | F10 |
+| Slice starting utilization | 63% | 63.7% | F10 |
+| Top channels and gaps | at most 12 um | 10.0 to 10.4 um | F10 |
+| Router DRC, DRC deck, LVS | clean | 0, pass, pass at both levels | F10 |
+| Mutants | 85% of all, 70% of control | slice 28 of 30 and 20 of 20; top 29 of 30 and 18 of 20 | F10 |
+| Coverage | 90% of lines and branches | slice 100% and 99.6%; top 99.76% and 99.1% | F10 |
+| Scan shift through every chain, final netlists | passes | 16 slice chains and 24 top chains pass | F10 |
+| BIST through the TAP, final netlist | pass on all 21 macros | pass; a fault in write-buffer bank 2 or staging bank 3 of slice 1 shows its fail bit | F10 |
+| Four-state simulation after reset | no unknown control output | 3,705 samples on the RTL and 3,705 on the final netlists, none unknown | F10, `make xcheck-gates` |
 
-## Releases 1.0 to 1.3
+## Releases 1.0 to 1.4
 
 Release 1.0 is the design of commit 5508f1a, and its records are in
 [runs/release_1.0.rst](runs/release_1.0.rst). From a clean checkout of
@@ -133,7 +133,27 @@ the locked limits beside it, gave `SIGNOFF PASS` on both levels with
 `lock` passing. The design of commit eba7ba0 is release 1.3
 ([runs/release_1.3.rst](runs/release_1.3.rst)).
 
-Signed off on this design (run F9): cse_slice, the hardened partition, and
+Release 1.4 repairs a defect of the slice's stream reader
+([runs/restart_repair.rst](runs/restart_repair.rst)). A restart that
+transferred with no overflow held, while the ring was full and a beat
+arrived in the same cycle, raised `overflow` for one cycle, and the pulse
+aborted a job that the interface lets go on. In the cycle after a restart
+transferred, the reader also still let the scheduler read a beat from the
+ring that the restart empties. The reader now takes the restart from its
+transfer cycle and grants no read in the next one. Two new phases of the
+slice bench's overflow run check both cases, and each fails on the RTL of
+release 1.3. No ECO or metal patch was made for the repair, and both levels
+were laid out again from RTL. Run F10, one `make signoff
+SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` from a clean clone of commit
+4938107, built both levels to GDS, gave `SIGNOFF PASS` on cse_slice and
+then on cse_top with their `lock` checks passing, passed every own check
+and wrote the hand-off views in 79 minutes. The release runs R9 and R10,
+`signoff run --release` on F10's layouts, then gave `SIGNOFF PASS` on both
+levels with every figure within F10's record. The design of commit 4938107
+is release 1.4
+([runs/release_1.4.rst](runs/release_1.4.rst)).
+
+Signed off on this design (run F10): cse_slice, the hardened partition, and
 cse_top with the four slices placed, both at 1.4 GHz in every mode at SS
 and FF, with the checks that the sign-off command makes (function,
 coverage, mutants, equivalence, crossings, timing, slew, power, IR,
@@ -181,7 +201,9 @@ passes on routed wires after rerouting had left it 25.9 and 18.3 ps short
 words of jobs that never start at their slice were repaired, each with a
 bench check that fails on the RTL of release 1.2, and a mutant survivor of
 the new TAP register got a check of its own
-(runs/bist_inlist_repair.rst).
+(runs/bist_inlist_repair.rst). For release 1.4 a restart counts from its
+transfer cycle in the slice's stream reader, with two bench phases that
+fail on the RTL of release 1.3 (runs/restart_repair.rst).
 
 ## Listed weaknesses
 
@@ -197,11 +219,12 @@ are, each for the reason given.
   after the read; no bench checks that against an X.
 - `make clock-slew` reads register, gate and macro clock pins but not the
   inputs of the tree's own buffers. At SS it finds one clock-gate pin over
-  60 ps at each level (63.0 ps in the slice, 64.8 ps at the top, run F9).
-  Flat timing reads the tree's buffers too, and finds up to 87.1 ps at SS
-  and 69.7 ps at FF at the top (396 and 25 clock pins over 60 ps, run F9).
+  60 ps at the top (67.8 ps) and none in the slice (59.7 ps at most), run
+  F10. Flat timing reads the tree's buffers too, and finds up to 110.8 ps
+  at SS and 94.4 ps at FF at the top (51 and 24 clock pins over 60 ps, run
+  F10).
   There is no limit at those corners, and sign-off's limit at TT is met.
-- Of the survivors of runs F6, F8 and F9, slice 9, top 0 and top 96 are proved
+- Of the survivors of runs F6, F8, F9 and F10, slice 9, top 0 and top 96 are proved
   to change nothing at their units' ports (run E1,
   [runs/mutant_survivors.rst](runs/mutant_survivors.rst)). Top 92 changes
   the slice's result port, where `result_valid` waited for `result_ready`,
@@ -212,7 +235,7 @@ are, each for the reason given.
   write request of its own) needs the macro's pins, which the sign-off
   command's design check does not let a bench reach, so it would be an
   assertion in the staging wrapper, a change of the RTL that was not made.
-  F9's draws left these five again, so the stall run's check does not
+  F9's and F10's draws left these five again, so the stall run's check does not
   catch top 92 at the top's ports. `make proofs` fails while top 92 and slice 10 stay
   unproved, and is not part of `make signoff`.
 - At w of 1 and 2 a slice takes 44% and 80% of its rank's beat rate, which
@@ -236,12 +259,6 @@ are, each for the reason given.
   left the model would make the list miss terms without the script seeing
   it. The slice bench's sweep run, which sends every job length of each
   width's step period, does not rest on the model.
-- A restart that transfers while no overflow is held, with the ring full
-  and a beat arriving in the same cycle, raises `overflow` for one cycle
-  in the slice's stream reader, whose guard is the registered restart. The
-  interface drops that beat, and the pulse can abort a job. It was found by
-  a probe of the slice bench during the release 1.3 repair, is older than
-  that release, and is neither mended nor checked by a bench.
 - The RTL refuses an odd `INLIST_K` write during an overflow with code 6,
   which the error table names for jobs only, and the top bench's model
   leaves that refusal out. The model also records code 7 for an even write
@@ -259,10 +276,11 @@ are, each for the reason given.
   `reg_ack`, and the latency from the rank pins to the result port (15,
   16 and 17 cycles). `make latency` measures the staging read to the
   write-buffer bank only.
-- Release 1.3's slice synthesized to 391 cells more than release 1.2's
-  for a change of a few gates, and placed with 14% more wire; its static
-  drop rose from 0.361% to 0.532% of VDD, under the limit of 0.6%. The
-  cause was not traced.
+- The slice's synthesis and placement shift by a few percent between
+  releases for RTL changes of a few gates: 36,853, 37,244 and 36,610
+  cells, 469,608, 537,658 and 493,193 um of wire, and a static drop of
+  0.361%, 0.532% and 0.467% of VDD in releases 1.2, 1.3 and 1.4 (runs F8,
+  F9 and F10). The cause was not traced.
 - The top's layout database and GDS carry as VDD and VSS pins only slivers
   where its M9 straps meet the die's edge, left by the grid generator; the
   hand-off abstract replaces them by the straps. `write_timing_model` leaves out
@@ -273,8 +291,8 @@ are, each for the reason given.
 
 `make handoff` (which `make signoff` ends with) writes these into
 `build/handoff/`, from the final databases of the build; none is committed.
-Run F9 made them at commit eba7ba0, 33 files and MANIFEST.txt
-([runs/bist_inlist_repair.rst](runs/bist_inlist_repair.rst)). `<level>` is `cse_slice` or `cse_top`.
+Run F10 made them at commit 4938107, 33 files and MANIFEST.txt
+([runs/restart_repair.rst](runs/restart_repair.rst)). `<level>` is `cse_slice` or `cse_top`.
 
 | File | Content |
 |---|---|
@@ -332,8 +350,9 @@ checks, the clock-pin slew of every clock pin at each corner, the own
 targets, the four-state simulation, the latency of every code width, the
 unpacker's terms against the reachable steps, flat timing, the chain definitions, the scan shift through every chain and BIST
 through the TAP and the four-state simulation on the final netlists) and
-the hand-off views. Run F9 took 66 minutes on 15 cores, with the flows on 8
-threads and the sign-off command on 12 jobs (`SIGNOFF_JOBS=12`); each whole
+the hand-off views. Run F10 took 79 minutes on 15 cores, with the flows
+on 8 threads and the sign-off command on 12 jobs (`SIGNOFF_JOBS=12`), and
+with the slice's release run on 3 jobs beside its top sign-off; each whole
 sign-off run needs about 30 GB,
 so the two levels' runs go one after the other: the top's `levels` check
 reads the slice's passing run when it starts.
