@@ -113,3 +113,9 @@ clone with an empty home folder, passed in 1,934 s (32.2 minutes). The
 top's bench, coverage and mutant check ended after 31 minutes, with the
 slice's function checks and the flow through routing done by then;
 equivalence, the own checks and the step check took about one more.
+
+A rehearsal of commit 4938107, release 1.4, from a clean clone with an
+empty home folder and no other environment, passed in 2,113 s (35.2
+minutes). Its first 7 minutes ran beside the top's release run R10 on 8
+jobs. The top's mutant check ended after 34 minutes, and the slice's after
+30. Equivalence, the own checks and the step check took about one more.

@@ -341,8 +341,9 @@ in one process and compiling it 9, and the mutant runs 6. That branch took
 48 minutes there, against 51 on five threads in a rehearsal of the older
 commit 56be3e9, so CI keeps five: 16 threads on the 15 cores while the flow
 runs, against 18 with seven. The aim of 30 minutes is not met; only
-leaving out checks would meet it. A rehearsal from a clean clone of commit 6eb59ca, the
-checks of release 1.3, passed in 32.2 minutes with an empty home folder.
+leaving out checks would meet it. A rehearsal from a clean clone of commit
+4938107, the checks of release 1.4, passed in 35.2 minutes with an empty
+home folder.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff` whole on the
 slice and then on the top, then the project's own checks (the routed
