@@ -37,7 +37,7 @@ peak load; both are estimates.
 Release 1.4 differs from release 1.3 (release_1.3.rst) in the slice's
 stream reader and slice control, which take a restart from its transfer
 cycle, and in the two phases of the slice bench's overflow run that check
-it (restart_repair.rst). The interface is unchanged, and the known issue
+it (restart_repair.rst). The interface is unchanged, and the weakness
 that release 1.3 listed is gone from the README. signoff/pending is empty.
 
 The hand-off views are those of F10, 33 files in ``build/handoff/`` of that

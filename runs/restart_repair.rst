@@ -41,8 +41,8 @@ Tests
 -----
 
 The slice bench's overflow run has two new phases. The first is the case
-of the known issue at the slice's 16 lanes: a range job at w = 19 with
-12,833 codes and ``result_ready`` held at 0, one beat sent in each cycle
+that release 1.3 listed as a weakness, at the slice's 16 lanes: a range
+job at w = 19 with 12,833 codes and ``result_ready`` held at 0, one beat sent in each cycle
 with ``stage_free`` at 1 or more, until ``stage_free`` reads 0 after 1,100
 beats (76 of them read). After 10 quiet cycles a restart transfers with a
 beat in its cycle, and the rank sends the job's beats again from the first
