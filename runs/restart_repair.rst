@@ -126,8 +126,8 @@ The draws left the survivors of release 1.3 (slice 9 and
 10, top 0, 92 and 96, mutant_survivors.rst).
 
 The top's hold buffers rose to 6.57% of its cell area, against 7%, with
-its own RTL unchanged. The slice's new timing views moved the top's hold
-repair, and this was not traced further.
+its own RTL unchanged. The slice's new layout and views are the top's only
+changed inputs, and the cause was not traced further.
 
 Own checks
 ----------
